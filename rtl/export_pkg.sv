@@ -7,6 +7,7 @@ package export_pkg;
   localparam int SEQ_W        = 8;
   localparam int COUNT_W      = 9;
   localparam int SLOT_W       = 9;
+  localparam int ROW_W        = 8;
   localparam int KIND_W       = 2;
   localparam int DATA_W       = 128;
   localparam int RELEASE_W    = 10;

@@ -1,0 +1,68 @@
+// ---------------------------------------------------------------------------
+// write_crossbar.sv : export queue heads to the bank write buffers
+// ---------------------------------------------------------------------------
+module write_crossbar
+  import export_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+
+  input  logic [1:0]                        source_valid,
+  input  logic [1:0][ROW_W-1:0]             source_row,
+  input  logic [1:0][BANKS-1:0]             source_bank,
+  input  logic [1:0][DATA_W-1:0]            source_data,
+  output logic [1:0]                        take,
+
+  input  logic [BANKS-1:0]                  space,
+  output logic [BANKS-1:0]                  push,
+  output logic [BANKS-1:0][ROW_W-1:0]       push_row,
+  output logic [BANKS-1:0][DATA_W-1:0]      push_data
+);
+
+  logic [BANKS-1:0] request0;
+  logic [BANKS-1:0] request1;
+  logic [BANKS-1:0] grant0;
+  logic [BANKS-1:0] grant1;
+  logic [BANKS-1:0] turn;
+
+  // ---------------------------------------------------------------------------
+  // Arbitration per bank
+  // ---------------------------------------------------------------------------
+  // turn set gives port 1 the bank when both ports meet on it
+  assign request0 = source_valid[0] ? source_bank[0] : '0;
+  assign request1 = source_valid[1] ? source_bank[1] : '0;
+  assign grant0   = space & request0 & (~request1 | ~turn);
+  assign grant1   = space & request1 & (~request0 | turn);
+  assign push     = grant0 | grant1;
+  assign take[0]  = |grant0;
+  assign take[1]  = |grant1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn <= '0;
+    end
+    else begin
+      turn <= turn ^ (space & request0 & request1);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Data to the buffers
+  // ---------------------------------------------------------------------------
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    assign push_row[b]  = grant1[b] ? source_row[1]  : source_row[0];
+    assign push_data[b] = grant1[b] ? source_data[1] : source_data[0];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((grant0 & grant1) == '0);
+      assert (!source_valid[0] || (source_bank[0] & (source_bank[0] - 1'b1)) == '0);
+      assert (!source_valid[1] || (source_bank[1] & (source_bank[1] - 1'b1)) == '0);
+    end
+  end
+
+endmodule
