@@ -1,0 +1,150 @@
+=========================================
+Ordered-append export unit: design review
+=========================================
+
+1. Findings
+===========
+
+The plan of the export unit was reviewed before design work, with only the
+block implementation specification and the plan as input. Every finding was
+shown with a concrete failing case, and the plan was fixed before the
+specification was written. Later changes to the architecture are reviewed the
+same way and added here.
+
+The findings are listed below with the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 19 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - Export ready is registered, so it is set before the banks of the next
+       exports are known, and both ports can meet on one bank. A safe rule on
+       shared bank buffers of depth 2 gives 2 exports in 3 cycles, and the B0
+       register stage then deadlocks the ports or loses an export.
+     - serious
+     - Each port has a 3-entry export queue after its west register. Ready
+       depends only on the queue count and the export on the pins, and B0
+       keeps one more entry free. Forwarding searches the queues.
+       ``WB_DEPTH`` is chosen among the depths at which the rate holds in A0
+       and B0.
+     - bank pipeline model, ``test=bank_conflict`` and ``test=workload``,
+       each in A0 and B0
+     - planned
+   * - R2
+     - Positions live in P0 and P1, which primitive assembly reads in every
+       cycle. Exports sent kind by kind, 64 of each, take about 140 cycles
+       for 192 exports (1.37 per cycle).
+     - serious
+     - The rate of two per cycle is specified for exports interleaved by
+       vertex, and the kind-by-kind rate is given as a limit. The workload
+       uses the interleaved order.
+     - ``test=workload``, ``test=kind_by_kind``
+     - planned
+   * - R3
+     - The credit round trip takes 4 cycles at its minimum, so 4 head-buffer
+       entries only just cover it. One added register on the link makes it
+       5, and back-to-back grants to one engine then bubble once in 5 cycles.
+     - minor
+     - Each head buffer has 6 entries.
+     - ``test=grant_burst``
+     - planned
+   * - R4
+     - An AHB address phase in the first cycle after ``fab_rst_n`` rises
+       meets a register file still held by a reset synchronizer, and the
+       write is dropped with an OKAY response. A read issued just after a
+       core reset is dropped by a read port that has no ready.
+     - serious
+     - ``fab_rst_n`` is used directly as the synchronous bus reset. The read
+       ports and the release port have a registered ready that is low only
+       in reset, and every ready of a domain stays low until its logic has
+       left reset.
+     - ``test=core_reset``, ``test=fab_reset``
+     - planned
+   * - R5
+     - A fabric reset during a control handshake changes the held data while
+       the core samples it, and the core can keep a mix of old and default
+       bits. After a core reset alone the core's value depends on a race of a
+       few nanoseconds.
+     - serious
+     - Control crosses from a transfer register without reset, loaded only
+       between handshakes and sent again whenever either domain leaves
+       reset. The core keeps its reset defaults until that transfer
+       completes.
+     - ``test=core_reset``, ``test=fab_reset``
+     - planned
+   * - R6
+     - A vertex count of 300 against a credit of 256 passes the A0 check and
+       wraps the credit. A release of 100 after a core reset alone raises a
+       credit of 512 to 612, and a later grant overwrites slots that are not
+       yet consumed.
+     - serious
+     - A count above 256 is granted as 256 and sets a sticky error. A
+       release saturates the credit at 512 and sets a sticky error. The
+       primitive distributor is reset with the core domain.
+     - ``test=illegal``, ``test=space_wrap``, grant protocol model
+     - planned
+   * - R7
+     - Synchronous resets act 2 to 3 core cycles after the pin falls, and
+       exports accepted in that window are lost without the specification
+       saying so.
+     - minor
+     - The cycles at which each reset takes effect and ends are specified in
+       Ports and registers, section 3.8.
+     - ``test=core_reset``, ``test=fab_reset``
+     - planned
+   * - R8
+     - The locked cell ceilings are twice the estimates, so synthesized
+       netlists of 78,000 slice cells and 42,000 top cells pass the size
+       check.
+     - serious as reported, no change
+     - None to the locked ceiling, which only catches a runaway synthesis.
+       The estimates are placed counts and are held by the project's own
+       figures against 26,000, 14,000 and 222,000. ``WB_DEPTH`` is set from
+       the first placement.
+     - placement check of a full run (placed cell counts)
+     - planned
+   * - R9
+     - The slice budgets left out the offset between the top's clock tree and
+       the slices' trees. A slice whose registers clock 85 ps after the
+       band's misses hold at FF on inputs padded only for a zero minimum
+       delay.
+     - serious
+     - The top's tree brings each slice's register mean within 30 ps of the
+       band's, and the slice budgets carry 30 ps in their maximum and minimum
+       delays.
+     - flat timing script at SS and FF in both modes
+     - planned
+   * - R10
+     - The stock tap placement skips rows shorter than 14 um beside a macro.
+       The channels of at most 12 um and the 5 um port-buffer strips then
+       hold many cells with no tap within the kit's distance, and the
+       placement check fails.
+     - serious
+     - The flow places taps by its own script in every row segment of the
+       channels and strips.
+     - ``signoff run --early`` at every level, placement check of a full run
+     - planned
+   * - R11
+     - An export-rate goal of 1.96 lets a slice drop one export in fifty,
+       where two per cycle are required.
+     - minor
+     - The goal is 2.0, measured over the steady-state window of Ports and
+       registers, section 3.7.
+     - ``test=workload`` in A0 and B0
+     - planned
+   * - R12
+     - A grant-loop budget of 80% of the period leaves 0.200 ns of slack
+       after uncertainty, 17% of the period, short of the 20% kept for
+       ECO 1.
+     - minor
+     - The budget is a setup slack of at least 0.235 ns at SS with 5% OCV in
+       A0.
+     - grant-loop paths in the timing reports at placement and sign-off
+     - planned
