@@ -199,10 +199,12 @@ error, the lower-numbered engine is granted first.
 The primitive distributor pops grant records in grant order over ``pd_gol_*``.
 ``pd_gol_valid`` is low while the list is empty and while the top is in reset.
 It returns vertex space with ``pd_rel_*``. ``pd_rel_ready`` is registered and
-is low only while the top is in reset. A release adds its count to the engine's
-credit from the next cycle on. A grant and a release for one engine in the same
-cycle are both applied: the room check of that cycle uses the credit before
-either.
+is low only while the top is in reset. A release taken in cycle *n* is
+registered at the port and reaches the engine's credit at edge *n+1*, so the
+room check uses it from cycle *n+2* on. When a release reaches the credit in
+the same cycle as a grant to that engine, both are applied: the room check of
+that cycle uses the credit before either, the release is added and the sum is
+held at 512, and then the grant's count is subtracted.
 
 3.3 Exports
 -----------
@@ -272,7 +274,7 @@ The outcomes below apply where two requests meet on one slot, bank or resource.
    bank read in every cycle                    writes to that bank wait, and export ready can
                                                fall; reads are never delayed
    grant and release for one engine, one       both applied; room is checked on the credit
-   cycle                                       before either
+   cycle                                       before either (3.2)
    grant-order list full                       no grant while it holds 32 records, even in a
                                                cycle in which it is popped
    two heads with next_seq                     lower-numbered engine first
