@@ -26,8 +26,8 @@ package export_pkg;
   localparam int BANK_ROWS    = 256;
   localparam int READ_LATENCY = 5;
 
-  // write-buffer entries per bank; the sizing parameter of the slice
-  localparam int WB_DEPTH     = 2;
+  // write-buffer entries per bank, set from the first placement
+  localparam int WB_DEPTH     = 4;
 
   // export kinds
   localparam logic [KIND_W-1:0] KIND_POS   = 2'd0;

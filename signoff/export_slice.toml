@@ -22,3 +22,47 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+# Slice port budgets: the top's budget plus its port buffer and wire (45 ps
+# at SS, 15 ps at FF), with the 30 ps offset between the top's clock tree and
+# the slice's carried in both directions. The seq_ link leaves the top 530 ps
+# for its register, repeaters over 450 um of M7 and the offset.
+[[timing.port]]
+name = "se_*"
+modes = ["func"]
+input_ns = [-0.015, 0.545]
+output_ns = [-0.015, 0.545]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "pa_*"
+modes = ["func"]
+input_ns = [-0.015, 0.665]
+output_ns = [-0.015, 0.665]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "seq_*"
+modes = ["func"]
+input_ns = [-0.030, 0.560]
+output_ns = [-0.030, 0.560]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [-0.030, 0.560]
+output_ns = [-0.030, 0.560]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "core_*"
+modes = ["func"]
+input_ns = [-0.030, 0.560]
+output_ns = [-0.030, 0.560]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

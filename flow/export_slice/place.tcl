@@ -1,0 +1,57 @@
+# ==============================================================================
+# place.tcl: placement, scan stitching and first timing
+# ==============================================================================
+
+read_db $::env(BUILD_DIR)/2_floorplan.odb
+source $::env(FLOW_DIR)/setup.tcl
+read_sdc $::env(SDC_FILE)
+
+set_routing_layers -signal M2-$::env(SLICE_TOP_LAYER) -clock M2-$::env(SLICE_TOP_LAYER)
+
+set seed $::env(SLICE_SEED)
+set density 0.60
+
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+buffer_ports
+
+# ------------------------------------------------------------------------------
+# First global placement
+# ------------------------------------------------------------------------------
+global_placement -timing_driven -density $density -random_seed $seed
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+# Two chains in core_clk, stitched by location in stripes of 10 um.
+stitch_scan_chains scan_in scan_out $::env(SLICE_CHAINS) 10
+
+global_placement -incremental -timing_driven -density $density -random_seed $seed
+
+# ------------------------------------------------------------------------------
+# Repair and legalization
+# ------------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Timing at SS
+# ------------------------------------------------------------------------------
+estimate_parasitics -placement
+file mkdir $::env(BUILD_DIR)/reports
+set report $::env(BUILD_DIR)/reports/3_place_timing.rpt
+report_checks -path_delay max -group_path_count 10 -format short > $report
+report_checks -path_delay max -group_path_count 10 -format end >> $report
+report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -group_path_count 10 -format end >> $report
+report_wns -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+write_db $::env(BUILD_DIR)/3_place.odb
+write_def $::env(BUILD_DIR)/3_place.def
