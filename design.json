@@ -13,7 +13,12 @@
     "rtl/export_slice.sv",
     "rtl/sync_cell.sv",
     "rtl/reset_sync.sv",
+    "rtl/count_clamp.sv",
     "rtl/head_buffer.sv",
+    "rtl/sequence_match.sv",
+    "rtl/partial_adder.sv",
+    "rtl/split_adder.sv",
+    "rtl/credit_arithmetic.sv",
     "rtl/grant_sequencer.sv",
     "rtl/grant_order_list.sv",
     "rtl/control_crossing.sv",
@@ -50,6 +55,7 @@
     "top": "export_unit_tb",
     "files": [
       "tb/export_ref_pkg.sv",
+      "tb/export_agent_pkg.sv",
       "tb/export_unit_tb.sv"
     ],
     "inc": [],
@@ -67,7 +73,8 @@
       "+test=core_reset",
       "+test=fab_reset",
       "+test=registers"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/export_ref_pkg.sv",
@@ -75,6 +82,9 @@
     {
       "name": "fakeram_256x128",
       "model": "tb/fakeram_256x128.v"
+    },
+    {
+      "name": "export_slice"
     }
   ],
   "platform": "asap7",

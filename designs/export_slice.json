@@ -30,7 +30,12 @@
     "files": [
       "rtl/sync_cell.sv",
       "rtl/reset_sync.sv",
+      "rtl/count_clamp.sv",
       "rtl/head_buffer.sv",
+      "rtl/sequence_match.sv",
+      "rtl/partial_adder.sv",
+      "rtl/split_adder.sv",
+      "rtl/credit_arithmetic.sv",
       "rtl/grant_sequencer.sv",
       "rtl/grant_order_list.sv",
       "rtl/control_crossing.sv",
@@ -38,6 +43,7 @@
       "rtl/register_file.sv",
       "rtl/export_unit.sv",
       "tb/export_ref_pkg.sv",
+      "tb/export_agent_pkg.sv",
       "tb/export_unit_tb.sv"
     ],
     "inc": [],
@@ -56,7 +62,8 @@
       "+test=fab_reset",
       "+test=registers"
     ],
-    "instance": "dut.u_slice0"
+    "instance": "dut.u_slice0",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/export_ref_pkg.sv",

@@ -92,6 +92,7 @@ module export_unit
   logic [ENGINES-1:0]                head_valid;
   logic [ENGINES-1:0][SEQ_W-1:0]     head_seq;
   logic [ENGINES-1:0][COUNT_W-1:0]   head_count;
+  logic [ENGINES-1:0][CREDIT_W-1:0]  head_spare;
   logic [ENGINES-1:0]                head_over;
   logic [ENGINES-1:0][COUNT_W-1:0]   head_prim_count;
   logic [ENGINES-1:0]                second_valid;
@@ -546,6 +547,7 @@ module export_unit
       .head_valid      (head_valid[e]),
       .head_seq        (head_seq[e]),
       .head_count      (head_count[e]),
+      .head_spare      (head_spare[e]),
       .head_over       (head_over[e]),
       .head_prim_count (head_prim_count[e]),
       .second_valid    (second_valid[e]),
@@ -564,6 +566,7 @@ module export_unit
     .head_valid         (head_valid),
     .head_seq           (head_seq),
     .head_count         (head_count),
+    .head_spare         (head_spare),
     .head_over          (head_over),
     .head_prim_count    (head_prim_count),
     .second_valid       (second_valid),

@@ -15,6 +15,7 @@ module grant_sequencer
   input  logic [ENGINES-1:0]                head_valid,
   input  logic [ENGINES-1:0][SEQ_W-1:0]     head_seq,
   input  logic [ENGINES-1:0][COUNT_W-1:0]   head_count,
+  input  logic [ENGINES-1:0][CREDIT_W-1:0]  head_spare,
   input  logic [ENGINES-1:0]                head_over,
   input  logic [ENGINES-1:0][COUNT_W-1:0]   head_prim_count,
   input  logic [ENGINES-1:0]                second_valid,
@@ -53,6 +54,7 @@ module grant_sequencer
   localparam logic [CREDIT_W-1:0] ROOM_MIN    = CREDIT_W'(MAX_COUNT);
 
   logic [SEQ_W-1:0]                next_seq_plus;
+  logic [SEQ_W-1:0]                next_seq_step;
   logic [ENGINES-1:0]              match;
   logic [ENGINES-1:0]              match_next;
   logic [ENGINES-1:0]              hold_match;
@@ -60,14 +62,17 @@ module grant_sequencer
   logic [ENGINES-1:0]              pop_match;
   logic [ENGINES-1:0][CREDIT_W-1:0] credit;
   logic [ENGINES-1:0][CREDIT_W-1:0] credit_next;
+  logic [ENGINES-1:0][CREDIT_W-1:0] headroom;
+  logic [ENGINES-1:0][CREDIT_W-1:0] headroom_next;
   logic [ENGINES-1:0][SLOT_W-1:0]  base;
   logic [ENGINES-1:0]              room;
+  logic [ENGINES-1:0]              lowest_match;
   logic [ENGINES-1:0]              eligible;
   logic [ENGINES-1:0]              grant;
   logic                            grant_any;
   logic                            release_fire;
   logic [ENGINES-1:0]              release_hit;
-  logic [RELEASE_W-1:0]            release_count;
+  logic [ENGINES-1:0][RELEASE_W-1:0] release_count;
   logic [ENGINES-1:0]              release_over;
 
   // ---------------------------------------------------------------------------
@@ -82,16 +87,18 @@ module grant_sequencer
   // ---------------------------------------------------------------------------
   // Grant select
   // ---------------------------------------------------------------------------
-  // match is registered, so the loop is an AND of registered terms, a
-  // lowest-engine priority and the one-hot selects below.
-  assign eligible  = match & room & ~engine_hold & {ENGINES{grant_enable && !list_full}};
-  assign grant_any = |eligible;
-
+  // match is registered, and only the lowest engine that holds next_seq may
+  // be granted, so the selects of the record and of the state come from
+  // registers and the grant itself is an AND of registered terms.
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
-      grant[e] = eligible[e] && !(|(eligible & ENGINES'((1 << e) - 1)));
+      lowest_match[e] = match[e] && !(|(match & ENGINES'((1 << e) - 1)));
     end
   end
+
+  assign eligible  = lowest_match & room & ~engine_hold & {ENGINES{grant_enable && !list_full}};
+  assign grant     = eligible;
+  assign grant_any = |eligible;
 
   assign pop = grant;
 
@@ -101,11 +108,22 @@ module grant_sequencer
   // Three cases are compared on registers and the grant picks one: nothing
   // granted, another engine granted (next_seq moves on), or this engine
   // granted (its second entry becomes the head).
+  for (genvar e = 0; e < ENGINES; e++) begin : g_match
+    sequence_match u_match (
+      .head_valid    (head_valid[e]),
+      .head_seq      (head_seq[e]),
+      .second_valid  (second_valid[e]),
+      .second_seq    (second_seq[e]),
+      .next_seq      (next_seq),
+      .next_seq_plus (next_seq_plus),
+      .hold_match    (hold_match[e]),
+      .shift_match   (shift_match[e]),
+      .pop_match     (pop_match[e])
+    );
+  end
+
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
-      hold_match[e]  = head_valid[e] && (head_seq[e] == next_seq);
-      shift_match[e] = head_valid[e] && (head_seq[e] == next_seq_plus);
-      pop_match[e]   = second_valid[e] && (second_seq[e] == next_seq_plus);
       if (!grant_any) begin
         match_next[e] = hold_match[e];
       end
@@ -138,41 +156,87 @@ module grant_sequencer
     end
   end
 
+  // One copy of the count for each engine keeps the fan-out off the adders.
   always_ff @(posedge clk) begin
     if (release_fire) begin
-      release_count <= rel_count;
+      for (int e = 0; e < ENGINES; e++) begin
+        release_count[e] <= rel_count;
+      end
     end
   end
 
   // ---------------------------------------------------------------------------
   // Credit update
   // ---------------------------------------------------------------------------
-  // Both outcomes of the grant are formed before the grant is known. A release
-  // that overflows saturates first, then the grant is taken from 512.
-  always_comb begin
-    logic [CREDIT_W:0]   release_sum;
-    logic [CREDIT_W-1:0] credit_less;
-    logic [CREDIT_W-1:0] keep_value;
-    logic [CREDIT_W-1:0] grant_value;
-    for (int e = 0; e < ENGINES; e++) begin
-      release_sum     = {1'b0, credit[e]} + {1'b0, release_count};
-      release_over[e] = release_hit[e] && (release_sum > {1'b0, CREDIT_FULL});
-      credit_less     = credit[e] - CREDIT_W'(head_count[e]);
+  // Every outcome is formed straight from registers, each with one adder, and
+  // the late grant only selects among them. A release that overflows
+  // saturates first, then the grant is taken from 512. The headroom register
+  // holds 512 less the credit, so the overflow test compares two registers.
+  for (genvar e = 0; e < ENGINES; e++) begin : g_credit
+    logic                over;
+    logic [CREDIT_W-1:0] credit_release;
+    logic [CREDIT_W-1:0] credit_grant;
+    logic [CREDIT_W-1:0] credit_grant_release;
+    logic [CREDIT_W-1:0] headroom_release;
+    logic [CREDIT_W-1:0] headroom_grant;
+    logic [CREDIT_W-1:0] headroom_grant_release;
+    logic [CREDIT_W-1:0] credit_keep;
+    logic [CREDIT_W-1:0] credit_take;
+    logic [CREDIT_W-1:0] headroom_keep;
+    logic [CREDIT_W-1:0] headroom_take;
+
+    credit_arithmetic u_arithmetic (
+      .credit                 (credit[e]),
+      .headroom               (headroom[e]),
+      .count                  (head_count[e]),
+      .release_count          (release_count[e]),
+      .release_over           (over),
+      .credit_release         (credit_release),
+      .credit_grant           (credit_grant),
+      .credit_grant_release   (credit_grant_release),
+      .headroom_release       (headroom_release),
+      .headroom_grant         (headroom_grant),
+      .headroom_grant_release (headroom_grant_release)
+    );
+
+    assign release_over[e] = release_hit[e] && over;
+
+    always_comb begin
       if (!release_hit[e]) begin
-        keep_value  = credit[e];
-        grant_value = credit_less;
+        credit_keep   = credit[e];
+        credit_take   = credit_grant;
+        headroom_keep = headroom[e];
+        headroom_take = headroom_grant;
       end
-      else if (release_over[e]) begin
-        keep_value  = CREDIT_FULL;
-        grant_value = CREDIT_FULL - CREDIT_W'(head_count[e]);
+      else if (over) begin
+        credit_keep   = CREDIT_FULL;
+        credit_take   = head_spare[e];
+        headroom_keep = '0;
+        headroom_take = CREDIT_W'(head_count[e]);
       end
       else begin
-        keep_value  = release_sum[CREDIT_W-1:0];
-        grant_value = credit_less + release_count;
+        credit_keep   = credit_release;
+        credit_take   = credit_grant_release;
+        headroom_keep = headroom_release;
+        headroom_take = headroom_grant_release;
       end
-      credit_next[e] = grant[e] ? grant_value : keep_value;
     end
+
+    assign credit_next[e]   = grant[e] ? credit_take : credit_keep;
+    assign headroom_next[e] = grant[e] ? headroom_take : headroom_keep;
   end
+
+  // The increment sits in a kept module, so that synthesis cannot fold the
+  // late grant into its carry chain.
+  partial_adder #(
+    .WIDTH (SEQ_W)
+  ) u_next_seq_step (
+    .a         (next_seq_plus),
+    .b         ('0),
+    .carry_in  (1'b1),
+    .sum       (next_seq_step),
+    .carry_out ()
+  );
 
   // ---------------------------------------------------------------------------
   // Grant record
@@ -184,10 +248,10 @@ module grant_sequencer
     record_vtx_count  = '0;
     record_prim_count = '0;
     for (int e = 0; e < ENGINES; e++) begin
-      record_engine     = record_engine | (grant[e] ? ENGINE_W'(e) : '0);
-      record_base       = record_base | (grant[e] ? base[e] : '0);
-      record_vtx_count  = record_vtx_count | (grant[e] ? head_count[e] : '0);
-      record_prim_count = record_prim_count | (grant[e] ? head_prim_count[e] : '0);
+      record_engine     = record_engine | (lowest_match[e] ? ENGINE_W'(e) : '0);
+      record_base       = record_base | (lowest_match[e] ? base[e] : '0);
+      record_vtx_count  = record_vtx_count | (lowest_match[e] ? head_count[e] : '0);
+      record_prim_count = record_prim_count | (lowest_match[e] ? head_prim_count[e] : '0);
     end
   end
 
@@ -203,6 +267,7 @@ module grant_sequencer
       next_seq_plus      <= SEQ_W'(1);
       match              <= '0;
       credit             <= {ENGINES{CREDIT_FULL}};
+      headroom           <= '0;
       base               <= '0;
       gnt_valid          <= '0;
       grant_total        <= '0;
@@ -212,8 +277,10 @@ module grant_sequencer
     else begin
       if (grant_any) begin
         next_seq      <= next_seq_plus;
-        next_seq_plus <= next_seq_plus + 1'b1;
-        grant_total   <= grant_total + 1'b1;
+        next_seq_plus <= next_seq_step;
+      end
+      if (|gnt_valid) begin
+        grant_total <= grant_total + 1'b1;
       end
       for (int e = 0; e < ENGINES; e++) begin
         if (grant[e]) begin
@@ -222,16 +289,19 @@ module grant_sequencer
       end
       match              <= match_next;
       credit             <= credit_next;
+      headroom           <= headroom_next;
       gnt_valid          <= grant;
       count_over_event   <= |(grant & head_over);
       release_over_event <= |release_over;
     end
   end
 
-  // grant fields to the slices
+  // Grant fields to the slices are loaded whenever the engine holds next_seq,
+  // which keeps the late grant off their enables. The slices read them only
+  // with gnt_valid.
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENGINES; e++) begin
-      if (grant[e]) begin
+      if (lowest_match[e]) begin
         gnt_seq[e]   <= next_seq;
         gnt_base[e]  <= base[e];
         gnt_count[e] <= head_count[e];
@@ -248,6 +318,7 @@ module grant_sequencer
       assert ((grant & ~head_valid) == '0);
       for (int e = 0; e < ENGINES; e++) begin
         assert (credit[e] <= CREDIT_FULL);
+        assert (credit[e] + headroom[e] == CREDIT_FULL);
         assert (!grant[e] || (credit[e] >= CREDIT_W'(head_count[e])));
       end
     end

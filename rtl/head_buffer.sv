@@ -19,8 +19,9 @@ module head_buffer
   input  logic               pop,
   output logic               head_valid,
   output logic [SEQ_W-1:0]   head_seq,
-  output logic [COUNT_W-1:0] head_count,
-  output logic               head_over,
+  output logic [COUNT_W-1:0]  head_count,
+  output logic [CREDIT_W-1:0] head_spare,
+  output logic                head_over,
   output logic [COUNT_W-1:0] head_prim_count,
   output logic               second_valid,
   output logic [SEQ_W-1:0]   second_seq
@@ -31,7 +32,6 @@ module head_buffer
   typedef struct packed {
     logic [SEQ_W-1:0]   seq;
     logic [COUNT_W-1:0] count;
-    logic               over;
     logic [COUNT_W-1:0] prim_count;
   } entry_t;
 
@@ -45,14 +45,20 @@ module head_buffer
   logic [DEPTH-1:0]   write_select;
   logic [DEPTH-1:0]   occupied;
   logic [DEPTH-1:0]   entry_clk;
+  logic               head_over_now;
+  logic               second_over_now;
+  logic [COUNT_W-1:0] head_clamped;
+  logic [COUNT_W-1:0] second_clamped;
+  logic [CREDIT_W-1:0] head_spare_now;
+  logic [CREDIT_W-1:0] second_spare_now;
 
   // ---------------------------------------------------------------------------
-  // Count clamp
+  // Capture
   // ---------------------------------------------------------------------------
-  // The count is clamped on capture, so the grant loop reads a legal count.
+  // Requests from the far slices arrive late in the cycle, so they are stored
+  // as received and clamped on the way out.
   assign incoming.seq        = req_seq;
-  assign incoming.over       = req_vtx_count > COUNT_W'(MAX_COUNT);
-  assign incoming.count      = incoming.over ? COUNT_W'(MAX_COUNT) : req_vtx_count;
+  assign incoming.count      = req_vtx_count;
   assign incoming.prim_count = req_prim_count;
 
   // ---------------------------------------------------------------------------
@@ -116,11 +122,37 @@ module head_buffer
 
   assign head_valid      = |(occupied & read_ptr);
   assign head_seq        = head.seq;
-  assign head_count      = head.count;
-  assign head_over       = head.over;
   assign head_prim_count = head.prim_count;
   assign second_valid    = |(occupied & second_ptr);
   assign second_seq      = second.seq;
+
+  // ---------------------------------------------------------------------------
+  // Clamped head count
+  // ---------------------------------------------------------------------------
+  // The count of the entry that heads the buffer after this edge is clamped
+  // and registered, with 512 less it, so the grant loop's credit arithmetic
+  // starts from flops. It is reloaded in every cycle and agrees with the
+  // registered match flag, which is formed from the same entry. Both
+  // candidates are clamped before the late pop selects one.
+  count_clamp u_head_clamp (
+    .count   (head.count),
+    .over    (head_over_now),
+    .clamped (head_clamped),
+    .spare   (head_spare_now)
+  );
+
+  count_clamp u_second_clamp (
+    .count   (second.count),
+    .over    (second_over_now),
+    .clamped (second_clamped),
+    .spare   (second_spare_now)
+  );
+
+  always_ff @(posedge clk) begin
+    head_count <= pop ? second_clamped : head_clamped;
+    head_spare <= pop ? second_spare_now : head_spare_now;
+    head_over  <= pop ? second_over_now : head_over_now;
+  end
 
   // ---------------------------------------------------------------------------
   // Checks
