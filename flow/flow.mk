@@ -136,11 +136,13 @@ SLICE_VIEW_SOURCE ?= 3_place
 $(SLICE)/stamps/views: $(SLICE)/$(SLICE_VIEW_SOURCE).odb $(SLICE_FLOW)/views.tcl $(SLICE_COMMON) $(SLICE_SDC) FORCE
 	$(call stamp,$(SLICE_VIEW_SOURCE))
 
-$(SLICE)/views/export_slice.lef $(SLICE)/views/export_slice_SS.lib $(SLICE)/views/export_slice_FF.lib &: $(SLICE)/stamps/views
+$(SLICE)/views/export_slice.lef $(SLICE)/views/export_slice_SS.lib $(SLICE)/views/export_slice_TT.lib \
+$(SLICE)/views/export_slice_FF.lib &: $(SLICE)/stamps/views
 	@mkdir -p $(SLICE)/views
 	sed '/set_driving_cell/d' $(SLICE_SDC) > $(SLICE)/views/export_slice_views.sdc
 	$(call run_stage,$(SLICE),4_views_SS,env $(SLICE_ENV) VIEW_SOURCE=$(SLICE_VIEW_SOURCE) CORNER=SS $(PNR) $(SLICE_FLOW)/views.tcl)
 	$(call run_stage,$(SLICE),4_views_FF,env $(SLICE_ENV) VIEW_SOURCE=$(SLICE_VIEW_SOURCE) CORNER=FF $(PNR) $(SLICE_FLOW)/views.tcl)
+	$(call run_stage,$(SLICE),4_views_TT,env $(SLICE_ENV) VIEW_SOURCE=$(SLICE_VIEW_SOURCE) CORNER=TT $(PNR) $(SLICE_FLOW)/views.tcl)
 
 # Picture of the placed slice
 $(SLICE)/placed.png: $(SLICE)/3_place.def $(SLICE_FLOW)/image.tcl

@@ -29,7 +29,6 @@ reason = "scan chains are stitched after the first global placement"
 # for its register, repeaters over 450 um of M7 and the offset.
 [[timing.port]]
 name = "se_*"
-modes = ["func"]
 input_ns = [-0.015, 0.545]
 output_ns = [-0.015, 0.545]
 driver = "BUFx4_ASAP7_75t_R"
@@ -37,7 +36,6 @@ load_ff = 5.0
 
 [[timing.port]]
 name = "pa_*"
-modes = ["func"]
 input_ns = [-0.015, 0.665]
 output_ns = [-0.015, 0.665]
 driver = "BUFx4_ASAP7_75t_R"
@@ -45,7 +43,6 @@ load_ff = 5.0
 
 [[timing.port]]
 name = "seq_*"
-modes = ["func"]
 input_ns = [-0.030, 0.560]
 output_ns = [-0.030, 0.560]
 driver = "BUFx4_ASAP7_75t_R"
@@ -53,7 +50,6 @@ load_ff = 5.0
 
 [[timing.port]]
 name = "scan_*"
-modes = ["func"]
 input_ns = [-0.030, 0.560]
 output_ns = [-0.030, 0.560]
 driver = "BUFx4_ASAP7_75t_R"
@@ -61,7 +57,6 @@ load_ff = 5.0
 
 [[timing.port]]
 name = "core_*"
-modes = ["func"]
 input_ns = [-0.030, 0.560]
 output_ns = [-0.030, 0.560]
 driver = "BUFx4_ASAP7_75t_R"
