@@ -16,6 +16,7 @@ module credit_arithmetic
   output logic [CREDIT_W-1:0] credit_release,
   output logic [CREDIT_W-1:0] credit_grant,
   output logic [CREDIT_W-1:0] credit_grant_release,
+  output logic [CREDIT_W-1:0] credit_full_grant,
   output logic [CREDIT_W-1:0] headroom_release,
   output logic [CREDIT_W-1:0] headroom_grant,
   output logic [CREDIT_W-1:0] headroom_grant_release
@@ -79,6 +80,14 @@ module credit_arithmetic
     .c        (count_minus),
     .carry_in (1'b1),
     .sum      (credit_grant_release)
+  );
+
+  split_adder u_credit_full_grant (
+    .a        (CREDIT_W'(SLOTS)),
+    .b        (count_minus),
+    .c        ('0),
+    .carry_in (1'b1),
+    .sum      (credit_full_grant)
   );
 
   split_adder u_headroom_release (

@@ -92,7 +92,7 @@ module export_unit
   logic [ENGINES-1:0]                head_valid;
   logic [ENGINES-1:0][SEQ_W-1:0]     head_seq;
   logic [ENGINES-1:0][COUNT_W-1:0]   head_count;
-  logic [ENGINES-1:0][CREDIT_W-1:0]  head_spare;
+  logic [ENGINES-1:0][COUNT_W-1:0]   head_record_count;
   logic [ENGINES-1:0]                head_over;
   logic [ENGINES-1:0][COUNT_W-1:0]   head_prim_count;
   logic [ENGINES-1:0]                second_valid;
@@ -535,23 +535,23 @@ module export_unit
   // ---------------------------------------------------------------------------
   for (genvar e = 0; e < ENGINES; e++) begin : g_head
     head_buffer u_head (
-      .clk             (core_clk),
-      .rst_n           (core_rst_sync_n),
-      .scan_en         (scan_en),
-      .req_valid       (seq_req_valid[e]),
-      .req_seq         (seq_req_seq[e]),
-      .req_vtx_count   (seq_req_vtx_count[e]),
-      .req_prim_count  (seq_req_prim_count[e]),
-      .req_credit      (seq_req_credit[e]),
-      .pop             (pop[e]),
-      .head_valid      (head_valid[e]),
-      .head_seq        (head_seq[e]),
-      .head_count      (head_count[e]),
-      .head_spare      (head_spare[e]),
-      .head_over       (head_over[e]),
-      .head_prim_count (head_prim_count[e]),
-      .second_valid    (second_valid[e]),
-      .second_seq      (second_seq[e])
+      .clk               (core_clk),
+      .rst_n             (core_rst_sync_n),
+      .scan_en           (scan_en),
+      .req_valid         (seq_req_valid[e]),
+      .req_seq           (seq_req_seq[e]),
+      .req_vtx_count     (seq_req_vtx_count[e]),
+      .req_prim_count    (seq_req_prim_count[e]),
+      .req_credit        (seq_req_credit[e]),
+      .pop               (pop[e]),
+      .head_valid        (head_valid[e]),
+      .head_seq          (head_seq[e]),
+      .head_count        (head_count[e]),
+      .head_record_count (head_record_count[e]),
+      .head_over         (head_over[e]),
+      .head_prim_count   (head_prim_count[e]),
+      .second_valid      (second_valid[e]),
+      .second_seq        (second_seq[e])
     );
   end
 
@@ -566,7 +566,7 @@ module export_unit
     .head_valid         (head_valid),
     .head_seq           (head_seq),
     .head_count         (head_count),
-    .head_spare         (head_spare),
+    .head_record_count  (head_record_count),
     .head_over          (head_over),
     .head_prim_count    (head_prim_count),
     .second_valid       (second_valid),

@@ -15,7 +15,7 @@ module grant_sequencer
   input  logic [ENGINES-1:0]                head_valid,
   input  logic [ENGINES-1:0][SEQ_W-1:0]     head_seq,
   input  logic [ENGINES-1:0][COUNT_W-1:0]   head_count,
-  input  logic [ENGINES-1:0][CREDIT_W-1:0]  head_spare,
+  input  logic [ENGINES-1:0][COUNT_W-1:0]   head_record_count,
   input  logic [ENGINES-1:0]                head_over,
   input  logic [ENGINES-1:0][COUNT_W-1:0]   head_prim_count,
   input  logic [ENGINES-1:0]                second_valid,
@@ -177,6 +177,7 @@ module grant_sequencer
     logic [CREDIT_W-1:0] credit_release;
     logic [CREDIT_W-1:0] credit_grant;
     logic [CREDIT_W-1:0] credit_grant_release;
+    logic [CREDIT_W-1:0] credit_full_grant;
     logic [CREDIT_W-1:0] headroom_release;
     logic [CREDIT_W-1:0] headroom_grant;
     logic [CREDIT_W-1:0] headroom_grant_release;
@@ -194,6 +195,7 @@ module grant_sequencer
       .credit_release         (credit_release),
       .credit_grant           (credit_grant),
       .credit_grant_release   (credit_grant_release),
+      .credit_full_grant      (credit_full_grant),
       .headroom_release       (headroom_release),
       .headroom_grant         (headroom_grant),
       .headroom_grant_release (headroom_grant_release)
@@ -210,7 +212,7 @@ module grant_sequencer
       end
       else if (over) begin
         credit_keep   = CREDIT_FULL;
-        credit_take   = head_spare[e];
+        credit_take   = credit_full_grant;
         headroom_keep = '0;
         headroom_take = CREDIT_W'(head_count[e]);
       end
@@ -250,7 +252,7 @@ module grant_sequencer
     for (int e = 0; e < ENGINES; e++) begin
       record_engine     = record_engine | (lowest_match[e] ? ENGINE_W'(e) : '0);
       record_base       = record_base | (lowest_match[e] ? base[e] : '0);
-      record_vtx_count  = record_vtx_count | (lowest_match[e] ? head_count[e] : '0);
+      record_vtx_count  = record_vtx_count | (lowest_match[e] ? head_record_count[e] : '0);
       record_prim_count = record_prim_count | (lowest_match[e] ? head_prim_count[e] : '0);
     end
   end
@@ -284,7 +286,7 @@ module grant_sequencer
       end
       for (int e = 0; e < ENGINES; e++) begin
         if (grant[e]) begin
-          base[e] <= base[e] + SLOT_W'(head_count[e]);
+          base[e] <= base[e] + SLOT_W'(head_record_count[e]);
         end
       end
       match              <= match_next;
@@ -304,7 +306,7 @@ module grant_sequencer
       if (lowest_match[e]) begin
         gnt_seq[e]   <= next_seq;
         gnt_base[e]  <= base[e];
-        gnt_count[e] <= head_count[e];
+        gnt_count[e] <= head_record_count[e];
       end
     end
   end

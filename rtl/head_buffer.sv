@@ -20,7 +20,7 @@ module head_buffer
   output logic               head_valid,
   output logic [SEQ_W-1:0]   head_seq,
   output logic [COUNT_W-1:0]  head_count,
-  output logic [CREDIT_W-1:0] head_spare,
+  output logic [COUNT_W-1:0]  head_record_count,
   output logic                head_over,
   output logic [COUNT_W-1:0] head_prim_count,
   output logic               second_valid,
@@ -49,8 +49,6 @@ module head_buffer
   logic               second_over_now;
   logic [COUNT_W-1:0] head_clamped;
   logic [COUNT_W-1:0] second_clamped;
-  logic [CREDIT_W-1:0] head_spare_now;
-  logic [CREDIT_W-1:0] second_spare_now;
 
   // ---------------------------------------------------------------------------
   // Capture
@@ -130,28 +128,26 @@ module head_buffer
   // Clamped head count
   // ---------------------------------------------------------------------------
   // The count of the entry that heads the buffer after this edge is clamped
-  // and registered, with 512 less it, so the grant loop's credit arithmetic
-  // starts from flops. It is reloaded in every cycle and agrees with the
+  // and registered, so the grant loop's credit arithmetic starts from flops. It is reloaded in every cycle and agrees with the
   // registered match flag, which is formed from the same entry. Both
-  // candidates are clamped before the late pop selects one.
+  // candidates are clamped before the late pop selects one. A second copy
+  // feeds the record and the base, so the adders see a light load.
   count_clamp u_head_clamp (
     .count   (head.count),
     .over    (head_over_now),
-    .clamped (head_clamped),
-    .spare   (head_spare_now)
+    .clamped (head_clamped)
   );
 
   count_clamp u_second_clamp (
     .count   (second.count),
     .over    (second_over_now),
-    .clamped (second_clamped),
-    .spare   (second_spare_now)
+    .clamped (second_clamped)
   );
 
   always_ff @(posedge clk) begin
-    head_count <= pop ? second_clamped : head_clamped;
-    head_spare <= pop ? second_spare_now : head_spare_now;
-    head_over  <= pop ? second_over_now : head_over_now;
+    head_count        <= pop ? second_clamped : head_clamped;
+    head_record_count <= pop ? second_clamped : head_clamped;
+    head_over         <= pop ? second_over_now : head_over_now;
   end
 
   // ---------------------------------------------------------------------------
