@@ -148,3 +148,137 @@ proc stitch_scan_chains {in_port out_port chains stripe} {
         puts "stitch_scan_chains: chain $chain has [llength $ordered] flops"
     }
 }
+
+# ------------------------------------------------------------------------------
+# Constraint checks
+# ------------------------------------------------------------------------------
+# read_sdc and check_setup only warn, so their output is read back and the
+# stage stops on a query that finds nothing or an unconstrained endpoint.
+proc read_checked_sdc {file} {
+    tee -variable output [list read_sdc $file]
+    set misses [regexp -all -inline -line {^\[WARNING STA-[0-9]+\] .*(?:not found|does nothing).*$} $output]
+    if {[llength $misses]} {
+        error "constraints: [llength $misses] queries in $file match nothing, first: [lindex $misses 0]"
+    }
+}
+
+# Scan inputs are open until the chains are stitched, so this comes after.
+proc check_endpoints {file} {
+    tee -variable output {check_setup -unconstrained_endpoints -verbose}
+    # An asynchronous input is bounded by set_max_delay and has no clocked
+    # check, so check_setup lists its endpoint. One with a bounded path counts
+    # as constrained.
+    set open {}
+    foreach line [split $output "\n"] {
+        if {![regexp {^\s+(\S+)$} $line -> name]} {
+            continue
+        }
+        set endpoint [get_pins -quiet $name]
+        if {$endpoint eq ""} {
+            set endpoint [get_ports $name]
+        }
+        set bounded 0
+        foreach path [find_timing_paths -to $endpoint -path_delay max] {
+            if {[get_property $path slack] < 1e30} {
+                set bounded 1
+            }
+        }
+        if {!$bounded} {
+            lappend open $name
+        }
+    }
+    if {[llength $open]} {
+        error "constraints: [llength $open] unconstrained endpoints under $file, first: [lindex $open 0]"
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Macro checks
+# ------------------------------------------------------------------------------
+# Every macro must be placed inside the core, clear of the others, with each
+# signal pin centered on a track of its layer.
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set macros [lmap inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { set inst } else continue
+    }]
+
+    foreach inst $macros {
+        set name [$inst getName]
+        if {![$inst isPlaced]} {
+            error "macros: $name is not placed"
+        }
+
+        set box [$inst getBBox]
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+            || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            error "macros: $name is outside the core"
+        }
+
+        foreach other $macros {
+            set other_box [$other getBBox]
+            if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+                && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                error "macros: $name overlaps [$other getName]"
+            }
+        }
+
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            set mpins [$mterm getMPins]
+            if {[$mterm getSigType] in {POWER GROUND} || ![llength $mpins]} continue
+            set layer [[lindex [[lindex $mpins 0] getGeometry] 0] getTechLayer]
+            set grid [$block findTrackGrid $layer]
+            set pin_box [$iterm getBBox]
+            if {[$layer getDirection] eq "HORIZONTAL"} {
+                set center [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+                set patterns [lmap index [lsearch -all [lrepeat [$grid getNumGridPatternsY] 0] 0] {
+                    $grid getGridPatternY $index
+                }]
+            } else {
+                set center [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+                set patterns [lmap index [lsearch -all [lrepeat [$grid getNumGridPatternsX] 0] 0] {
+                    $grid getGridPatternX $index
+                }]
+            }
+            set on_track 0
+            foreach pattern $patterns {
+                lassign $pattern origin lines step
+                if {($center - $origin) % $step == 0} {
+                    set on_track 1
+                }
+            }
+            if {!$on_track} {
+                error "macros: pin $name/[$mterm getName] is off the [$layer getName] tracks"
+            }
+        }
+    }
+    puts "check_macros: [llength $macros] macros legal"
+}
+
+# ------------------------------------------------------------------------------
+# Supply checks
+# ------------------------------------------------------------------------------
+# Run after global_connect. Every power pin must be on VDD and every ground pin
+# on VSS.
+proc check_supplies {} {
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            switch [[$iterm getMTerm] getSigType] {
+                POWER   { set supply VDD }
+                GROUND  { set supply VSS }
+                default { continue }
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getName] ne $supply} {
+                lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $open]} {
+        error "supplies: [llength $open] supply pins off VDD and VSS, first: [lindex $open 0]"
+    }
+    puts "check_supplies: every supply pin connected"
+}

@@ -169,6 +169,56 @@ slice-check-bad:
 	  test $$status -eq 1 && grep -q "^FAIL orientation" $(SLICE)/logs/check_bad.log
 
 # ------------------------------------------------------------------------------
+# Placement on faulty inputs
+# ------------------------------------------------------------------------------
+# Each case runs the placement stage on a faulty copy of a good input, and
+# passes only if the stage stops with the expected message.
+# $(call expect_failure,DIR,COMMAND,MESSAGE)
+define expect_failure
+	@echo "$(notdir $(1)): $(1)/place.log"
+	@if $(2) > $(1)/place.log 2>&1; then echo "$(notdir $(1)): placement passed"; exit 1; fi
+	@grep -m 1 -e '$(3)' $(1)/place.log || { tail -n 5 $(1)/place.log; echo "$(notdir $(1)): no '$(3)'"; exit 1; }
+endef
+
+SLICE_FAULTS := $(SLICE)/faults
+SLICE_CASES  := unmatched_port open_outputs macro_outside no_power_rule
+SLICE_PLACE  := $(PNR) $(SLICE_FLOW)/place.tcl
+
+.PHONY: flow-check-faults slice-check-faults
+flow-check-faults: slice-check-faults top-check-faults
+
+slice-check-faults: $(SLICE)/2_floorplan.odb
+	@rm -rf $(SLICE_FAULTS)
+	@mkdir -p $(addprefix $(SLICE_FAULTS)/,$(SLICE_CASES))
+
+	@cp $< $(SLICE_FAULTS)/unmatched_port/
+	@cat $(SLICE_SDC) tests/cases/export_slice_unmatched_port.sdc > $(SLICE_FAULTS)/unmatched_port/func.sdc
+	$(call expect_failure,$(SLICE_FAULTS)/unmatched_port,env $(SLICE_ENV) BUILD_DIR=$(SLICE_FAULTS)/unmatched_port \
+	  SDC_FILE=$(SLICE_FAULTS)/unmatched_port/func.sdc $(SLICE_PLACE),queries in .* match nothing)
+
+	@cp $< $(SLICE_FAULTS)/open_outputs/
+	@sed -f tests/cases/export_slice_open_outputs.sed $(SLICE_SDC) > $(SLICE_FAULTS)/open_outputs/func.sdc
+	$(call expect_failure,$(SLICE_FAULTS)/open_outputs,env $(SLICE_ENV) BUILD_DIR=$(SLICE_FAULTS)/open_outputs \
+	  SDC_FILE=$(SLICE_FAULTS)/open_outputs/func.sdc $(SLICE_PLACE),unconstrained endpoints under)
+
+	@env GOOD_DB=$< BAD_DB=$(SLICE_FAULTS)/macro_outside/2_floorplan.odb \
+	  $(PNR) tests/cases/export_slice_macro_outside.tcl > $(SLICE_FAULTS)/macro_outside/fault.log 2>&1 \
+	  || { tail -n 5 $(SLICE_FAULTS)/macro_outside/fault.log; exit 1; }
+	$(call expect_failure,$(SLICE_FAULTS)/macro_outside,env $(SLICE_ENV) BUILD_DIR=$(SLICE_FAULTS)/macro_outside \
+	  $(SLICE_PLACE),is outside the core)
+
+	@env GOOD_DB=$< BAD_DB=$(SLICE_FAULTS)/no_power_rule/2_floorplan.odb \
+	  $(PNR) tests/cases/export_slice_no_power_rule.tcl > $(SLICE_FAULTS)/no_power_rule/fault.log 2>&1 \
+	  || { tail -n 5 $(SLICE_FAULTS)/no_power_rule/fault.log; exit 1; }
+	$(call expect_failure,$(SLICE_FAULTS)/no_power_rule,env $(SLICE_ENV) BUILD_DIR=$(SLICE_FAULTS)/no_power_rule \
+	  $(SLICE_PLACE),supply pins off VDD and VSS)
+
+# ------------------------------------------------------------------------------
 # Top
 # ------------------------------------------------------------------------------
 include flow/top.mk
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+include tools/equiv.mk

@@ -86,3 +86,18 @@ $(TOP)/placed.png: $(TOP)/3_place.def $(TOP_FLOW)/image.tcl
 
 top-early: $(TOP)/3_place.def
 	signoff run signoff/export_unit.toml --early $<
+
+# ------------------------------------------------------------------------------
+# Placement on a faulty input
+# ------------------------------------------------------------------------------
+TOP_FAULTS := $(TOP)/faults
+
+.PHONY: top-check-faults
+top-check-faults: $(TOP)/2_floorplan.odb
+	@rm -rf $(TOP_FAULTS)
+	@mkdir -p $(TOP_FAULTS)/slice_overlap
+	@env GOOD_DB=$< BAD_DB=$(TOP_FAULTS)/slice_overlap/2_floorplan.odb \
+	  $(PNR) tests/cases/export_unit_slice_overlap.tcl > $(TOP_FAULTS)/slice_overlap/fault.log 2>&1 \
+	  || { tail -n 5 $(TOP_FAULTS)/slice_overlap/fault.log; exit 1; }
+	$(call expect_failure,$(TOP_FAULTS)/slice_overlap,env $(TOP_ENV) BUILD_DIR=$(TOP_FAULTS)/slice_overlap \
+	  $(PNR) $(TOP_FLOW)/place.tcl,overlaps u_slice)

@@ -4,7 +4,8 @@
 
 read_db $::env(BUILD_DIR)/2_floorplan.odb
 source $::env(FLOW_DIR)/setup.tcl
-read_sdc $::env(SDC_FILE)
+read_checked_sdc $::env(SDC_FILE)
+check_macros
 
 set_routing_layers -signal M2-$::env(SLICE_TOP_LAYER) -clock M2-$::env(SLICE_TOP_LAYER)
 
@@ -26,6 +27,7 @@ global_placement -timing_driven -density $density -random_seed $seed
 # ------------------------------------------------------------------------------
 # Two chains in core_clk, stitched by location in stripes of 10 um.
 stitch_scan_chains scan_in scan_out $::env(SLICE_CHAINS) 10
+check_endpoints $::env(SDC_FILE)
 
 global_placement -incremental -timing_driven -density $density -random_seed $seed
 
@@ -53,5 +55,13 @@ report_tns -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
+# ------------------------------------------------------------------------------
+# Supplies
+# ------------------------------------------------------------------------------
+# The scan flops swapped in after the floorplan's grid have no supply nets yet.
+global_connect
+check_supplies
+
 write_db $::env(BUILD_DIR)/3_place.odb
 write_def $::env(BUILD_DIR)/3_place.def
+write_verilog $::env(BUILD_DIR)/3_place.v

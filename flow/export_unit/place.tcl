@@ -4,7 +4,8 @@
 
 read_db $::env(BUILD_DIR)/2_floorplan.odb
 source $::env(FLOW_DIR)/setup.tcl
-read_sdc $::env(SDC_FILE)
+read_checked_sdc $::env(SDC_FILE)
+check_macros
 
 set seed $::env(TOP_SEED)
 set density 0.60
@@ -18,6 +19,7 @@ global_placement -timing_driven -density $density -random_seed $seed
 # Scan chains
 # ------------------------------------------------------------------------------
 source $::env(FLOW_DIR)/scan.tcl
+check_endpoints $::env(SDC_FILE)
 
 global_placement -incremental -timing_driven -density $density -random_seed $seed
 
@@ -50,6 +52,12 @@ report_checks -path_delay max -from $loop -to $sequencer -digits 1
 # Sequencer links, slice to band and back
 report_checks -path_delay max -from [get_pins u_slice*/seq_*] -group_path_count 3 -digits 1
 report_checks -path_delay max -to [get_pins u_slice*/seq_*] -group_path_count 3 -digits 1
+
+# ------------------------------------------------------------------------------
+# Supplies
+# ------------------------------------------------------------------------------
+global_connect
+check_supplies
 
 write_db $::env(BUILD_DIR)/3_place.odb
 write_def $::env(BUILD_DIR)/3_place.def
