@@ -42,12 +42,16 @@ report_tns -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
-# Grant loop, from the head entries and the sequencer's state into the
-# sequencer, which must keep 235 ps of setup slack for the B0 room check
-set sequencer [get_cells -quiet u_sequencer*]
-set loop [concat [get_cells -quiet g_head*] $sequencer]
-report_checks -path_delay max -from $loop -to $sequencer -group_path_count 5 -format end
-report_checks -path_delay max -from $loop -to $sequencer -digits 1
+# Grant loop, from every register of its state to every other. It must keep
+# 235 ps of setup slack for the B0 room check.
+set loop_state [get_cells [list u_sequencer.credit* u_sequencer.headroom* u_sequencer.match* \
+    u_sequencer.next_seq* u_sequencer.base* g_head*.u_head.read_ptr* g_head*.u_head.occupied* \
+    g_head*.u_head.head_count* g_head*.u_head.head_record_count* g_head*.u_head.head_over* \
+    u_order_list.full*]]
+report_checks -path_delay max -from $loop_state -to $loop_state -group_path_count 5 -format end
+report_checks -path_delay max -from $loop_state -to $loop_state -digits 1
+set loop_path [find_timing_paths -from $loop_state -to $loop_state -path_delay max]
+puts [format "grant loop slack %.1f ps over %d registers" [get_property $loop_path slack] [llength $loop_state]]
 
 # Sequencer links, slice to band and back
 report_checks -path_delay max -from [get_pins u_slice*/seq_*] -group_path_count 3 -digits 1
