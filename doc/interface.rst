@@ -1,6 +1,6 @@
-==============================================
+===============================================
 Ordered-append export unit: ports and registers
-==============================================
+===============================================
 
 1. Conventions
 ==============
@@ -219,7 +219,9 @@ a permission, not an acknowledge:
   valid in cycle *n* only if ready was high in cycle *n-1*.
 
 The slice never drops an export that keeps to this rule, in either revision.
-Ready is registered, and the threshold that sets it is one constant of the
+Ready is registered. It is high in cycle *n+1* when the port's export queue,
+as it stands after edge *n*, together with an export on the pins in cycle *n*,
+holds at most 2 exports in A0 or 1 in B0. That limit is one constant of the
 slice. Export ready is low while the slice is in reset.
 
 An export of kind 3 is discarded and sets ``ERROR.BAD_KIND``. Slot bit 0 and
@@ -268,9 +270,9 @@ The outcomes below apply where two requests meet on one slot, bank or resource.
    ports                                       exports each slot and kind once per grant
    read of a slot whose export still waits     the waiting export's data is returned (3.4)
    export and read of one slot in one cycle    the read returns the export's data
-   both ports on one bank in one cycle         both are written; the ports take turns at the
-                                               bank, and the order between different slots is
-                                               not visible
+   both ports on one bank in one cycle         both are written; the port that waited at the
+                                               last meeting goes first, and the order between
+                                               different slots is not visible
    bank read in every cycle                    writes to that bank wait, and export ready can
                                                fall; reads are never delayed
    grant and release for one engine, one       both applied; room is checked on the credit
@@ -297,17 +299,17 @@ stage.
 
 .. table::
 
-   ===========================  ======================  ==========================================
-   Figure                       Value                   Condition
-   ===========================  ======================  ==========================================
-   export_rate                  2.0 per slice per cycle exports interleaved by vertex on both
-                                                        ports in every cycle, one position and one
-                                                        parameter read per slice per cycle
-   kind-by-kind export rate     at least 1.25 per       as above, but each port sends 64 positions,
-                                slice per cycle         then 64 attribute 0, then 64 attribute 1
-   grant_rate                   1.0 per cycle           requests wait and room exists
-   read_latency                 5 cycles                every read
-   ===========================  ======================  ==========================================
+   ===========================  ========================  ==========================================
+   Figure                       Value                     Condition
+   ===========================  ========================  ==========================================
+   export_rate                  2.0 per slice per cycle   exports interleaved by vertex on both
+                                                          ports in every cycle, one position and one
+                                                          parameter read per slice per cycle
+   kind-by-kind export rate     at least 1.25 per         as above, but each port sends 64 positions,
+                                slice per cycle           then 64 attribute 0, then 64 attribute 1
+   grant_rate                   1.0 per cycle             requests wait and room exists
+   read_latency                 5 cycles                  every read
+   ===========================  ========================  ==========================================
 
 ``export_rate`` is the number of exports taken by a slice in the 2,000 cycles
 that start 500 cycles after the first export of the run, divided by 2,000. The
