@@ -1,0 +1,21 @@
+// ---------------------------------------------------------------------------
+// asap7_icg_model.sv : clock gate cell model for local simulation
+// ---------------------------------------------------------------------------
+`timescale 1ns/1ps
+
+module ICGx1_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable_latch;
+
+  always_latch
+    if (!CLK)
+      enable_latch = ENA | SE;
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule

@@ -1,0 +1,1312 @@
+// ---------------------------------------------------------------------------
+// export_unit_tb.sv : self-checking testbench of the export unit
+// ---------------------------------------------------------------------------
+`timescale 1ns/1ps
+
+module export_unit_tb;
+
+  import export_pkg::*;
+  import export_ref_pkg::*;
+  import export_agent_pkg::*;
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  localparam logic [11:0] ADDR_CTRL   = 12'h000;
+  localparam logic [11:0] ADDR_STATUS = 12'h004;
+  localparam logic [11:0] ADDR_ERROR  = 12'h008;
+  localparam logic [11:0] ADDR_GRANTS = 12'h00C;
+
+  localparam logic [31:0] CTRL_RESET  = 32'h0000_0001;
+  localparam logic [31:0] CTRL_MASK   = 32'h0000_FF01;
+  localparam logic [31:0] STATUS_MASK = 32'h003F_FF01;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+
+  bit                           core_clk = 1'b0;
+  bit                           fab_clk  = 1'b0;
+  logic                         core_rst_n;
+  logic                         fab_rst_n;
+  logic                         scan_en;
+  logic [TOP_CHAINS-1:0]        scan_in;
+  logic [TOP_CHAINS-1:0]        scan_out;
+
+  logic [ENGINES-1:0]           se_req_valid;
+  logic [ENGINES-1:0]           se_req_ready;
+  logic [ENGINES*SEQ_W-1:0]     se_req_seq;
+  logic [ENGINES*COUNT_W-1:0]   se_req_vtx_count;
+  logic [ENGINES*COUNT_W-1:0]   se_req_prim_count;
+  logic [ENGINES-1:0]           se_gnt_valid;
+  logic [ENGINES*SEQ_W-1:0]     se_gnt_seq;
+  logic [ENGINES*SLOT_W-1:0]    se_gnt_base;
+  logic [ENGINES*COUNT_W-1:0]   se_gnt_count;
+  logic [ENGINES-1:0]           se_exp0_valid;
+  logic [ENGINES-1:0]           se_exp0_ready;
+  logic [ENGINES*SLOT_W-1:0]    se_exp0_slot;
+  logic [ENGINES*KIND_W-1:0]    se_exp0_kind;
+  logic [ENGINES*DATA_W-1:0]    se_exp0_data;
+  logic [ENGINES-1:0]           se_exp1_valid;
+  logic [ENGINES-1:0]           se_exp1_ready;
+  logic [ENGINES*SLOT_W-1:0]    se_exp1_slot;
+  logic [ENGINES*KIND_W-1:0]    se_exp1_kind;
+  logic [ENGINES*DATA_W-1:0]    se_exp1_data;
+
+  logic [ENGINES-1:0]           pa_pos_valid;
+  logic [ENGINES-1:0]           pa_pos_ready;
+  logic [ENGINES*SLOT_W-1:0]    pa_pos_slot;
+  logic [ENGINES-1:0]           pa_pos_rdata_valid;
+  logic [ENGINES*DATA_W-1:0]    pa_pos_rdata;
+  logic [ENGINES-1:0]           pa_attr_valid;
+  logic [ENGINES-1:0]           pa_attr_ready;
+  logic [ENGINES*SLOT_W-1:0]    pa_attr_slot;
+  logic [ENGINES-1:0]           pa_attr_sel;
+  logic [ENGINES-1:0]           pa_attr_rdata_valid;
+  logic [ENGINES*DATA_W-1:0]    pa_attr_rdata;
+
+  logic                         pd_gol_valid;
+  logic                         pd_gol_ready;
+  logic [ENGINE_W-1:0]          pd_gol_engine;
+  logic [SEQ_W-1:0]             pd_gol_seq;
+  logic [SLOT_W-1:0]            pd_gol_base;
+  logic [COUNT_W-1:0]           pd_gol_vtx_count;
+  logic [COUNT_W-1:0]           pd_gol_prim_count;
+  logic                         pd_rel_valid;
+  logic                         pd_rel_ready;
+  logic [ENGINE_W-1:0]          pd_rel_engine;
+  logic [RELEASE_W-1:0]         pd_rel_count;
+
+  logic                         ahb_hsel;
+  logic [11:0]                  ahb_haddr;
+  logic [1:0]                   ahb_htrans;
+  logic                         ahb_hwrite;
+  logic [2:0]                   ahb_hsize;
+  logic [31:0]                  ahb_hwdata;
+  logic                         ahb_hready;
+  logic                         ahb_hreadyout;
+  logic [31:0]                  ahb_hrdata;
+  logic                         ahb_hresp;
+
+  export_unit dut (
+    .core_clk            (core_clk),
+    .core_rst_n          (core_rst_n),
+    .fab_clk             (fab_clk),
+    .fab_rst_n           (fab_rst_n),
+    .scan_en             (scan_en),
+    .scan_in             (scan_in),
+    .scan_out            (scan_out),
+    .se_req_valid        (se_req_valid),
+    .se_req_ready        (se_req_ready),
+    .se_req_seq          (se_req_seq),
+    .se_req_vtx_count    (se_req_vtx_count),
+    .se_req_prim_count   (se_req_prim_count),
+    .se_gnt_valid        (se_gnt_valid),
+    .se_gnt_seq          (se_gnt_seq),
+    .se_gnt_base         (se_gnt_base),
+    .se_gnt_count        (se_gnt_count),
+    .se_exp0_valid       (se_exp0_valid),
+    .se_exp0_ready       (se_exp0_ready),
+    .se_exp0_slot        (se_exp0_slot),
+    .se_exp0_kind        (se_exp0_kind),
+    .se_exp0_data        (se_exp0_data),
+    .se_exp1_valid       (se_exp1_valid),
+    .se_exp1_ready       (se_exp1_ready),
+    .se_exp1_slot        (se_exp1_slot),
+    .se_exp1_kind        (se_exp1_kind),
+    .se_exp1_data        (se_exp1_data),
+    .pa_pos_valid        (pa_pos_valid),
+    .pa_pos_ready        (pa_pos_ready),
+    .pa_pos_slot         (pa_pos_slot),
+    .pa_pos_rdata_valid  (pa_pos_rdata_valid),
+    .pa_pos_rdata        (pa_pos_rdata),
+    .pa_attr_valid       (pa_attr_valid),
+    .pa_attr_ready       (pa_attr_ready),
+    .pa_attr_slot        (pa_attr_slot),
+    .pa_attr_sel         (pa_attr_sel),
+    .pa_attr_rdata_valid (pa_attr_rdata_valid),
+    .pa_attr_rdata       (pa_attr_rdata),
+    .pd_gol_valid        (pd_gol_valid),
+    .pd_gol_ready        (pd_gol_ready),
+    .pd_gol_engine       (pd_gol_engine),
+    .pd_gol_seq          (pd_gol_seq),
+    .pd_gol_base         (pd_gol_base),
+    .pd_gol_vtx_count    (pd_gol_vtx_count),
+    .pd_gol_prim_count   (pd_gol_prim_count),
+    .pd_rel_valid        (pd_rel_valid),
+    .pd_rel_ready        (pd_rel_ready),
+    .pd_rel_engine       (pd_rel_engine),
+    .pd_rel_count        (pd_rel_count),
+    .ahb_hsel            (ahb_hsel),
+    .ahb_haddr           (ahb_haddr),
+    .ahb_htrans          (ahb_htrans),
+    .ahb_hwrite          (ahb_hwrite),
+    .ahb_hsize           (ahb_hsize),
+    .ahb_hwdata          (ahb_hwdata),
+    .ahb_hready          (ahb_hready),
+    .ahb_hreadyout       (ahb_hreadyout),
+    .ahb_hrdata          (ahb_hrdata),
+    .ahb_hresp           (ahb_hresp)
+  );
+
+  // ==========================================================================
+  // Options and clocks
+  // ==========================================================================
+
+  string  test_name;
+  int     seed;
+  int     next_request_seq = 0;
+  bit     rev_b0 = 1'b0;
+  real    core_period_ns;
+
+  // the fabric clock starts at an odd offset so its edges drift across the core's
+  localparam real FAB_PERIOD_NS = 2.0;
+  localparam real FAB_PHASE_NS  = 0.737;
+
+  initial begin
+    string revision;
+    core_period_ns = 1.176;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    rev_b0 = $value$plusargs("rev=%s", revision) && revision == "b0";
+  end
+
+  initial begin
+    #(0.1);
+    forever begin
+      core_clk = 1'b1;
+      #(core_period_ns / 2.0);
+      core_clk = 1'b0;
+      #(core_period_ns / 2.0);
+    end
+  end
+
+  initial begin
+    #(FAB_PHASE_NS);
+    forever begin
+      fab_clk = 1'b1;
+      #(FAB_PERIOD_NS / 2.0);
+      fab_clk = 1'b0;
+      #(FAB_PERIOD_NS / 2.0);
+    end
+  end
+
+  // ==========================================================================
+  // Model and agents
+  // ==========================================================================
+
+  export_ref_model            model;
+  random_source               random;
+  shader_engine_agent         engines    [ENGINES];
+  primitive_assembly_agent    assemblers [ENGINES];
+  primitive_distributor_agent distributor;
+  bit                         agents_built = 1'b0;
+
+  initial begin
+    #(0.01);
+    random = new(longint'(seed));
+    model  = new(rev_b0);
+    for (int e = 0; e < ENGINES; e++) begin
+      engines[e]    = new(e, random, rev_b0);
+      assemblers[e] = new(e, random);
+    end
+    distributor = new(random);
+    for (int e = 0; e < ENGINES; e++)
+      distributor.engines[e] = engines[e];
+    agents_built = 1'b1;
+  end
+
+  // ==========================================================================
+  // Core reset tracking
+  // ==========================================================================
+
+  // Edge A is the first core edge that samples the pin low, and edge B the
+  // first that samples it high again.
+  int  edge_count = 0;
+  int  fall_edge = 0;
+  int  rise_edge = 0;
+  int  first_fall_edge = -1;
+  bit  pin_low = 1'b0;
+
+  function automatic bit top_in_reset(int n);
+    return first_fall_edge >= 0 && n >= fall_edge + 3 && (pin_low || n <= rise_edge + 2);
+  endfunction
+
+  function automatic bit slice_in_reset(int n);
+    return first_fall_edge >= 0 && n >= fall_edge + 4 && (pin_low || n <= rise_edge + 3);
+  endfunction
+
+  function automatic bit judge_top(int n);
+    return first_fall_edge >= 0 && n >= first_fall_edge + 3;
+  endfunction
+
+  function automatic bit judge_slice(int n);
+    return first_fall_edge >= 0 && n >= first_fall_edge + 4;
+  endfunction
+
+  // ==========================================================================
+  // Drive, on the falling core edge
+  // ==========================================================================
+
+  always @(negedge core_clk) begin
+    if (agents_built) begin
+      bit ready_now     [2];
+      int current_slot  [2];
+      int current_kind  [2];
+      bit current_valid [2];
+
+      for (int e = 0; e < ENGINES; e++) begin
+        ready_now[0] = se_exp0_ready[e] === 1'b1;
+        ready_now[1] = se_exp1_ready[e] === 1'b1;
+        engines[e].drive(ready_now);
+
+        se_req_valid[e]                          = engines[e].req_valid;
+        se_req_seq[e*SEQ_W +: SEQ_W]             = engines[e].req_current.seq;
+        se_req_vtx_count[e*COUNT_W +: COUNT_W]   = engines[e].req_current.vtx_count;
+        se_req_prim_count[e*COUNT_W +: COUNT_W]  = engines[e].req_current.prim_count;
+
+        se_exp0_valid[e]                         = engines[e].exp_valid[0];
+        se_exp0_slot[e*SLOT_W +: SLOT_W]         = SLOT_W'(engines[e].exp_slot[0]);
+        se_exp0_kind[e*KIND_W +: KIND_W]         = KIND_W'(engines[e].exp_kind[0]);
+        se_exp0_data[e*DATA_W +: DATA_W]         = engines[e].exp_data[0];
+        se_exp1_valid[e]                         = engines[e].exp_valid[1];
+        se_exp1_slot[e*SLOT_W +: SLOT_W]         = SLOT_W'(engines[e].exp_slot[1]);
+        se_exp1_kind[e*KIND_W +: KIND_W]         = KIND_W'(engines[e].exp_kind[1]);
+        se_exp1_data[e*DATA_W +: DATA_W]         = engines[e].exp_data[1];
+
+        for (int p = 0; p < 2; p++) begin
+          current_slot[p]  = engines[e].exp_slot[p];
+          current_kind[p]  = engines[e].exp_kind[p];
+          current_valid[p] = engines[e].exp_valid[p];
+        end
+        assemblers[e].drive(edge_count + 1, current_slot, current_kind, current_valid);
+
+        pa_pos_valid[e]                          = assemblers[e].pos_valid;
+        pa_pos_slot[e*SLOT_W +: SLOT_W]          = SLOT_W'(assemblers[e].pos_slot);
+        pa_attr_valid[e]                         = assemblers[e].attr_valid;
+        pa_attr_slot[e*SLOT_W +: SLOT_W]         = SLOT_W'(assemblers[e].attr_slot);
+        pa_attr_sel[e]                           = assemblers[e].attr_sel[0];
+      end
+
+      distributor.drive();
+      pd_gol_ready  = distributor.gol_ready;
+      pd_rel_valid  = distributor.rel_valid;
+      pd_rel_engine = ENGINE_W'(distributor.rel_engine);
+      pd_rel_count  = RELEASE_W'(distributor.rel_count);
+    end
+  end
+
+  // ==========================================================================
+  // Check, on the rising core edge
+  // ==========================================================================
+
+  // export rate window and grant bursts
+  int  first_export_edge = -1;
+  int  window_exports [ENGINES] = '{default: 0};
+  int  burst_engine = -1;
+  int  burst_grants = 0;
+  int  burst_first_edge = 0;
+  int  burst_last_edge = 0;
+
+  always @(posedge core_clk) begin
+    if (agents_built) begin
+      edge_count++;
+      check_reset_pins();
+      check_readies();
+      check_slices();
+      check_top();
+
+      // everything taken up to here is lost to the reset
+      if (first_fall_edge >= 0 && edge_count == fall_edge + 3) begin
+        model.reset_core();
+        model.drop_reads_from(edge_count + 1);
+        for (int e = 0; e < ENGINES; e++) begin
+          engines[e].reset();
+          assemblers[e].reset();
+        end
+        distributor.reset();
+        next_request_seq = 0;
+      end
+    end
+  end
+
+  function automatic void check_reset_pins();
+    if (core_rst_n !== 1'b1 && !pin_low) begin
+      pin_low   = 1'b1;
+      fall_edge = edge_count;
+      if (first_fall_edge < 0)
+        first_fall_edge = edge_count;
+    end else if (core_rst_n === 1'b1 && pin_low) begin
+      pin_low   = 1'b0;
+      rise_edge = edge_count;
+    end
+  endfunction
+
+  function automatic void check_readies();
+    int n = edge_count;
+
+    if (judge_top(n)) begin
+      if (top_in_reset(n)) begin
+        if (pd_rel_ready !== 1'b0)
+          model.fail($sformatf("pd_rel_ready is %b at edge %0d, in reset (fall at %0d)", pd_rel_ready, n, fall_edge));
+        if (pd_gol_valid !== 1'b0)
+          model.fail($sformatf("pd_gol_valid is %b at edge %0d, in reset", pd_gol_valid, n));
+      end else if (pd_rel_ready !== 1'b1) begin
+        model.fail($sformatf("pd_rel_ready is %b at edge %0d, out of reset", pd_rel_ready, n));
+      end
+      if (pd_gol_valid === 1'bx)
+        model.fail($sformatf("pd_gol_valid unknown at edge %0d", n));
+    end
+
+    if (judge_slice(n)) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        if (slice_in_reset(n)) begin
+          if ({se_req_ready[e], se_exp0_ready[e], se_exp1_ready[e], pa_pos_ready[e], pa_attr_ready[e]} !== 5'b0)
+            model.fail($sformatf("engine %0d ready high in reset at edge %0d: req %b exp %b%b pos %b attr %b",
+                                 e, n, se_req_ready[e], se_exp0_ready[e], se_exp1_ready[e],
+                                 pa_pos_ready[e], pa_attr_ready[e]));
+        end else begin
+          if (pa_pos_ready[e] !== 1'b1 || pa_attr_ready[e] !== 1'b1)
+            model.fail($sformatf("engine %0d read ready low out of reset at edge %0d", e, n));
+          // every queue is empty in the first cycle out of reset
+          if (rise_edge > fall_edge && n == rise_edge + 4 &&
+              {se_req_ready[e], se_exp0_ready[e], se_exp1_ready[e]} !== 3'b111)
+            model.fail($sformatf("engine %0d request or export ready low at edge %0d, first cycle after reset", e, n));
+        end
+        if ($isunknown({se_req_ready[e], se_exp0_ready[e], se_exp1_ready[e], se_gnt_valid[e],
+                        pa_pos_rdata_valid[e], pa_attr_rdata_valid[e]}))
+          model.fail($sformatf("engine %0d control output unknown at edge %0d", e, n));
+      end
+    end
+  endfunction
+
+  function automatic void check_slices();
+    int n = edge_count;
+    int grants_now = 0;
+
+    if (!judge_slice(n))
+      return;
+
+    for (int e = 0; e < ENGINES; e++) begin
+      bit         ready [2];
+      bit         valid [2];
+      int         slot  [2];
+      int         kind  [2];
+      bit [127:0] data  [2];
+      bit         in_reset = slice_in_reset(n);
+
+      ready[0] = se_exp0_ready[e] === 1'b1;
+      ready[1] = se_exp1_ready[e] === 1'b1;
+      valid[0] = se_exp0_valid[e] === 1'b1;
+      valid[1] = se_exp1_valid[e] === 1'b1;
+      slot[0]  = int'(se_exp0_slot[e*SLOT_W +: SLOT_W]);
+      slot[1]  = int'(se_exp1_slot[e*SLOT_W +: SLOT_W]);
+      kind[0]  = int'(se_exp0_kind[e*KIND_W +: KIND_W]);
+      kind[1]  = int'(se_exp1_kind[e*KIND_W +: KIND_W]);
+      data[0]  = se_exp0_data[e*DATA_W +: DATA_W];
+      data[1]  = se_exp1_data[e*DATA_W +: DATA_W];
+
+      // export permission of the engine's revision
+      for (int p = 0; p < 2; p++) begin
+        if (!rev_b0)
+          a0_permission : assert (!valid[p] || ready[p])
+            else model.fail($sformatf("engine %0d port %0d valid while ready is low at edge %0d", e, p, n));
+        else if (valid[p] && !engines[e].ready_prev[p])
+          model.fail($sformatf("engine %0d port %0d valid without ready in the cycle before, edge %0d", e, p, n));
+      end
+
+      // exports, then reads of the same edge
+      if (!in_reset) begin
+        for (int p = 0; p < 2; p++)
+          if (valid[p])
+            model.take_export(e, slot[p], kind[p], p, data[p]);
+        for (int p = 0; p < 2; p++)
+          if (valid[p]) begin
+            assemblers[e].note_export(slot[p], kind[p]);
+            if (first_export_edge < 0)
+              first_export_edge = n;
+            if (first_export_edge >= 0 && n >= first_export_edge + 500 && n < first_export_edge + 2500)
+              window_exports[e]++;
+          end
+      end
+
+      model.check_read_data(e, 0, n, pa_pos_rdata_valid[e], pa_pos_rdata[e*DATA_W +: DATA_W]);
+      model.check_read_data(e, 1, n, pa_attr_rdata_valid[e], pa_attr_rdata[e*DATA_W +: DATA_W]);
+      if (!in_reset && pa_pos_valid[e] && pa_pos_ready[e] === 1'b1)
+        model.take_read(e, 0, int'(pa_pos_slot[e*SLOT_W +: SLOT_W]), 0, n);
+      if (!in_reset && pa_attr_valid[e] && pa_attr_ready[e] === 1'b1)
+        model.take_read(e, 1, int'(pa_attr_slot[e*SLOT_W +: SLOT_W]), 1 + int'(pa_attr_sel[e]), n);
+      assemblers[e].sample(pa_pos_valid[e] && pa_pos_ready[e] === 1'b1,
+                           pa_attr_valid[e] && pa_attr_ready[e] === 1'b1);
+
+      // requests
+      if (se_req_valid[e] && se_req_ready[e] === 1'b1 && !in_reset)
+        model.take_request(e, engines[e].req_current);
+      engines[e].sample(ready, se_req_valid[e] && se_req_ready[e] === 1'b1);
+
+      // grants
+      if (se_gnt_valid[e] === 1'b1) begin
+        grant_record_t record;
+        grants_now++;
+        record = model.observe_grant(e, int'(se_gnt_seq[e*SEQ_W +: SEQ_W]),
+                                     int'(se_gnt_base[e*SLOT_W +: SLOT_W]),
+                                     int'(se_gnt_count[e*COUNT_W +: COUNT_W]));
+        engines[e].take_grant(int'(record.seq), int'(record.base), int'(record.count));
+        if (e == burst_engine) begin
+          if (burst_grants == 0)
+            burst_first_edge = n;
+          burst_last_edge = n;
+          burst_grants++;
+        end
+      end
+    end
+
+    if (grants_now > 1)
+      model.fail($sformatf("%0d grants in one cycle at edge %0d", grants_now, n));
+  endfunction
+
+  function automatic void check_top();
+    int n = edge_count;
+    grant_record_t record;
+
+    if (!judge_top(n) || top_in_reset(n)) begin
+      distributor.sample(1'b0, record, 1'b0);
+      return;
+    end
+
+    record.engine     = pd_gol_engine;
+    record.seq        = pd_gol_seq;
+    record.base       = pd_gol_base;
+    record.count      = pd_gol_vtx_count;
+    record.prim_count = pd_gol_prim_count;
+    if (pd_gol_valid === 1'b1 && pd_gol_ready)
+      record = model.observe_gol(record);
+    if (pd_rel_valid && pd_rel_ready === 1'b1)
+      model.take_release(int'(pd_rel_engine), int'(pd_rel_count));
+    distributor.sample(pd_gol_valid === 1'b1 && pd_gol_ready, record, pd_rel_valid && pd_rel_ready === 1'b1);
+  endfunction
+
+  // ==========================================================================
+  // AHB-Lite master
+  // ==========================================================================
+
+  bit  fab_judged = 1'b0;
+  int  fab_edge_count = 0;
+
+  always @(posedge fab_clk) begin
+    fab_edge_count++;
+    if (fab_judged && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+      model.fail($sformatf("hreadyout %b hresp %b at fabric edge %0d", ahb_hreadyout, ahb_hresp, fab_edge_count));
+    if (fab_rst_n === 1'b0)
+      fab_judged = 1'b1;
+  end
+
+  task automatic ahb_idle();
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hready = 1'b1;
+  endtask
+
+  task automatic ahb_address(logic [11:0] address, bit write, bit bus_ready, logic [1:0] trans = 2'b10,
+                             logic [2:0] size = 3'b010);
+    ahb_hsel   = 1'b1;
+    ahb_haddr  = address;
+    ahb_htrans = trans;
+    ahb_hwrite = write;
+    ahb_hsize  = size;
+    ahb_hready = bus_ready;
+  endtask
+
+  task automatic ahb_write(logic [11:0] address, logic [31:0] value, bit bus_ready = 1'b1);
+    @(negedge fab_clk);
+    ahb_address(address, 1'b1, bus_ready);
+    @(negedge fab_clk);
+    ahb_idle();
+    ahb_hwdata = value;
+    @(posedge fab_clk);
+  endtask
+
+  task automatic ahb_read(logic [11:0] address, output logic [31:0] value);
+    @(negedge fab_clk);
+    ahb_address(address, 1'b0, 1'b1);
+    @(negedge fab_clk);
+    ahb_idle();
+    value = ahb_hrdata;
+    @(posedge fab_clk);
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] expected, logic [31:0] mask = '1);
+    logic [31:0] value;
+    ahb_read(address, value);
+    if ((value & mask) !== (expected & mask))
+      model.fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h (mask 0x%08h)", address, value, expected, mask));
+  endtask
+
+  // ==========================================================================
+  // Test helpers
+  // ==========================================================================
+
+  logic [31:0] ctrl_expected;
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  function automatic void send(int engine, int vtx_count, int prim_count = -1);
+    if (prim_count < 0)
+      prim_count = random.below(512);
+    engines[engine].add_request(next_request_seq % 256, vtx_count, prim_count);
+    next_request_seq++;
+  endfunction
+
+  function automatic void configure(export_order_t order, int valid_percent, int assembly_mode, int read_percent,
+                                    bit verify_all);
+    for (int e = 0; e < ENGINES; e++) begin
+      engines[e].order            = order;
+      engines[e].valid_percent    = valid_percent;
+      assemblers[e].mode          = assembly_mode;
+      assemblers[e].read_percent  = read_percent;
+      assemblers[e].verify_all    = verify_all;
+    end
+  endfunction
+
+  function automatic bit traffic_idle();
+    for (int e = 0; e < ENGINES; e++)
+      if (!engines[e].idle())
+        return 1'b0;
+    return distributor.idle() && model.pending_requests() == 0 && model.gol_count() == 0 &&
+           model.grant_seen == model.decided.size();
+  endfunction
+
+  function automatic bit reads_idle();
+    for (int e = 0; e < ENGINES; e++)
+      if (!assemblers[e].idle())
+        return 1'b0;
+    return model.reads_in_flight() == 0;
+  endfunction
+
+  // the assemblers stop reading at random once the traffic is done
+  task automatic wait_idle(int limit, string what);
+    int waited = 0;
+    int mode [ENGINES];
+    int percent [ENGINES];
+
+    while (!traffic_idle() && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      mode[e]    = assemblers[e].mode;
+      percent[e] = assemblers[e].read_percent;
+      assemblers[e].mode         = 0;
+      assemblers[e].read_percent = 0;
+      assemblers[e].draining     = 1'b1;
+    end
+    while (!(traffic_idle() && reads_idle()) && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!(traffic_idle() && reads_idle())) begin
+      string busy = "";
+      for (int e = 0; e < ENGINES; e++)
+        if (!engines[e].idle())
+          busy = {busy, $sformatf(" engine %0d (%0d requests, %0d exports)", e,
+                                  engines[e].to_send.size() + engines[e].req_valid, engines[e].items_waiting())};
+      if (!distributor.idle())
+        busy = {busy, $sformatf(" distributor (%0d records)", distributor.popped.size())};
+      model.fail($sformatf("%s: traffic pending after %0d cycles: %0d requests wait, %0d records listed, %0d reads;%s",
+                           what, limit, model.pending_requests(), model.gol_count(), model.reads_in_flight(), busy));
+    end
+    if (pd_gol_valid !== 1'b0 && traffic_idle())
+      model.fail($sformatf("%s: pd_gol_valid is %b with the grant-order list empty", what, pd_gol_valid));
+    for (int e = 0; e < ENGINES; e++) begin
+      assemblers[e].mode         = mode[e];
+      assemblers[e].read_percent = percent[e];
+      assemblers[e].draining     = 1'b0;
+    end
+    core_cycles(8);
+  endtask
+
+  // a control word reaches the core within 60 ns, and its grants the pins a few cycles later
+  task automatic ctrl_settle();
+    #(60.0);
+    core_cycles(6);
+  endtask
+
+  task automatic write_ctrl(logic [31:0] value);
+    ahb_write(ADDR_CTRL, value);
+    ctrl_expected = value & CTRL_MASK;
+  endtask
+
+  task automatic check_quiet_status(string what);
+    #(70.0);
+    expect_register(ADDR_CTRL, ctrl_expected);
+    expect_register(ADDR_STATUS, {10'b0, 6'(model.gol_count()), 8'(model.next_seq), 7'b0, 1'b1});
+    expect_register(ADDR_GRANTS, model.grants_since_reset);
+    expect_register(ADDR_ERROR, {29'b0, model.error_expected});
+    if (model.errors > 0)
+      $display("note: %s ended with %0d errors", what, model.errors);
+  endtask
+
+  task automatic clear_errors(logic [2:0] bits);
+    ahb_write(ADDR_ERROR, {29'b0, bits});
+    model.error_expected &= ~bits;
+  endtask
+
+  task automatic pulse_core_reset(int cycles);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    core_cycles(cycles);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // every export port offers an export in every cycle
+  task automatic run_workload(export_order_t order, string figure, real limit);
+    real lowest = 1.0e9;
+
+    configure(order, 100, 1, 100, 1'b0);
+    distributor.release_delay = 16;
+    for (int i = 0; i < 17 * ENGINES; i++)
+      send(i % ENGINES, 128);
+
+    while (!(first_export_edge >= 0))
+      @(posedge core_clk);
+    while (!(edge_count >= first_export_edge + 2500))
+      @(posedge core_clk);
+    for (int e = 0; e < ENGINES; e++) begin
+      real rate = window_exports[e] / 2000.0;
+      if (rate < lowest)
+        lowest = rate;
+    end
+    $display("FIGURE %s %0.3f", figure, lowest);
+    if (lowest < limit)
+      model.fail($sformatf("%s %0.3f is below %0.2f", figure, lowest, limit));
+
+    wait_idle(20000, figure);
+    check_quiet_status(figure);
+  endtask
+
+  // back-to-back grants to every engine, held back by one missing sequence number
+  task automatic run_grant_burst();
+    real lowest = 1.0e9;
+
+    configure(ORDER_INTERLEAVED, 100, 0, 20, 1'b0);
+    for (int e = 0; e < ENGINES; e++)
+      engines[e].export_grants = 1'b0;
+
+    for (int b = 0; b < ENGINES; b++) begin
+      int  target    = ENGINES - 1 - b;
+      int  blocker   = (target + 4) % ENGINES;
+      int  first_seq = next_request_seq;
+      int  granted   = model.grants_to[target];
+      real rate;
+
+      next_request_seq++;
+      for (int i = 0; i < 24; i++)
+        send(target, 8);
+      core_cycles(60);
+      if (model.grants_to[target] != granted)
+        model.fail($sformatf("engine %0d was granted past a missing sequence number", target));
+
+      burst_engine = target;
+      burst_grants = 0;
+      engines[blocker].add_request(first_seq % 256, 8, 3);
+      wait_idle(2000, "grant burst");
+      rate = (burst_grants - 1) / real'(burst_last_edge - burst_first_edge);
+      $display("burst to engine %0d: %0d grants from edge %0d to %0d", target, burst_grants,
+               burst_first_edge, burst_last_edge);
+      if (burst_grants != 24)
+        model.fail($sformatf("burst to engine %0d saw %0d grants", target, burst_grants));
+      if (rate < lowest)
+        lowest = rate;
+      burst_engine = -1;
+    end
+
+    $display("FIGURE grant_rate %0.3f", lowest);
+    if (lowest < 1.0)
+      model.fail($sformatf("grant_rate %0.3f is below 1.0", lowest));
+    check_quiet_status("grant burst");
+  endtask
+
+  // A read returns a snapshot no older than 60 ns. The model sees a grant a
+  // few cycles after the sequencer makes it, so the upper bound waits 6 cycles.
+  int grant_history [$];
+
+  always @(posedge core_clk)
+    if (agents_built)
+      grant_history.push_back(model.grants_since_reset);
+
+  task automatic poll_grants(int polls);
+    logic [31:0] value;
+    int          oldest;
+    int          lower;
+    int          upper;
+    repeat (polls) begin
+      #(random.range(20, 200) * 1.0);
+      oldest = grant_history.size() - 1 - int'(60.0 / core_period_ns) - 2;
+      lower  = (oldest < 0) ? 0 : grant_history[oldest];
+      ahb_read(ADDR_GRANTS, value);
+      core_cycles(6);
+      upper = model.grants_since_reset;
+      if (int'(value) < lower || int'(value) > upper)
+        model.fail($sformatf("GRANTS reads %0d during traffic, expected %0d to %0d", value, lower, upper));
+    end
+  endtask
+
+  task automatic run_random();
+    configure(ORDER_SHUFFLED, 100, 0, 50, 1'b1);
+    for (int e = 0; e < ENGINES; e++) begin
+      engines[e].valid_percent  = random.range(30, 100);
+      engines[e].req_percent    = random.range(20, 100);
+      engines[e].repeat_percent = 5;
+    end
+    distributor.gol_ready_percent = 60;
+    distributor.release_percent   = 50;
+    distributor.release_delay     = random.range(0, 30);
+
+    for (int i = 0; i < 300; i++) begin
+      int engine = random.chance(30) ? random.below(2) : random.below(ENGINES);
+      int count;
+      case (random.below(10))
+        0:       count = 0;
+        1, 2:    count = random.range(65, 256);
+        default: count = random.range(1, 64);
+      endcase
+      send(engine, count);
+    end
+
+    poll_grants(20);
+    wait_idle(40000, "random traffic");
+    check_quiet_status("random traffic");
+  endtask
+
+  // both ports on one bank while that bank is read in every cycle
+  task automatic run_bank_conflict();
+    configure(ORDER_INTERLEAVED, 70, 2, 0, 1'b0);
+    for (int bank = 0; bank < 6; bank++) begin
+      int kind   = (bank < 2) ? 0 : 1 + (bank - 2) / 2;
+      int parity = bank % 2;
+
+      for (int e = 0; e < ENGINES; e++) begin
+        int earlier [2][$];
+
+        assemblers[e].mode      = 2;
+        assemblers[e].lock_bank = bank;
+
+        // some slots come twice on one port, and a few on both ports
+        for (int i = 0; i < 40; i++) begin
+          int slot0 = (2 * (random.below(200)) + parity) % SLOTS;
+          int slot1 = (i % 8 == 3) ? slot0 : (2 * (200 + random.below(56)) + parity) % SLOTS;
+          if (i % 5 == 2 || i % 5 == 4) begin
+            slot0 = earlier[0][i - i % 5 / 2];
+            slot1 = earlier[1][i - i % 5 / 2];
+          end
+          earlier[0].push_back(slot0);
+          earlier[1].push_back(slot1);
+          engines[e].add_export(0, slot0, kind);
+          engines[e].add_export(1, slot1, kind);
+        end
+      end
+
+      // the bank stays busy with reads, so the writes must wait
+      core_cycles(120);
+      for (int e = 0; e < ENGINES; e++) begin
+        assemblers[e].mode       = 0;
+        assemblers[e].verify_all = 1'b1;
+        for (int b = 0; b < 6; b++)
+          for (int i = 0; i < assemblers[e].recent[b].size(); i++)
+            assemblers[e].add_read(assemblers[e].recent[b][i].slot, assemblers[e].recent[b][i].kind);
+      end
+      wait_idle(4000, "bank conflict");
+      for (int e = 0; e < ENGINES; e++)
+        assemblers[e].verify_all = 1'b0;
+    end
+    check_quiet_status("bank conflict");
+  endtask
+
+  // room at its exact limit on every engine, then both wraps
+  task automatic run_space_wrap();
+    configure(ORDER_INTERLEAVED, 100, 0, 60, 1'b1);
+    distributor.auto_release = 1'b0;
+
+    // counts from 171 up leave less than room after two grants in A0 and B0
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      int count     = 171 + 11 * engine;
+      int threshold = rev_b0 ? count : MAX_COUNT;
+      int granted   = model.grants_to[engine];
+
+      engines[engine].export_grants = engine % 2;
+      for (int i = 0; i < 3; i++)
+        send(engine, count);
+      core_cycles(50);
+      if (model.grants_to[engine] != granted + 2)
+        model.fail($sformatf("room: engine %0d has %0d grants before any release, expected 2", engine,
+                             model.grants_to[engine] - granted));
+
+      // one slot short of room, then exactly room
+      distributor.add_release(engine, threshold - 1 - model.credit[engine]);
+      core_cycles(40);
+      if (model.grants_to[engine] != granted + 2)
+        model.fail($sformatf("room: engine %0d granted with credit %0d", engine, model.credit[engine]));
+      distributor.add_release(engine, 1);
+      core_cycles(40);
+      if (model.grants_to[engine] != granted + 3)
+        model.fail($sformatf("room: engine %0d not granted with credit %0d", engine, model.credit[engine]));
+
+      while (!(engines[engine].items_waiting() == 0))
+        @(posedge core_clk);
+      distributor.add_release(engine, model.owned_count[engine]);
+      core_cycles(4);
+      engines[engine].export_grants = 1'b1;
+    end
+    distributor.popped.delete();
+    core_cycles(20);
+
+    // sequence numbers pass 255 and every ring passes slot 511
+    distributor.auto_release = 1'b1;
+    distributor.release_delay = 4;
+    for (int i = 0; i < 280; i++)
+      send(random.below(ENGINES), random.range(0, 64));
+    wait_idle(20000, "space wrap");
+    for (int e = 0; e < ENGINES; e++)
+      if (model.grants_to[e] > 0 && model.base[e] == 0)
+        $display("note: engine %0d base back at 0", e);
+    if (next_request_seq < 256)
+      model.fail("sequence numbers did not wrap");
+    check_quiet_status("space wrap");
+  endtask
+
+  task automatic run_illegal();
+    configure(ORDER_INTERLEAVED, 100, 0, 60, 1'b1);
+    distributor.auto_release = 1'b0;
+
+    // counts above 256 are granted as 256
+    send(1, 300);
+    send(1, 511);
+    send(1, 10);
+    send(5, 257);
+    core_cycles(200);
+    if (model.grants_since_reset != 2)
+      model.fail($sformatf("illegal counts: %0d grants, expected 2", model.grants_since_reset));
+
+    // a release above 512 saturates, then the order goes on
+    while (!(engines[1].items_waiting() == 0))
+      @(posedge core_clk);
+    distributor.add_release(1, 600);
+    core_cycles(100);
+    if (model.grants_since_reset != 4)
+      model.fail($sformatf("after the saturated release: %0d grants, expected 4", model.grants_since_reset));
+    distributor.add_release(6, 1023);
+
+    // kind 3 is discarded and leaves the slot alone
+    for (int p = 0; p < 2; p++)
+      for (int kind = 0; kind < 3; kind++)
+        engines[4].add_export(p, 40 + p, kind);
+    core_cycles(20);
+    for (int p = 0; p < 2; p++) begin
+      engines[4].add_export(p, 40 + p, 3);
+      engines[4].add_export(p, 41 - p, 3);
+    end
+    core_cycles(20);
+    for (int p = 0; p < 2; p++)
+      for (int kind = 0; kind < 3; kind++)
+        assemblers[4].add_read(40 + p, kind);
+
+    while (!(engines[1].items_waiting() == 0 && engines[5].items_waiting() == 0))
+      @(posedge core_clk);
+    distributor.popped.delete();
+
+    // every engine runs out of room, then saturates its own credit twice
+    for (int e = 0; e < ENGINES; e++) begin
+      engines[e].export_grants = 1'b0;
+      if (model.credit[e] < SLOTS)
+        distributor.add_release(e, SLOTS - model.credit[e]);
+    end
+    core_cycles(20);
+    for (int e = 0; e < ENGINES; e++) begin
+      int granted = model.grants_to[e];
+      for (int i = 0; i < 3; i++)
+        send(e, (i == 0) ? MAX_COUNT : MAX_COUNT + 1 + random.below(255));
+      core_cycles(40);
+      if (model.grants_to[e] != granted + 2)
+        model.fail($sformatf("engine %0d: %0d grants on a full credit, expected 2", e, model.grants_to[e] - granted));
+      distributor.add_release(e, 700);
+      core_cycles(40);
+      if (model.grants_to[e] != granted + 3)
+        model.fail($sformatf("engine %0d: no grant after the saturated release", e));
+      distributor.add_release(e, 300);
+      core_cycles(10);
+    end
+    distributor.popped.delete();
+    wait_idle(4000, "illegal inputs");
+    check_quiet_status("illegal inputs");
+
+    // the flags are sticky and cleared one by one
+    expect_register(ADDR_ERROR, 32'h7);
+    clear_errors(3'b010);
+    expect_register(ADDR_ERROR, 32'h5);
+    ahb_write(ADDR_ERROR, 32'h0);
+    expect_register(ADDR_ERROR, 32'h5);
+    clear_errors(3'b101);
+    #(70.0);
+    expect_register(ADDR_ERROR, 32'h0);
+
+    // two heads with the next sequence number go to the lower engine, and
+    // the other one waits for the number to come round again
+    begin
+      int first_seq = next_request_seq;
+      int granted [ENGINES] = model.grants_to;
+      next_request_seq++;
+      engines[2].add_request((first_seq + 1) % 256, 4, 1);
+      engines[6].add_request((first_seq + 1) % 256, 4, 2);
+      engines[3].add_request((first_seq + 2) % 256, 4, 3);
+      core_cycles(60);
+      engines[0].add_request(first_seq % 256, 4, 0);
+      core_cycles(60);
+      if (model.grants_to[2] != granted[2] + 1 || model.grants_to[3] != granted[3] + 1 ||
+          model.grants_to[6] != granted[6] || model.pending_requests() != 1)
+        model.fail($sformatf("duplicate heads: new grants to engines 2, 3 and 6 are %0d, %0d and %0d",
+                             model.grants_to[2] - granted[2], model.grants_to[3] - granted[3],
+                             model.grants_to[6] - granted[6]));
+    end
+  endtask
+
+  task automatic light_traffic(int requests);
+    configure(ORDER_SHUFFLED, 70, 0, 50, 1'b1);
+    for (int i = 0; i < requests; i++)
+      send(random.below(ENGINES), random.range(1, 48));
+  endtask
+
+  // core reset alone, in traffic and with a control write in flight
+  task automatic run_core_reset();
+    logic [31:0] status;
+    int          held = 5;
+    int          polls;
+
+    light_traffic(200);
+    core_cycles(300);
+
+    write_ctrl(CTRL_RESET | (32'h1 << (8 + held)));
+    #(1.3);
+    fork
+      pulse_core_reset(150);
+    join_none
+
+    // first accesses queue up during the reset and must wait for the readies
+    while (!(pin_low && edge_count >= fall_edge + 5))
+      @(posedge core_clk);
+    for (int e = 0; e < ENGINES; e++) begin
+      engines[e].add_request(e, 16, e);
+      engines[e].add_export(0, 20, 1);
+      engines[e].add_export(1, 21, 0);
+      assemblers[e].add_read(20, 1);
+      assemblers[e].add_read(21, 0);
+    end
+    next_request_seq = ENGINES;
+    distributor.add_release(3, 100);
+    core_cycles(70);
+    expect_register(ADDR_STATUS, 32'h0, 32'h1);
+    expect_register(ADDR_CTRL, ctrl_expected);
+
+    while (!(!pin_low && edge_count >= rise_edge + 5))
+      @(posedge core_clk);
+    polls = 0;
+    do begin
+      ahb_read(ADDR_STATUS, status);
+      polls++;
+    end while (status[0] !== 1'b1 && polls < 200);
+    if (status[0] !== 1'b1)
+      model.fail("STATUS.CORE_ACTIVE stays 0 after the core reset");
+    core_cycles(6);
+
+    // the held engine blocks the order once the core holds the word
+    model.forbidden[held] = 1'b1;
+    send(1, 8);
+    send(held, 8);
+    send(6, 8);
+    core_cycles(200);
+    if (model.next_seq != held && model.next_seq != ENGINES + 1)
+      model.fail($sformatf("after the core reset next_seq is %0d", model.next_seq));
+
+    model.forbidden[held] = 1'b0;
+    write_ctrl(CTRL_RESET);
+    configure(ORDER_SHUFFLED, 70, 0, 50, 1'b1);
+    wait_idle(10000, "core reset");
+    check_quiet_status("core reset");
+
+    // no write in flight, so the register's value must be sent again
+    held = 2;
+    write_ctrl(CTRL_RESET | (32'h1 << (8 + held)));
+    ctrl_settle();
+    fork
+      pulse_core_reset(20);
+    join_none
+    while (!(pin_low && edge_count >= fall_edge + 5))
+      @(posedge core_clk);
+    while (!(!pin_low && edge_count >= rise_edge + 5))
+      @(posedge core_clk);
+    polls = 0;
+    do begin
+      ahb_read(ADDR_STATUS, status);
+      polls++;
+    end while (status[0] !== 1'b1 && polls < 200);
+    core_cycles(6);
+    model.forbidden[held] = 1'b1;
+    send(1, 8);
+    send(held, 8);
+    send(3, 8);
+    core_cycles(200);
+    if (model.next_seq != 1 || model.pending_requests() != 2)
+      model.fail($sformatf("hold after the second core reset: next_seq %0d, %0d requests wait",
+                           model.next_seq, model.pending_requests()));
+    model.forbidden[held] = 1'b0;
+    write_ctrl(CTRL_RESET);
+    wait_idle(2000, "second core reset");
+    check_quiet_status("second core reset");
+  endtask
+
+  // fabric reset alone, in traffic and with a control write in flight
+  task automatic run_fab_reset();
+    int grants_before;
+    int held_late = 6;
+
+    // a write during the reset is not taken
+    @(negedge fab_clk);
+    fab_rst_n = 1'b0;
+    ahb_write(ADDR_CTRL, 32'h0000_8001);
+    repeat (4) @(negedge fab_clk);
+    fab_rst_n = 1'b1;
+    expect_register(ADDR_CTRL, CTRL_RESET);
+
+    // engine 3 sends nothing while its hold may be in force
+    for (int i = 0; i < 240; i++)
+      send(i % 3 == 0 ? 0 : (i % 3 == 1 ? 2 : 5), random.range(1, 40));
+    configure(ORDER_SHUFFLED, 70, 0, 50, 1'b1);
+    core_cycles(200);
+
+    write_ctrl(CTRL_RESET | (32'h1 << (8 + 3)));
+    @(negedge fab_clk);
+    fab_rst_n = 1'b0;
+    model.error_expected = '0;
+    grants_before = model.grants_since_reset;
+    engines[4].add_export(0, 100, 3);
+    repeat (60) @(negedge fab_clk);
+    if (model.grants_since_reset == grants_before)
+      model.fail("no grants while the fabric was in reset");
+
+    // an access in the first cycle after the reset
+    fab_rst_n = 1'b1;
+    ahb_address(ADDR_CTRL, 1'b1, 1'b1);
+    @(negedge fab_clk);
+    ahb_idle();
+    ahb_hwdata = CTRL_RESET | (32'h1 << (8 + held_late));
+    ctrl_expected = ahb_hwdata & CTRL_MASK;
+    @(posedge fab_clk);
+    expect_register(ADDR_CTRL, ctrl_expected);
+
+    // the discarded export waited in the core for the fabric side
+    ctrl_settle();
+    expect_register(ADDR_ERROR, 32'h4);
+    model.forbidden[held_late] = 1'b1;
+    send(3, 8);
+    send(held_late, 8);
+    core_cycles(300);
+    if (model.grants_to[held_late] != 0)
+      model.fail("a held engine was granted after the fabric reset");
+
+    model.forbidden[held_late] = 1'b0;
+    write_ctrl(CTRL_RESET);
+    wait_idle(20000, "fabric reset");
+    check_quiet_status("fabric reset");
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] status;
+
+    // reset values, masks and unmapped addresses
+    #(100.0);
+    expect_register(ADDR_CTRL, CTRL_RESET);
+    expect_register(ADDR_STATUS, 32'h0000_0001);
+    expect_register(ADDR_ERROR, 32'h0);
+    expect_register(ADDR_GRANTS, 32'h0);
+    expect_register(12'h010, 32'h0);
+    expect_register(12'hFFC, 32'h0);
+    expect_register(12'h002, CTRL_RESET);
+    ahb_write(12'h010, 32'hFFFF_FFFF);
+    expect_register(12'h010, 32'h0);
+    ahb_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    ahb_write(ADDR_GRANTS, 32'hFFFF_FFFF);
+    write_ctrl(32'hFFFF_FFFF);
+    expect_register(ADDR_CTRL, 32'h0000_FF01);
+    ahb_write(ADDR_CTRL, 32'h0000_0000, 1'b0);
+    expect_register(ADDR_CTRL, 32'h0000_FF01);
+    write_ctrl(CTRL_RESET);
+    ctrl_settle();
+    expect_register(ADDR_STATUS, 32'h0000_0001);
+    expect_register(ADDR_GRANTS, 32'h0);
+
+    // SEQ transfers count, and the size is ignored
+    @(negedge fab_clk);
+    ahb_address(ADDR_CTRL, 1'b1, 1'b1, 2'b11, 3'b000);
+    @(negedge fab_clk);
+    ahb_idle();
+    ahb_hwdata = 32'h0000_0301;
+    @(posedge fab_clk);
+    expect_register(ADDR_CTRL, 32'h0000_0301);
+    write_ctrl(CTRL_RESET);
+
+    // GRANT_EN
+    configure(ORDER_INTERLEAVED, 100, 0, 50, 1'b1);
+    write_ctrl(32'h0);
+    ctrl_settle();
+    model.grant_disabled = 1'b1;
+    for (int i = 0; i < 4; i++)
+      send(2, 4);
+    core_cycles(200);
+    expect_register(ADDR_STATUS, 32'h0000_0001);
+    model.grant_disabled = 1'b0;
+    write_ctrl(CTRL_RESET);
+    ctrl_settle();
+    core_cycles(20);
+    if (model.grants_since_reset != 4)
+      model.fail($sformatf("GRANT_EN set: %0d grants, expected 4", model.grants_since_reset));
+    wait_idle(2000, "GRANT_EN");
+    check_quiet_status("GRANT_EN");
+
+    // ENGINE_HOLD
+    write_ctrl(CTRL_RESET | 32'h0000_1000);
+    ctrl_settle();
+    model.forbidden[4] = 1'b1;
+    send(1, 4);
+    send(4, 4);
+    send(0, 4);
+    core_cycles(200);
+    if (model.next_seq != 5)
+      model.fail($sformatf("ENGINE_HOLD: next_seq %0d, expected 5", model.next_seq));
+    expect_register(ADDR_STATUS, 32'h0000_0501);
+    model.forbidden[4] = 1'b0;
+    write_ctrl(CTRL_RESET);
+    wait_idle(2000, "ENGINE_HOLD");
+    check_quiet_status("ENGINE_HOLD");
+
+    // the grant-order list stops at 32 records, even while it is popped
+    distributor.gol_ready_percent = 0;
+    for (int i = 0; i < 40; i++)
+      send(i % ENGINES, 0);
+    core_cycles(150);
+    if (model.gol_count() != GOL_DEPTH)
+      model.fail($sformatf("grant-order list holds %0d records, expected %0d", model.gol_count(), GOL_DEPTH));
+    check_quiet_status("full grant-order list");
+    distributor.gol_ready_percent = 100;
+    wait_idle(2000, "grant-order list");
+
+    // each flag alone
+    send(3, 400);
+    wait_idle(2000, "COUNT_OVER");
+    check_quiet_status("COUNT_OVER");
+    clear_errors(3'b001);
+    distributor.add_release(3, 512);
+    wait_idle(2000, "RELEASE_OVER");
+    check_quiet_status("RELEASE_OVER");
+    clear_errors(3'b010);
+    engines[6].add_export(1, 7, 3);
+    wait_idle(2000, "BAD_KIND");
+    check_quiet_status("BAD_KIND");
+    clear_errors(3'b100);
+    check_quiet_status("ERROR cleared");
+    ahb_read(ADDR_STATUS, status);
+    if (status & ~STATUS_MASK)
+      model.fail($sformatf("STATUS reserved bits set: 0x%08h", status));
+  endtask
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+
+  initial begin
+    core_rst_n    = 1'b0;
+    fab_rst_n     = 1'b0;
+    scan_en       = 1'b0;
+    scan_in       = '0;
+    ahb_haddr     = '0;
+    ahb_hsize     = 3'b010;
+    ahb_hwdata    = '0;
+    ahb_idle();
+    se_req_valid  = '0;
+    se_exp0_valid = '0;
+    se_exp1_valid = '0;
+    pa_pos_valid  = '0;
+    pa_attr_valid = '0;
+    pd_gol_ready  = 1'b0;
+    pd_rel_valid  = 1'b0;
+    ctrl_expected = CTRL_RESET;
+
+    wait (agents_built);
+    core_cycles(8);
+    @(negedge fab_clk);
+    fab_rst_n = 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    core_cycles(8);
+    $display("test %s seed %0d revision %s period %0.3f ns", test_name, seed, rev_b0 ? "B0" : "A0", core_period_ns);
+
+    case (test_name)
+      "workload":      run_workload(ORDER_INTERLEAVED, "export_rate", 2.0);
+      "kind_by_kind":  run_workload(ORDER_KIND_BY_KIND, "kind_by_kind_rate", 1.25);
+      "grant_burst":   run_grant_burst();
+      "random":        run_random();
+      "bank_conflict": run_bank_conflict();
+      "space_wrap":    run_space_wrap();
+      "illegal":       run_illegal();
+      "core_reset":    run_core_reset();
+      "fab_reset":     run_fab_reset();
+      "registers":     run_registers();
+      default:         model.fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    finish_run();
+  end
+
+  // ==========================================================================
+  // Watchdog and verdict
+  // ==========================================================================
+
+  initial begin
+    #(60000.0);
+    model.fail("watchdog: the run did not end within 60 us");
+    finish_run();
+  end
+
+  function automatic void finish_run();
+    $display("reads %0d, data compared %0d, grants %0d, exports %0d", model.reads_checked, model.data_checked,
+             model.grants_since_reset, total_exports());
+    if (model.reads_checked > 0)
+      $display("FIGURE read_latency %0d", model.max_latency);
+    $display("FIGURE cycles %0d", edge_count);
+    if (model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", model.errors);
+      $error("%0d errors", model.errors);
+    end
+    $finish;
+  endfunction
+
+  function automatic int total_exports();
+    int total = 0;
+    for (int e = 0; e < ENGINES; e++)
+      total += engines[e].exports_sent;
+    return total;
+  endfunction
+
+endmodule
