@@ -24,3 +24,13 @@ PNR := laypnr -no_init -no_splash -exit -threads $(THREADS)
 # ------------------------------------------------------------------------------
 EQUIV := eqcheck
 SIM   := poppy
+
+# ------------------------------------------------------------------------------
+# Presence of the team tools
+# ------------------------------------------------------------------------------
+.PHONY: tools-check
+tools-check:
+	@for tool in gatesyn laypnr eqcheck poppy; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	  echo "$$tool: $$($$tool --version 2>&1 | head -n 1)"; \
+	done

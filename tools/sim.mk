@@ -1,0 +1,69 @@
+# ==============================================================================
+# sim.mk: testbench runs in the simulator and in Verilator
+# ==============================================================================
+
+SIM_DIR      ?= /var/cache/kh-export/bench
+SIM_TOP      := export_unit_tb
+SIM_PERIOD   := 1.176
+SIM_SOURCES  := $(shell cat tb/files.f) tb/asap7_icg_model.sv
+
+# the clock gate cell is modelled here; sign-off brings the kit's own model
+SIM_FILES    := tb/asap7_icg_model.sv -f tb/files.f
+
+# ------------------------------------------------------------------------------
+# Runs, as listed in the bench section of design.json
+# ------------------------------------------------------------------------------
+SIM_RUNS     := workload grant_burst random-1 random-2 bank_conflict kind_by_kind \
+                space_wrap illegal core_reset fab_reset registers
+
+ARGS_workload       := +test=workload
+ARGS_grant_burst    := +test=grant_burst
+ARGS_random-1       := +test=random +seed=1
+ARGS_random-2       := +test=random +seed=2
+ARGS_bank_conflict  := +test=bank_conflict
+ARGS_kind_by_kind   := +test=kind_by_kind
+ARGS_space_wrap     := +test=space_wrap
+ARGS_illegal        := +test=illegal
+ARGS_core_reset     := +test=core_reset
+ARGS_fab_reset      := +test=fab_reset
+ARGS_registers      := +test=registers
+
+# extra plusargs for every run, for example SIM_ARGS=+rev=b0
+SIM_ARGS     ?=
+
+.PHONY: sim sim-verilator $(addprefix sim-,$(SIM_RUNS))
+
+# ------------------------------------------------------------------------------
+# Simulator, four-state
+# ------------------------------------------------------------------------------
+sim: $(addprefix sim-,$(SIM_RUNS))
+
+$(addprefix sim-,$(SIM_RUNS)): sim-%:
+	@mkdir -p $(SIM_DIR)/logs
+	$(SIM) sim $(SIM_FILES) --top $(SIM_TOP) --seed 1 --cache $(SIM_DIR)/cache \
+	  $(ARGS_$*) $(SIM_ARGS) +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/logs/$*.log \
+	  || { tail -20 $(SIM_DIR)/logs/$*.log; exit 1; }
+	@grep FIGURE $(SIM_DIR)/logs/$*.log || true
+	@tail -1 $(SIM_DIR)/logs/$*.log | grep -x 'BENCH PASS'
+
+# ------------------------------------------------------------------------------
+# Verilator, as sign-off builds and runs the bench
+# ------------------------------------------------------------------------------
+VERILATOR_BIN := $(SIM_DIR)/verilator/V$(SIM_TOP)
+
+$(VERILATOR_BIN): $(SIM_SOURCES)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
+	  $(SIM_FILES) --top $(SIM_TOP) -Mdir $(SIM_DIR)/verilator
+
+sim-verilator: $(VERILATOR_BIN)
+	@mkdir -p $(SIM_DIR)/logs
+	@for run in $(SIM_RUNS); do \
+	  case $$run in \
+	    random-*) args="+test=random +seed=$${run#random-}" ;; \
+	    *)        args="+test=$$run" ;; \
+	  esac; \
+	  $(VERILATOR_BIN) $$args $(SIM_ARGS) +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/logs/verilator-$$run.log 2>&1; \
+	  result=$$(grep -E '^(BENCH PASS|BENCH FAIL)' $(SIM_DIR)/logs/verilator-$$run.log | tail -1); \
+	  printf '%-16s %s\n' $$run "$${result:-no verdict}"; \
+	  [ "$$result" = "BENCH PASS" ] || exit 1; \
+	done
