@@ -161,7 +161,8 @@ states.
 --------------------------------------
 
 An engine sends each workgroup's request on ``se_req_*``. The slice's request
-queue holds 8 requests, and ``se_req_ready`` is registered. Requests of one
+queue holds 8 requests, and ``se_req_ready`` is registered. A request, once
+valid, is held unchanged until it is taken. Requests of one
 engine must carry increasing sequence numbers (modulo 256), every sequence
 number must be requested by exactly one engine, and at most 128 requests may be
 waiting at any time. A request whose sequence number is never sent stalls the
@@ -185,7 +186,10 @@ one to ``next_seq`` (modulo 256), and appends a record to the grant-order list
 in the same cycle. Slots ``base`` to ``base + c - 1`` (modulo 512) belong to
 the workgroup. A count of 0 is granted with its record and moves nothing.
 
-The grant reaches the engine as one cycle of ``se_gnt_valid``. Grants follow
+The grant reaches the engine as one cycle of ``se_gnt_valid``. A grant that
+the sequencer takes in cycle *g* is on ``seq_gnt_*`` in cycle *g+1* and on
+``se_gnt_*`` in cycle *g+2*, and its record is on ``pd_gol_*`` in cycle *g+2*
+at the earliest. Grants follow
 each other in sequence-number order across all engines, at most one per cycle.
 Back-to-back grants to one engine leave no idle cycle while its requests wait
 and room exists.
@@ -252,7 +256,8 @@ therefore 5 cycles, east pins to east pins.
 A read taken in cycle *r* returns the data of the newest export to its slot
 and kind that was taken in cycle *r* or earlier, wherever that export waits
 (export queue, write buffer or bank). Exports taken after cycle *r* are not
-seen. A slot and kind never exported since the slice left reset reads as an
+seen. Where both ports exported that slot and kind since it was granted, either
+export may be returned (section 3.5). A slot and kind never exported since the slice left reset reads as an
 undefined value.
 
 3.5 Where requests meet
@@ -286,7 +291,7 @@ The outcomes below apply where two requests meet on one slot, bank or resource.
 ----------
 
 A vertex count above 256 is granted as 256 (``se_gnt_count``, the record and
-the base move all use 256) and sets ``ERROR.COUNT_OVER``. The grant order never
+the base move all use 256) and sets ``ERROR.COUNT_OVER`` when it is granted. The grant order never
 stalls on it. A release that would take a credit above 512 leaves the credit at
 512 and sets ``ERROR.RELEASE_OVER``. An export of kind 3 sets
 ``ERROR.BAD_KIND``.
@@ -362,7 +367,8 @@ A reset of one domain alone has these effects on the other.
 -------------------------------
 
 A write to ``CTRL`` is applied in the core within 60 ns of the end of its data
-phase, while both domains are out of reset. Writes closer together than that
+phase, while both domains are out of reset. After a reset of either domain
+the control word is applied within 60 ns of both domains being out of reset. Writes closer together than that
 may merge, and the core then applies the last one. The core sends a status
 snapshot (``STATUS``, ``GRANTS``, error events) continuously, and a read
 returns a snapshot taken within the last 60 ns. A control word is never applied

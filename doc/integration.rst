@@ -1,0 +1,77 @@
+=============================================
+Ordered-append export unit: integration notes
+=============================================
+
+1. Hand-off views
+=================
+
+The unit is delivered as the top level ``export_unit`` with eight placed
+copies of the hardened slice ``export_slice``. The views below are built by
+``make`` from a clean checkout. Layout views past placement (routed DEF, GDS,
+SPEF) are not built yet.
+
+.. table::
+
+   =========================  ============================================  ==================
+   View                       Built by                                      State
+   =========================  ============================================  ==================
+   slice netlist              ``make slice-place`` (placed, scan stitched)  placed
+   slice abstract (LEF)       ``make slice-views``                          from placement
+   slice Liberty, SS TT FF    ``make slice-views``, one corner a session    from placement
+   top netlist                ``make top-place``                            placed
+   constraints, both levels   ``constraints/``, by level and mode           complete
+   GDS, SPEF                  not built yet                                 open
+   =========================  ============================================  ==================
+
+2. Slice port budgets
+=====================
+
+The slice budgets follow from the top's, which the specification sets at the
+die edge. Each adds the top's port buffer in the edge strip and its wire to
+the slice edge (45 ps at SS, 15 ps at FF, measured on a BUFx4 driving about
+6 um of M4 and M5), and carries the 30 ps by which the top's clock tree may
+place the slice's registers away from the band's, in both directions. The
+``seq_`` link leaves the top 530 ps for its register, three repeaters over up
+to 450 um of M7 and setup (about 305 ps at SS), and the slice keeps 581 ps,
+which the reset's fan-out to every register needs.
+
+.. table::
+
+   ==============================  ==========  ==========  ==========================
+   Ports                           Max (ps)    Min (ps)    Derivation of the maximum
+   ==============================  ==========  ==========  ==========================
+   ``se_*`` in and out             545         -15         470 + 45 + 30
+   ``pa_*`` in and out             665         -15         590 + 45 + 30
+   ``seq_*`` in and out            560         -30         530 + 30
+   ``core_rst_n``, ``scan_*``      560         -30         530 + 30
+   ==============================  ==========  ==========  ==========================
+
+The minimum of -15 ps is the 15 ps of the top's buffer at FF less the 30 ps
+offset, and the ``seq_`` minimum counts the top's register and wire as zero. The budgets are written in the slice's constraints and in its sign-off
+configuration.
+
+3. Clocks and resets
+====================
+
+Each slice takes ``core_clk`` on its north edge and a registered
+``core_rst_n`` from the top band, used as a synchronous reset. The top's
+``core_rst_n`` is synchronized in the band by two flip-flops and is bounded by
+a maximum delay of 588 ps as an asynchronous input. ``fab_clk`` and
+``fab_rst_n`` reach only the register file in the band.
+
+4. Scan
+=======
+
+Every flop is a scan flop and the chains are stitched by location after the
+first global placement. ASAP7's scan flop has only an inverted output, so each
+chain inverts at every stage, and a shift pattern must allow for it.
+
+.. table::
+
+   ===========================  ========================  ==================
+   Chains                       Top ports                 Clock
+   ===========================  ========================  ==================
+   slice *i*, chains 0 and 1    ``scan_in/out[2i+1:2i]``  ``core_clk``
+   top band, core               ``scan_in/out[16]``       ``core_clk``
+   top band, fabric             ``scan_in/out[17]``       ``fab_clk``
+   ===========================  ========================  ==================
