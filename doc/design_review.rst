@@ -36,7 +36,9 @@ The findings are listed below with the test or run that covers each.
        and B0.
      - bank pipeline model, ``test=bank_conflict`` and ``test=workload``,
        each in A0 and B0
-     - planned
+     - A0 runs pass (bank_conflict, workload 2.000); bank pipeline model
+       passes in A0 and B0 with the bypass of M1; B0 bench runs belong to
+       the B0 stepping
    * - R2
      - Positions live in P0 and P1, which primitive assembly reads in every
        cycle. Exports sent kind by kind, 64 of each, take about 140 cycles
@@ -46,7 +48,7 @@ The findings are listed below with the test or run that covers each.
        vertex, and the kind-by-kind rate is given as a limit. The workload
        uses the interleaved order.
      - ``test=workload``, ``test=kind_by_kind``
-     - planned
+     - passes: export_rate 2.000, kind-by-kind 1.342 against 1.25
    * - R3
      - The credit round trip takes 4 cycles at its minimum, so 4 head-buffer
        entries only just cover it. One added register on the link makes it
@@ -54,7 +56,8 @@ The findings are listed below with the test or run that covers each.
      - minor
      - Each head buffer has 6 entries.
      - ``test=grant_burst``
-     - planned
+     - passes: grant_rate 1.000; the RTL round trip is 5 cycles, so 6
+       entries leave one spare, not two
    * - R4
      - An AHB address phase in the first cycle after ``fab_rst_n`` rises
        meets a register file still held by a reset synchronizer, and the
@@ -66,7 +69,7 @@ The findings are listed below with the test or run that covers each.
        in reset, and every ready of a domain stays low until its logic has
        left reset.
      - ``test=core_reset``, ``test=fab_reset``
-     - planned
+     - passes
    * - R5
      - A fabric reset during a control handshake changes the held data while
        the core samples it, and the core can keep a mix of old and default
@@ -78,7 +81,7 @@ The findings are listed below with the test or run that covers each.
        reset. The core keeps its reset defaults until that transfer
        completes.
      - ``test=core_reset``, ``test=fab_reset``
-     - planned
+     - passes
    * - R6
      - A vertex count of 300 against a credit of 256 passes the A0 check and
        wraps the credit. A release of 100 after a core reset alone raises a
@@ -89,7 +92,7 @@ The findings are listed below with the test or run that covers each.
        release saturates the credit at 512 and sets a sticky error. The
        primitive distributor is reset with the core domain.
      - ``test=illegal``, ``test=space_wrap``, grant protocol model
-     - planned
+     - passes (test and model run grant_no_clamp)
    * - R7
      - Synchronous resets act 2 to 3 core cycles after the pin falls, and
        exports accepted in that window are lost without the specification
@@ -98,7 +101,7 @@ The findings are listed below with the test or run that covers each.
      - The cycles at which each reset takes effect and ends are specified in
        Ports and registers, section 3.8.
      - ``test=core_reset``, ``test=fab_reset``
-     - planned
+     - passes
    * - R8
      - The locked cell ceilings are twice the estimates, so synthesized
        netlists of 78,000 slice cells and 42,000 top cells pass the size
@@ -109,7 +112,7 @@ The findings are listed below with the test or run that covers each.
        figures against 26,000, 14,000 and 222,000. ``WB_DEPTH`` is set from
        the first placement.
      - placement check of a full run (placed cell counts)
-     - planned
+     - placed counts in the README (run P1c, P2b); no full run yet
    * - R9
      - The slice budgets left out the offset between the top's clock tree and
        the slices' trees. A slice whose registers clock 85 ps after the
@@ -120,7 +123,7 @@ The findings are listed below with the test or run that covers each.
        band's, and the slice budgets carry 30 ps in their maximum and minimum
        delays.
      - flat timing script at SS and FF in both modes
-     - planned
+     - open: no clock tree or flat timing yet; budgets carry the offset
    * - R10
      - The stock tap placement skips rows shorter than 14 um beside a macro.
        The channels of at most 12 um and the 5 um port-buffer strips then
@@ -130,7 +133,8 @@ The findings are listed below with the test or run that covers each.
      - The flow places taps by its own script in every row segment of the
        channels and strips.
      - ``signoff run --early`` at every level, placement check of a full run
-     - planned
+     - early sign-off passes at both levels; full placement check not run
+       yet
    * - R11
      - An export-rate goal of 1.96 lets a slice drop one export in fifty,
        where two per cycle are required.
@@ -138,7 +142,7 @@ The findings are listed below with the test or run that covers each.
      - The goal is 2.0, measured over the steady-state window of Ports and
        registers, section 3.7.
      - ``test=workload`` in A0 and B0
-     - planned
+     - A0 passes (2.000); B0 run belongs to the B0 stepping
    * - R12
      - A grant-loop budget of 80% of the period leaves 0.200 ns of slack
        after uncertainty, 17% of the period, short of the 20% kept for
@@ -147,4 +151,42 @@ The findings are listed below with the test or run that covers each.
      - The budget is a setup slack of at least 0.235 ns at SS with 5% OCV in
        A0.
      - grant-loop paths in the timing reports at placement and sign-off
-     - planned
+     - 265 ps at placement with the flow seed (run P2b); other seeds 160
+       and 248 ps; sign-off not run
+
+2. Later findings
+=================
+
+The protocol models and the first layouts found the faults below, each shown
+by a failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 19 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - M1
+     - With the three-entry export queue of R1 and the B0 ready limit of 1,
+       the queue holds one entry in steady state, so ready falls in the third
+       cycle of a full-rate burst and each port takes 3 exports in 5 cycles
+       (1.2 per slice per cycle).
+     - serious
+     - An export that finds its queue empty goes to the crossbar straight
+       from the pin register, so the queue stays empty at full rate.
+     - bank pipeline model runs rate_b0_d2 (fails without the bypass) and
+       bypass_rate_b0_d4 (passes)
+     - passes in the model; the B0 bench run belongs to the B0 stepping
+   * - M2
+     - Synthesis built the grant loop's credit arithmetic as one ripple chain
+       after a six-way head select, and left 19 ps of the 235 ps that ECO 1
+       needs at the first placement of the top.
+     - serious
+     - The head count is registered, every candidate credit is formed from
+       registers in kept modules, and the grant only selects among them.
+     - grant-loop report of the top's placement stage (run P2b)
+     - 265 ps at placement; open at sign-off

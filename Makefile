@@ -1,0 +1,72 @@
+# ---------------------------------------------------------------------------
+# Makefile : build, test and sign-off entry points of the export unit
+# ---------------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+THREADS     ?= 4
+
+.DEFAULT_GOAL := help
+
+include flow/flow.mk
+include tools/sim.mk
+include models/model.mk
+
+# ---------------------------------------------------------------------------
+# Entry points
+# ---------------------------------------------------------------------------
+
+.PHONY: help ci function slice-function top-function early images
+
+help:
+	@echo "make ci             every check of a landing"
+	@echo "make function       testbench and mutants under the sign-off command, both levels"
+	@echo "make sim            every testbench run in the simulator"
+	@echo "make slice-place    slice flow through placement"
+	@echo "make top-place      top flow through placement"
+	@echo "make early          early sign-off of both placed levels"
+	@echo "make model          protocol models, outside CI"
+	@echo "make images         layout pictures for the documents"
+
+# ---------------------------------------------------------------------------
+# Function, by the sign-off command
+# ---------------------------------------------------------------------------
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+function: top-function slice-function
+
+top-function:
+	signoff run signoff/export_unit.toml --only $(FUNCTION_CHECKS) -j $(THREADS) \
+	  --out build/signoff/function_export_unit
+
+slice-function:
+	signoff run signoff/export_slice.toml --only $(FUNCTION_CHECKS) -j $(THREADS) \
+	  --out build/signoff/function_export_slice
+
+# ---------------------------------------------------------------------------
+# Early sign-off of both placed levels
+# ---------------------------------------------------------------------------
+early: $(SLICE)/3_place.def $(TOP)/3_place.def
+	signoff run signoff/export_slice.toml --early $(SLICE)/3_place.def -j $(THREADS) \
+	  --out build/signoff/early_export_slice
+	signoff run signoff/export_unit.toml --early $(TOP)/3_place.def -j $(THREADS) \
+	  --out build/signoff/early_export_unit
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+ci: tools-check
+	$(MAKE) function
+	$(MAKE) slice-place slice-check slice-check-bad
+	$(MAKE) slice-equiv slice-equiv-bad
+	$(MAKE) top-place flow-check-faults
+	$(MAKE) early
+	@echo "ci: every check passed"
+
+# ---------------------------------------------------------------------------
+# Pictures for the documents
+# ---------------------------------------------------------------------------
+# Generated from the placed layouts; the committed copies are scaled down.
+images: $(SLICE)/placed.png $(TOP)/placed.png
+	convert $(SLICE)/placed.png -resize 900x doc/images/export_slice_placed.png
+	convert $(TOP)/placed.png -resize 260x doc/images/export_unit_placed.png
