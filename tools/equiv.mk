@@ -30,8 +30,9 @@ endef
 # runs in the resolved folder with its inputs one below.
 # $(call equiv_run,DIR)
 define equiv_run
-	@cd -P $(1) && /usr/bin/time -f 'wall_s %e peak_kb %M' -o eqcheck.time $(EQUIV) --config job.yaml > eqcheck.out 2>&1; \
-	  echo $$? > eqcheck.status; tail -n 1 eqcheck.out; cat eqcheck.time
+	@cd -P $(1); status=0; \
+	  /usr/bin/time -f 'wall_s %e peak_kb %M' -o eqcheck.time $(EQUIV) --config job.yaml > eqcheck.out 2>&1 || status=$$?; \
+	  echo $$status > eqcheck.status; tail -n 1 eqcheck.out; cat eqcheck.time
 endef
 
 space := $(empty) $(empty)
