@@ -457,6 +457,11 @@ per cycle of round trip, which is 4. The depth is 6, which leaves room for
 one added register in each direction of the 450 um link if the wire cannot be
 timed in one cycle. The slice holds 6 credits after reset to match.
 
+In the RTL the round trip is 5 cycles, because the match of a newly written
+head entry with ``next_seq`` is registered before it can be granted. The six
+entries then leave one spare, not two, and back-to-back grants to one engine
+still leave no idle cycle.
+
 8.6 Write-buffer depth
 ----------------------
 
@@ -478,6 +483,12 @@ It is set after the first placement as follows:
    in both A0 and B0.
 2. Among those, take the depth whose placed slice count comes nearest
    26,000.
+
+At the first placement the rate held at every depth, and the placed slice
+had 12,984, 14,570 and 17,686 cells at depths 2, 3 and 4 (run log, runs P1a to
+P1c). ``WB_DEPTH`` is therefore 4. The placed slice stays 8,300 cells short of
+the estimate, because the plan counted more logic beside the registers than
+the RTL needs, and no logic is added to reach the estimate.
 
 9. Timing budgets
 =================
