@@ -11,6 +11,7 @@ THREADS     ?= 4
 include flow/flow.mk
 include tools/sim.mk
 include models/model.mk
+include checks/checks.mk
 
 # ---------------------------------------------------------------------------
 # Entry points
@@ -25,6 +26,8 @@ help:
 	@echo "make slice-place    slice flow through placement"
 	@echo "make top-place      top flow through placement"
 	@echo "make early          early sign-off of both placed levels"
+	@echo "make checks         own checks: scan shift, four-state, targets, IR sum, flat timing"
+	@echo "make checks-bad     each own check on its bad case, which it must fail"
 	@echo "make model          protocol models, outside CI"
 	@echo "make images         layout pictures for the documents"
 
