@@ -72,7 +72,8 @@
       "+test=illegal",
       "+test=core_reset",
       "+test=fab_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=corners"
     ],
     "timescale": "1ns/1ps"
   },

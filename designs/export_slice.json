@@ -60,7 +60,8 @@
       "+test=illegal",
       "+test=core_reset",
       "+test=fab_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=corners"
     ],
     "instance": "dut.u_slice0",
     "timescale": "1ns/1ps"

@@ -220,9 +220,12 @@ package export_agent_pkg;
     random_source  random;
 
     // 0 random reads, 1 every cycle with the banks taken in turn,
-    // 2 every cycle on lock_bank alone
+    // 2 every cycle on lock_bank alone, 3 every cycle on one slot and kind
+    // unless paused
     int            mode         = 0;
     int            lock_bank    = 0;
+    read_target_t  fixed;
+    bit            paused       = 1'b0;
     int            read_percent = 0;
     int            verify_percent = 80;
     bit            verify_all = 1'b0;
@@ -332,6 +335,11 @@ package export_agent_pkg;
             target    = pick_in_bank(lock_bank, current_slot, current_kind, current_valid);
             pos_valid = 1'b1;
           end
+        end else if (mode == 3) begin
+          if (fixed.kind == 0 && !paused) begin
+            target    = fixed;
+            pos_valid = 1'b1;
+          end
         end else if (random.chance(read_percent) || verify[0].size() > (draining ? 0 : 8)) begin
           target    = pick_random(0, current_slot, current_kind, current_valid);
           pos_valid = 1'b1;
@@ -350,6 +358,11 @@ package export_agent_pkg;
         end else if (mode == 2) begin
           if (lock_bank >= 2) begin
             target     = pick_in_bank(lock_bank, current_slot, current_kind, current_valid);
+            attr_valid = 1'b1;
+          end
+        end else if (mode == 3) begin
+          if (fixed.kind != 0 && !paused) begin
+            target     = fixed;
             attr_valid = 1'b1;
           end
         end else if (random.chance(read_percent) || verify[1].size() > (draining ? 0 : 8)) begin

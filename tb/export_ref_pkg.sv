@@ -109,6 +109,9 @@ package export_ref_pkg;
     bit  grant_disabled = 1'b0;
 
     // slot ownership, oldest first
+    // a release that reaches the credit with this edge's grant, else -1
+    int  meeting     [ENGINES];
+
     bit  owned       [ENGINES][SLOTS];
     int  owned_tail  [ENGINES];
     int  owned_count [ENGINES];
@@ -124,6 +127,7 @@ package export_ref_pkg;
     read_entry_t reads [ENGINES][2][$];
     int  reads_checked = 0;
     int  data_checked  = 0;
+    int  min_latency   = 1 << 30;
     int  max_latency   = 0;
 
     // errors the fabric side must show
@@ -159,6 +163,7 @@ package export_ref_pkg;
       decided.delete();
       for (int e = 0; e < ENGINES; e++) begin
         credit[e]      = SLOTS;
+        meeting[e]     = -1;
         base[e]        = 0;
         owned_tail[e]  = 0;
         owned_count[e] = 0;
@@ -238,12 +243,23 @@ package export_ref_pkg;
       if (int'(waiting[engine][0].vtx_count) > MAX_COUNT)
         error_expected[ERR_COUNT_OVER] = 1'b1;
 
-      // no slot may belong to two outstanding grants
+      // room was checked before a release that meets the grant
+      if (meeting[engine] >= 0) begin
+        take_release(engine, meeting[engine]);
+        meeting[engine] = -1;
+      end
+
+      // No slot may belong to two outstanding grants. A new grant also
+      // ends the freedom of order between the ports for its slots.
       for (int i = 0; i < count; i++) begin
         slot = (base[engine] + i) % SLOTS;
         if (owned[engine][slot])
           fail($sformatf("engine %0d slot %0d granted twice (sequence %0d)", engine, slot, next_seq));
         owned[engine][slot] = 1'b1;
+        for (int k = 0; k < 3; k++) begin
+          written[engine][k][slot][0] = 1'b0;
+          written[engine][k][slot][1] = 1'b0;
+        end
       end
       owned_count[engine] += count;
 
@@ -292,6 +308,15 @@ package export_ref_pkg;
     // Releases
     // ------------------------------------------------------------------------
 
+    // releases that met no grant
+    function void settle_releases();
+      for (int e = 0; e < ENGINES; e++)
+        if (meeting[e] >= 0) begin
+          take_release(e, meeting[e]);
+          meeting[e] = -1;
+        end
+    endfunction
+
     function void take_release(int engine, int count);
       int freed;
       if (credit[engine] + count > SLOTS) begin
@@ -316,8 +341,9 @@ package export_ref_pkg;
     // Exports and reads
     // ------------------------------------------------------------------------
 
-    // the two ports may land exports to one slot and kind in either order,
-    // so a read may return the newest export of either port
+    // The two ports may land exports to one slot and kind in either order,
+    // so a read may return the newest export of either port, provided both
+    // ports wrote the slot since its last grant.
     function void take_export(int engine, int slot, int kind, int port, bit [127:0] data);
       if (kind == 3) begin
         error_expected[ERR_BAD_KIND] = 1'b1;
@@ -338,7 +364,7 @@ package export_ref_pkg;
       entry.kind    = kind;
       entry.defined = defined[engine][kind][slot];
       entry.value   = store[engine][kind][slot];
-      entry.either  = written[engine][kind][slot][1 - writer[engine][kind][slot]];
+      entry.either  = written[engine][kind][slot][0] && written[engine][kind][slot][1];
       entry.other   = by_port[engine][kind][slot][1 - writer[engine][kind][slot]];
       reads[engine][port].push_back(entry);
     endfunction
@@ -347,6 +373,14 @@ package export_ref_pkg;
       read_entry_t entry;
       string       name = (port == 0) ? "position" : "parameter";
       bit          due  = reads[engine][port].size() > 0 && reads[engine][port][0].due == edge_number;
+
+      // the latency figure is taken from rdata_valid against the oldest read
+      if (valid === 1'b1 && reads[engine][port].size() > 0) begin
+        if (edge_number - reads[engine][port][0].taken > max_latency)
+          max_latency = edge_number - reads[engine][port][0].taken;
+        if (edge_number - reads[engine][port][0].taken < min_latency)
+          min_latency = edge_number - reads[engine][port][0].taken;
+      end
 
       if (reads[engine][port].size() > 0 && reads[engine][port][0].due < edge_number) begin
         fail($sformatf("engine %0d %s read of slot %0d lost", engine, name, reads[engine][port][0].slot));
@@ -366,8 +400,6 @@ package export_ref_pkg;
                        engine, name, entry.slot, entry.kind, entry.taken, edge_number));
         return;
       end
-      if (edge_number - entry.taken > max_latency)
-        max_latency = edge_number - entry.taken;
       if (!entry.defined)
         return;
       data_checked++;

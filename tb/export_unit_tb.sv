@@ -312,6 +312,16 @@ module export_unit_tb;
   int  burst_first_edge = 0;
   int  burst_last_edge = 0;
 
+  // requests not taken, and releases that meet a grant at the credit
+  bit       request_open [ENGINES] = '{default: 1'b0};
+  request_t request_held [ENGINES];
+  int       release_edge [ENGINES] = '{default: -10};
+  int       release_due  [$];
+  int       release_from [$];
+  int       release_size [$];
+  int       release_meets = 0;
+  int       release_armed = -1;
+
   always @(posedge core_clk) begin
     if (agents_built) begin
       edge_count++;
@@ -324,6 +334,9 @@ module export_unit_tb;
       if (first_fall_edge >= 0 && edge_count == fall_edge + 3) begin
         model.reset_core();
         model.drop_reads_from(edge_count + 1);
+        release_due.delete();
+        release_from.delete();
+        release_size.delete();
         for (int e = 0; e < ENGINES; e++) begin
           engines[e].reset();
           assemblers[e].reset();
@@ -391,6 +404,11 @@ module export_unit_tb;
     if (!judge_slice(n))
       return;
 
+    while (release_due.size() > 0 && release_due[0] <= n) begin
+      void'(release_due.pop_front());
+      model.meeting[release_from.pop_front()] = release_size.pop_front();
+    end
+
     for (int e = 0; e < ENGINES; e++) begin
       bit         ready [2];
       bit         valid [2];
@@ -443,7 +461,16 @@ module export_unit_tb;
       assemblers[e].sample(pa_pos_valid[e] && pa_pos_ready[e] === 1'b1,
                            pa_attr_valid[e] && pa_attr_ready[e] === 1'b1);
 
-      // requests
+      // requests, held unchanged until taken
+      begin
+        request_t request = {se_req_seq[e*SEQ_W +: SEQ_W], se_req_vtx_count[e*COUNT_W +: COUNT_W],
+                             se_req_prim_count[e*COUNT_W +: COUNT_W]};
+        if (request_open[e] && !in_reset && (se_req_valid[e] !== 1'b1 || request !== request_held[e]))
+          model.fail($sformatf("engine %0d request of sequence %0d dropped or changed before it was taken, edge %0d",
+                               e, request_held[e].seq, n));
+        request_open[e] = !in_reset && se_req_valid[e] === 1'b1 && se_req_ready[e] !== 1'b1;
+        request_held[e] = request;
+      end
       if (se_req_valid[e] && se_req_ready[e] === 1'b1 && !in_reset)
         model.take_request(e, engines[e].req_current);
       engines[e].sample(ready, se_req_valid[e] && se_req_ready[e] === 1'b1);
@@ -456,6 +483,15 @@ module export_unit_tb;
                                      int'(se_gnt_base[e*SLOT_W +: SLOT_W]),
                                      int'(se_gnt_count[e*COUNT_W +: COUNT_W]));
         engines[e].take_grant(int'(record.seq), int'(record.base), int'(record.count));
+
+        // the sequencer took this grant two cycles ago, when a release taken
+        // one cycle before that reached the credit
+        if (release_edge[e] == n - 3)
+          release_meets++;
+        if (release_armed == e) begin
+          distributor.add_release(e, SLOTS);
+          release_armed = -1;
+        end
         if (e == burst_engine) begin
           if (burst_grants == 0)
             burst_first_edge = n;
@@ -467,6 +503,7 @@ module export_unit_tb;
 
     if (grants_now > 1)
       model.fail($sformatf("%0d grants in one cycle at edge %0d", grants_now, n));
+    model.settle_releases();
   endfunction
 
   function automatic void check_top();
@@ -485,8 +522,14 @@ module export_unit_tb;
     record.prim_count = pd_gol_prim_count;
     if (pd_gol_valid === 1'b1 && pd_gol_ready)
       record = model.observe_gol(record);
-    if (pd_rel_valid && pd_rel_ready === 1'b1)
-      model.take_release(int'(pd_rel_engine), int'(pd_rel_count));
+    // A release taken at edge n reaches the credit with the grant that
+    // the engine's grant port shows at edge n+3.
+    if (pd_rel_valid && pd_rel_ready === 1'b1) begin
+      release_due.push_back(n + 3);
+      release_from.push_back(int'(pd_rel_engine));
+      release_size.push_back(int'(pd_rel_count));
+      release_edge[pd_rel_engine] = n;
+    end
     distributor.sample(pd_gol_valid === 1'b1 && pd_gol_ready, record, pd_rel_valid && pd_rel_ready === 1'b1);
   endfunction
 
@@ -656,6 +699,44 @@ module export_unit_tb;
   task automatic clear_errors(logic [2:0] bits);
     ahb_write(ADDR_ERROR, {29'b0, bits});
     model.error_expected &= ~bits;
+  endtask
+
+  // a request that has room, list space and leave to go must have been granted
+  function automatic void check_no_stall(string what);
+    for (int e = 0; e < ENGINES; e++) begin
+      int threshold;
+      if (model.waiting[e].size() == 0 || int'(model.waiting[e][0].seq) != model.next_seq)
+        continue;
+      threshold = rev_b0 ? model.clamp(int'(model.waiting[e][0].vtx_count)) : MAX_COUNT;
+      if (model.credit[e] >= threshold && model.gol_count() < GOL_DEPTH && !model.forbidden[e] &&
+          !model.grant_disabled)
+        model.fail($sformatf("%s: engine %0d holds sequence %0d with credit %0d and no grant", what, e,
+                             model.next_seq, model.credit[e]));
+    end
+  endfunction
+
+  function automatic int requests_left();
+    int total = model.pending_requests();
+    for (int e = 0; e < ENGINES; e++)
+      total += engines[e].to_send.size() + engines[e].req_valid;
+    return total;
+  endfunction
+
+  task automatic wait_granted(int limit, string what);
+    int waited = 0;
+    while (requests_left() > 0 && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    core_cycles(4);
+    if (requests_left() > 0)
+      model.fail($sformatf("%s: %0d requests wait after %0d cycles", what, requests_left(), limit));
+  endtask
+
+  task automatic fill_credit(int engine);
+    if (model.credit[engine] < SLOTS)
+      distributor.add_release(engine, SLOTS - model.credit[engine]);
+    core_cycles(6);
   endtask
 
   task automatic pulse_core_reset(int cycles);
@@ -1229,6 +1310,194 @@ module export_unit_tb;
       model.fail($sformatf("STATUS reserved bits set: 0x%08h", status));
   endtask
 
+  // releases and grants at the credit's edges, the guards' timing, and the
+  // age order of every write buffer
+  function automatic int order_slot(int engine, int bank);
+    return 2 * (40 + 8 * engine + bank) + bank % 2;
+  endfunction
+
+  task automatic run_corners();
+    configure(ORDER_INTERLEAVED, 100, 0, 0, 1'b0);
+    distributor.auto_release = 1'b0;
+    for (int e = 0; e < ENGINES; e++)
+      engines[e].export_grants = 1'b0;
+
+    // port 1 writes the slots that port 0 rewrites after the grants below
+    for (int e = 0; e < ENGINES; e++)
+      engines[e].add_export(1, order_slot(e, 2), 1);
+
+    count_over_on_grant();
+    exact_headroom();
+    release_with_grant();
+    distributor.popped.delete();
+    write_buffer_order();
+    wait_idle(4000, "corners");
+    check_quiet_status("corners");
+  endtask
+
+  // COUNT_OVER waits for the grant of the clamped request
+  task automatic count_over_on_grant();
+    int first_seq = next_request_seq;
+
+    next_request_seq++;
+    send(2, 300);
+    core_cycles(100);
+    check_quiet_status("clamped request waiting");
+    engines[6].add_request(first_seq % 256, 0, 0);
+    wait_granted(200, "clamped request");
+    check_quiet_status("clamped request granted");
+    clear_errors(3'b001);
+  endtask
+
+  // releases of exactly the headroom and of one more, for headroom values
+  // whose bits cover every position
+  task automatic exact_headroom();
+    int headroom [4] = '{511, 512, 341, 170};
+
+    for (int e = 0; e < ENGINES; e++)
+      fill_credit(e);
+    foreach (headroom[h]) begin
+      int first = (headroom[h] > MAX_COUNT) ? MAX_COUNT : headroom[h];
+
+      for (int e = 0; e < ENGINES; e++) begin
+        send(e, first);
+        send(e, headroom[h] - first);
+      end
+      wait_granted(400, "headroom");
+      for (int e = 0; e < ENGINES; e++)
+        distributor.add_release(e, headroom[h]);
+      core_cycles(20);
+      check_quiet_status($sformatf("release of headroom %0d", headroom[h]));
+      if (headroom[h] == SLOTS)
+        continue;
+
+      for (int e = 0; e < ENGINES; e++) begin
+        send(e, first);
+        send(e, headroom[h] - first);
+        wait_granted(100, "headroom");
+        distributor.add_release(e, headroom[h] + 1);
+        core_cycles(12);
+        check_quiet_status($sformatf("engine %0d release over headroom %0d", e, headroom[h]));
+        clear_errors(3'b010);
+      end
+    end
+  endtask
+
+  // An overflowing release meets a grant to its engine, so the credit is
+  // 512 less the count. The credit is then probed at the room threshold.
+  task automatic release_with_grant();
+    int counts [4] = '{32, 64, 160, 192};
+
+    release_meets = 0;
+    for (int e = 0; e < ENGINES; e++) begin
+      foreach (counts[c]) begin
+        int blocker   = (e + 4) % ENGINES;
+        int first_seq;
+        int threshold;
+        int granted;
+        int loops = 0;
+
+        fill_credit(e);
+        fill_credit(blocker);
+        first_seq = next_request_seq;
+        next_request_seq++;
+        for (int i = 0; i < 4; i++)
+          send(e, 0);
+        for (int i = 0; i < SLOTS / counts[c] + 2; i++)
+          send(e, counts[c]);
+        core_cycles(60);
+        release_armed = e;
+        engines[blocker].add_request(first_seq % 256, 0, 0);
+        core_cycles(60);
+        check_no_stall($sformatf("engine %0d count %0d after the release", e, counts[c]));
+
+        // one slot short of room, then exactly room
+        threshold = rev_b0 ? counts[c] : MAX_COUNT;
+        granted   = model.grants_to[e];
+        if (model.credit[e] < threshold - 1)
+          distributor.add_release(e, threshold - 1 - model.credit[e]);
+        core_cycles(30);
+        if (model.grants_to[e] != granted)
+          model.fail($sformatf("engine %0d count %0d: granted one slot short of room", e, counts[c]));
+        distributor.add_release(e, 1);
+        core_cycles(30);
+        if (model.grants_to[e] == granted)
+          model.fail($sformatf("engine %0d count %0d: no grant with credit %0d", e, counts[c], model.credit[e]));
+
+        while (requests_left() > 0 && loops < 20) begin
+          distributor.add_release(e, SLOTS - model.credit[e]);
+          core_cycles(30);
+          loops++;
+        end
+        wait_granted(100, "release with grant");
+      end
+    end
+    if (release_meets != ENGINES * $size(counts))
+      model.fail($sformatf("a release met a grant at the credit %0d times, expected %0d", release_meets,
+                           ENGINES * $size(counts)));
+    for (int e = 0; e < ENGINES; e++)
+      fill_credit(e);
+    core_cycles(20);
+    check_quiet_status("release with grant");
+    clear_errors(3'b010);
+  endtask
+
+  // Port exports to one slot pile up while primitive assembly reads their
+  // bank in every cycle. Single drains then move the newest entry round the
+  // write buffer, and every read must return the newest export.
+  task automatic write_buffer_order();
+    for (int bank = 0; bank < 6; bank++) begin
+      int kind = (bank < 2) ? 0 : 1 + (bank - 2) / 2;
+      int port = bank % 2;
+      int sent [ENGINES];
+
+      for (int e = 0; e < ENGINES; e++) begin
+        assemblers[e].mode       = 3;
+        assemblers[e].fixed.slot = order_slot(e, bank);
+        assemblers[e].fixed.kind = kind;
+        assemblers[e].paused     = 1'b0;
+      end
+      core_cycles(4);
+
+      // a blocked bank takes its write buffer and the queue's three entries
+      for (int e = 0; e < ENGINES; e++) begin
+        sent[e] = engines[e].exports_sent;
+        repeat (10)
+          engines[e].add_export(port, order_slot(e, bank), kind);
+      end
+      core_cycles(40);
+      for (int e = 0; e < ENGINES; e++)
+        if (engines[e].exports_sent - sent[e] != WB_DEPTH + 3)
+          model.fail($sformatf("engine %0d bank %0d: %0d exports taken while the bank is read in every cycle, expected %0d",
+                               e, bank, engines[e].exports_sent - sent[e], WB_DEPTH + 3));
+      for (int e = 0; e < ENGINES; e++)
+        assemblers[e].paused = 1'b1;
+      core_cycles(30);
+
+      // newest entry in every position of the write buffer
+      for (int e = 0; e < ENGINES; e++) begin
+        assemblers[e].paused = 1'b0;
+        repeat (WB_DEPTH)
+          engines[e].add_export(port, order_slot(e, bank), kind);
+      end
+      core_cycles(12);
+      repeat (3 * WB_DEPTH) begin
+        for (int e = 0; e < ENGINES; e++)
+          assemblers[e].paused = 1'b1;
+        core_cycles(1);
+        for (int e = 0; e < ENGINES; e++) begin
+          assemblers[e].paused = 1'b0;
+          engines[e].add_export(port, order_slot(e, bank), kind);
+        end
+        core_cycles(10);
+      end
+
+      for (int e = 0; e < ENGINES; e++)
+        assemblers[e].mode = 0;
+      wait_idle(2000, "write-buffer order");
+    end
+  endtask
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -1271,6 +1540,7 @@ module export_unit_tb;
       "core_reset":    run_core_reset();
       "fab_reset":     run_fab_reset();
       "registers":     run_registers();
+      "corners":       run_corners();
       default:         model.fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -1290,8 +1560,12 @@ module export_unit_tb;
   function automatic void finish_run();
     $display("reads %0d, data compared %0d, grants %0d, exports %0d", model.reads_checked, model.data_checked,
              model.grants_since_reset, total_exports());
-    if (model.reads_checked > 0)
+    if (model.reads_checked > 0) begin
       $display("FIGURE read_latency %0d", model.max_latency);
+      if (model.min_latency != READ_LATENCY || model.max_latency != READ_LATENCY)
+        model.fail($sformatf("read_latency %0d to %0d, expected %0d", model.min_latency, model.max_latency,
+                             READ_LATENCY));
+    end
     $display("FIGURE cycles %0d", edge_count);
     if (model.errors == 0) begin
       $display("BENCH PASS");
