@@ -2,7 +2,7 @@
 # sim.mk: testbench runs in the simulator and in Verilator
 # ==============================================================================
 
-SIM_DIR      ?= /var/cache/kh-export/bench
+SIM_DIR      ?= build/sim
 SIM_TOP      := export_unit_tb
 SIM_PERIOD   := 1.176
 SIM_SOURCES  := $(shell cat tb/files.f) tb/asap7_icg_model.sv
@@ -14,7 +14,7 @@ SIM_FILES    := tb/asap7_icg_model.sv -f tb/files.f
 # Runs, as listed in the bench section of design.json
 # ------------------------------------------------------------------------------
 SIM_RUNS     := workload grant_burst random-1 random-2 bank_conflict kind_by_kind \
-                space_wrap illegal core_reset fab_reset registers
+                space_wrap illegal core_reset fab_reset registers corners
 
 ARGS_workload       := +test=workload
 ARGS_grant_burst    := +test=grant_burst
@@ -27,6 +27,7 @@ ARGS_illegal        := +test=illegal
 ARGS_core_reset     := +test=core_reset
 ARGS_fab_reset      := +test=fab_reset
 ARGS_registers      := +test=registers
+ARGS_corners        := +test=corners
 
 # extra plusargs for every run, for example SIM_ARGS=+rev=b0
 SIM_ARGS     ?=
