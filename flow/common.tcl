@@ -122,6 +122,19 @@ proc stitch_scan_chains {in_port out_port chains stripe} {
         set ordered [lsort -integer -index 1 $ordered]
         set ordered [lsort -integer -index 0 $ordered]
 
+        # The chain ends on the last flop with a synchronous reset, so that
+        # scan_out is known once reset has acted. Synthesis names those
+        # registers with an SDFF suffix.
+        for {set index [expr {[llength $ordered] - 1}]} {$index >= 0} {incr index -1} {
+            if {[string match {*$_SDFF*} [[lindex $ordered $index 2] getName]]} {
+                break
+            }
+        }
+        if {$index < 0} {
+            error "stitch_scan_chains: chain $chain has no flop with a reset to end on"
+        }
+        set ordered [concat [lreplace $ordered $index $index] [list [lindex $ordered $index]]]
+
         # Scan input
         set port [$block findBTerm "$in_port\[$chain\]"]
         set net [$port getNet]
