@@ -138,8 +138,15 @@ module export_queue
   // ---------------------------------------------------------------------------
   // A write into a full queue would overwrite the head that a read may still
   // be forwarding from, so export ready must prevent it.
+  // The checks start once a reset has been seen, because the registers may
+  // power up in any state. Synthesis drops the flag with the checks.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+    if (rst_n && checks_on) begin
       assert (!(write && count == 2'(DEPTH)));
       assert (!(push && !write));
       assert (!(pop && empty));

@@ -169,8 +169,15 @@ module grant_order_list
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
+  // The checks start once a reset has been seen, because the registers may
+  // power up in any state. Synthesis drops the flag with the checks.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+    if (rst_n && checks_on) begin
       assert (!(push && full));
       assert (count <= 6'(DEPTH));
       assert (full == (count == 6'(DEPTH)));

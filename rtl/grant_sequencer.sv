@@ -314,8 +314,15 @@ module grant_sequencer
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
+  // The checks start once a reset has been seen, because the registers may
+  // power up in any state. Synthesis drops the flag with the checks.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+    if (rst_n && checks_on) begin
       assert ((grant & (grant - 1'b1)) == '0);
       assert ((grant & ~head_valid) == '0);
       for (int e = 0; e < ENGINES; e++) begin

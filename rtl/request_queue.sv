@@ -146,8 +146,15 @@ module request_queue
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
+  // The checks start once a reset has been seen, because the registers may
+  // power up in any state. Synthesis drops the flag with the checks.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+    if (rst_n && checks_on) begin
       assert (credits_next <= CREDIT_LINK_W'(HEAD_DEPTH));
       assert (count <= COUNT_QW'(DEPTH));
     end

@@ -57,8 +57,15 @@ module write_crossbar
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
+  // The checks start once a reset has been seen, because the registers may
+  // power up in any state. Synthesis drops the flag with the checks.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+    if (rst_n && checks_on) begin
       assert ((grant0 & grant1) == '0);
       assert (!source_valid[0] || (source_bank[0] & (source_bank[0] - 1'b1)) == '0);
       assert (!source_valid[1] || (source_bank[1] & (source_bank[1] - 1'b1)) == '0);
