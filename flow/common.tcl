@@ -295,3 +295,124 @@ proc check_supplies {} {
     }
     puts "check_supplies: every supply pin connected"
 }
+
+# ------------------------------------------------------------------------------
+# Macro clock pins on the register tree
+# ------------------------------------------------------------------------------
+# Each pin gets a copy of the nearest leaf buffer of the register tree, fed
+# from the same net and placed beside the pin, so that the macro is clocked
+# at the registers' latency. Leaves behind a clock gate are passed by, because
+# they stop while the gate is closed.
+proc ungated_clock_net {net} {
+    while {[llength [$net getBTerms]] == 0} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc clock_macros_from_leaves {iterms} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set leaves {}
+    foreach net [$block getNets] {
+        set driver ""
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                incr sinks
+            }
+        }
+        if {$driver eq "" || !$sinks || ![string match BUF* [[$driver getMaster] getName]]} continue
+        if {![ungated_clock_net $net]} continue
+        lappend leaves [list $driver {*}[$driver getLocation]]
+    }
+    if {![llength $leaves]} {
+        error "clock_macros_from_leaves: no ungated leaf buffers"
+    }
+
+    set count 0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        set best ""
+        foreach leaf $leaves {
+            lassign $leaf driver leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $driver
+                set best_distance $distance
+            }
+        }
+
+        # The copy stands 2 um outside the macro's pin edge, and detailed
+        # placement moves it to a legal site.
+        set macro_box [[$iterm getInst] getBBox]
+        set step [expr {2 * $dbu}]
+        if {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+            set buffer_x [expr {[$macro_box xMin] - $step - [[$best getMaster] getWidth]}]
+        } else {
+            set buffer_x [expr {[$macro_box xMax] + $step}]
+        }
+
+        incr count
+        set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_macro_$count]
+        set net [odb::dbNet_create $block clknet_macro_$count]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [[$best findITerm A] getNet]
+        [$buffer findITerm Y] connect $net
+        $iterm connect $net
+        $buffer setLocation $buffer_x $y
+        $buffer setPlacementStatus PLACED
+        puts [format "clock_macros_from_leaves: %s from a copy of %s, %.1f um away" [[$iterm getInst] getName] \
+                  [$best getName] [expr {$best_distance / double($dbu)}]]
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Stage reports
+# ------------------------------------------------------------------------------
+# Setup at SS and hold at FF where both corners are loaded, else at the one
+# loaded. Cell counts leave out taps, fill and macros.
+proc write_stage_reports {stage} {
+    set corners [lmap scene [sta::scenes] { $scene name }]
+    set slow [lindex $corners 0]
+    set fast [lindex $corners end]
+    set report $::env(BUILD_DIR)/reports/${stage}_timing.rpt
+    file mkdir [file dirname $report]
+
+    report_checks -path_delay max -corner $slow -group_path_count 10 -format end > $report
+    report_checks -path_delay max -corner $slow -fields {slew cap fanout} -digits 1 >> $report
+    report_checks -path_delay min -corner $fast -group_path_count 10 -format end >> $report
+    report_checks -path_delay min -corner $fast -fields {slew cap fanout} -digits 1 >> $report
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+    puts "$stage setup $slow: wns [format %.1f [sta::worst_slack -max -corner $slow]] \
+          tns [format %.1f [sta::total_negative_slack -max -corner $slow]]"
+    puts "$stage hold $fast: wns [format %.1f [sta::worst_slack -min -corner $fast]] \
+          tns [format %.1f [sta::total_negative_slack -min -corner $fast]]"
+    report_clock_skew
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    report_design_area
+
+    set counts {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+        regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> flavor
+        dict incr counts $flavor
+    }
+    puts "$stage cells: [tcl::mathop::+ {*}[dict values $counts]], by flavor $counts"
+}

@@ -100,11 +100,17 @@ export SLICE_HALO SLICE_CHAINS SLICE_TOP_LAYER
 SLICE_ENV = DESIGN=export_slice BUILD_DIR=$(SLICE) FLOW_DIR=$(SLICE_FLOW) \
             SDC_FILE=$(SLICE_SDC) SHIFT_SDC_FILE=$(SLICE_SHIFT)
 
-.PHONY: slice-synth slice-floorplan slice-place slice-views slice-image
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final \
+        slice-views slice-gds slice-image
 slice-synth:     $(SLICE)/1_synth.v
 slice-floorplan: $(SLICE)/2_floorplan.odb
 slice-place:     $(SLICE)/3_place.odb
+slice-cts:       $(SLICE)/4_cts.odb
+slice-grt:       $(SLICE)/5_1_grt.odb
+slice-route:     $(SLICE)/5_2_route.odb
+slice-final:     $(SLICE)/6_final.def
 slice-views:     $(SLICE)/views/export_slice.lef
+slice-gds:       $(SLICE)/6_final.gds slice-views
 slice-image:     $(SLICE)/placed.png
 
 # Synthesis
@@ -130,8 +136,48 @@ $(SLICE)/stamps/place: $(SLICE)/2_floorplan.odb $(SLICE_FLOW)/place.tcl $(SLICE_
 $(SLICE)/3_place.odb $(SLICE)/3_place.def &: $(SLICE)/stamps/place
 	$(call run_stage,$(SLICE),3_place,env $(SLICE_ENV) $(PNR) $(SLICE_FLOW)/place.tcl)
 
+# Clock tree, then repair with SS for setup and FF for hold
+SLICE_CORNERS := SS FF
+
+$(SLICE)/stamps/cts: $(SLICE)/3_place.odb $(SLICE_FLOW)/cts.tcl $(SLICE_COMMON) $(SLICE_SDC) FORCE
+	$(call stamp,$(SLICE_CORNERS) $(SLICE_TOP_LAYER))
+
+$(SLICE)/4_cts.odb: $(SLICE)/stamps/cts
+	$(call run_stage,$(SLICE),4_cts,env $(SLICE_ENV) CORNERS="$(SLICE_CORNERS)" $(PNR) $(SLICE_FLOW)/cts.tcl)
+
+# Global route and repair on its wires
+$(SLICE)/stamps/grt: $(SLICE)/4_cts.odb $(SLICE_FLOW)/grt.tcl $(SLICE_COMMON) $(SLICE_SDC) FORCE
+	$(call stamp,$(SLICE_CORNERS) $(SLICE_TOP_LAYER))
+
+$(SLICE)/5_1_grt.odb: $(SLICE)/stamps/grt
+	$(call run_stage,$(SLICE),5_1_grt,env $(SLICE_ENV) CORNERS="$(SLICE_CORNERS)" $(PNR) $(SLICE_FLOW)/grt.tcl)
+
+# Detailed route
+$(SLICE)/stamps/route: $(SLICE)/5_1_grt.odb $(SLICE_FLOW)/route.tcl $(SLICE_COMMON) $(SLICE_SDC) FORCE
+	$(call stamp,$(SLICE_CORNERS) $(SLICE_TOP_LAYER) $(SLICE_SEED))
+
+$(SLICE)/5_2_route.odb: $(SLICE)/stamps/route
+	$(call run_stage,$(SLICE),5_2_route,env $(SLICE_ENV) CORNERS="$(SLICE_CORNERS)" $(PNR) $(SLICE_FLOW)/route.tcl)
+
+# Fill, final database and DEF, parasitics and timing
+$(SLICE)/stamps/final: $(SLICE)/5_2_route.odb $(SLICE_FLOW)/final.tcl $(SLICE_COMMON) $(SLICE_SDC) FORCE
+	$(call stamp,$(SLICE_CORNERS))
+
+$(SLICE)/6_final.odb $(SLICE)/6_final.def $(SLICE)/6_final.v $(SLICE)/6_final.spef &: $(SLICE)/stamps/final
+	$(call run_stage,$(SLICE),6_final,env $(SLICE_ENV) CORNERS="$(SLICE_CORNERS)" $(PNR) $(SLICE_FLOW)/final.tcl)
+
+# GDS: the DEF's wiring merged with the cells' layout, which stay instances
+GDS_PYTHON := $(or $(PYTHON_EXE),python3)
+CELL_GDS   := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+LAYER_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+$(SLICE)/6_final.gds: $(SLICE)/6_final.def flow/gds/merge.py
+	$(call run_stage,$(SLICE),6_gds,$(GDS_PYTHON) flow/gds/merge.py --tech $(LAYER_TECH) \
+	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)) $(addprefix --gds ,$(CELL_GDS)) \
+	  --black-box 'fakeram_.*' --def $< --top export_slice --out $@)
+
 # Abstract and timing views, one corner a session
-SLICE_VIEW_SOURCE ?= 3_place
+SLICE_VIEW_SOURCE ?= 6_final
 
 $(SLICE)/stamps/views: $(SLICE)/$(SLICE_VIEW_SOURCE).odb $(SLICE_FLOW)/views.tcl $(SLICE_COMMON) $(SLICE_SDC) FORCE
 	$(call stamp,$(SLICE_VIEW_SOURCE))
@@ -140,9 +186,9 @@ $(SLICE)/views/export_slice.lef $(SLICE)/views/export_slice_SS.lib $(SLICE)/view
 $(SLICE)/views/export_slice_FF.lib &: $(SLICE)/stamps/views
 	@mkdir -p $(SLICE)/views
 	sed '/set_driving_cell/d' $(SLICE_SDC) > $(SLICE)/views/export_slice_views.sdc
-	$(call run_stage,$(SLICE),4_views_SS,env $(SLICE_ENV) VIEW_SOURCE=$(SLICE_VIEW_SOURCE) CORNER=SS $(PNR) $(SLICE_FLOW)/views.tcl)
-	$(call run_stage,$(SLICE),4_views_FF,env $(SLICE_ENV) VIEW_SOURCE=$(SLICE_VIEW_SOURCE) CORNER=FF $(PNR) $(SLICE_FLOW)/views.tcl)
-	$(call run_stage,$(SLICE),4_views_TT,env $(SLICE_ENV) VIEW_SOURCE=$(SLICE_VIEW_SOURCE) CORNER=TT $(PNR) $(SLICE_FLOW)/views.tcl)
+	$(call run_stage,$(SLICE),views_SS,env $(SLICE_ENV) VIEW_SOURCE=$(SLICE_VIEW_SOURCE) CORNER=SS $(PNR) $(SLICE_FLOW)/views.tcl)
+	$(call run_stage,$(SLICE),views_FF,env $(SLICE_ENV) VIEW_SOURCE=$(SLICE_VIEW_SOURCE) CORNER=FF $(PNR) $(SLICE_FLOW)/views.tcl)
+	$(call run_stage,$(SLICE),views_TT,env $(SLICE_ENV) VIEW_SOURCE=$(SLICE_VIEW_SOURCE) CORNER=TT $(PNR) $(SLICE_FLOW)/views.tcl)
 
 # Picture of the placed slice
 $(SLICE)/placed.png: $(SLICE)/3_place.def $(SLICE_FLOW)/image.tcl

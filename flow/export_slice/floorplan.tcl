@@ -85,7 +85,10 @@ set west_margin [expr {0.20 * $free}]
 set channel [expr {0.14 * $free}]
 set gap [expr {0.06 * $free}]
 
-set macro_y [expr {$margin + 0.54 * round(($core_height - $macro_height) / 2 / 0.54)}]
+# The row stands 2.16 um north of the middle. The south strip carries the read
+# data that leaves the banks near their south ends, and at the middle it
+# overflowed under banks 3 and 4 in global routing.
+set macro_y [expr {$margin + 0.54 * round(($core_height - $macro_height) / 2 / 0.54) + 2.16}]
 set x [expr {$margin + $west_margin}]
 foreach {west east} $macros {
     place_macro -macro_name $west -location [list $x $macro_y] -orientation MY

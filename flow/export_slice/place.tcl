@@ -9,8 +9,11 @@ check_macros
 
 set_routing_layers -signal M2-$::env(SLICE_TOP_LAYER) -clock M2-$::env(SLICE_TOP_LAYER)
 
+# At a density of 0.60 the placer packed the channels and strips to that
+# level and left the east margin empty, and the strips overflowed in global
+# routing.
 set seed $::env(SLICE_SEED)
-set density 0.60
+set density 0.45
 
 # ------------------------------------------------------------------------------
 # Port buffers

@@ -5,10 +5,20 @@
 read_db $::env(BUILD_DIR)/$::env(VIEW_SOURCE).odb
 source $::env(FLOW_DIR)/setup.tcl
 
+# A routed source is timed on its extracted wires and its built tree, and a
+# placed one on estimates with ideal clocks.
+set spef $::env(BUILD_DIR)/$::env(VIEW_SOURCE).spef
+if {[file exists $spef]} {
+    read_spef $spef
+    set ::clock_tree_built 1
+}
+
 # The constraints have no driving cells, which would otherwise be counted into
 # every arc of the model.
 read_sdc $::env(BUILD_DIR)/views/export_slice_views.sdc
-estimate_parasitics -placement
+if {![file exists $spef]} {
+    estimate_parasitics -placement
+}
 
 write_timing_model -library_name export_slice_$corner \
     $::env(BUILD_DIR)/views/export_slice_$corner.lib

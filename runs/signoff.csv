@@ -1,0 +1,18 @@
+name,figure,value
+export_slice,bench_cycles,3518
+export_slice,bench_export_rate,2
+export_slice,bench_grant_rate,1
+export_slice,bench_kind_by_kind_rate,1.342
+export_slice,bench_read_latency,5
+export_slice,cell_area_um2,3836.68
+export_slice,core_area_um2,26470.7
+export_slice,die_area_um2,27250.8
+export_slice,excepted_endpoints,0
+export_slice,exceptions,2
+export_slice,hold_slack_ns,0.006438
+export_slice,period_ns,1.176
+export_slice,power_mw,43.9426
+export_slice,setup_slack_ns,0.137604
+export_slice,synth_cells,15022
+export_slice,timed_endpoints,24502
+export_slice,wire_length_um,407956
