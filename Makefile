@@ -21,7 +21,7 @@ include checks/checks.mk
 
 help:
 	@echo "make ci             every check of a landing"
-	@echo "make function       testbench and mutants under the sign-off command, both levels"
+	@echo "make function       testbench, coverage and mutants under the sign-off command, both levels"
 	@echo "make sim            every testbench run in the simulator"
 	@echo "make slice-place    slice flow through placement"
 	@echo "make top-place      top flow through placement"
@@ -34,7 +34,7 @@ help:
 # ---------------------------------------------------------------------------
 # Function, by the sign-off command
 # ---------------------------------------------------------------------------
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 function: top-function slice-function
 

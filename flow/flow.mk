@@ -81,9 +81,10 @@ SLICE_SDC    := constraints/export_slice_func.sdc
 SLICE_SHIFT  := constraints/export_slice_shift.sdc
 SLICE_COMMON := $(SLICE_FLOW)/setup.tcl flow/common.tcl
 
-# Core outline in um as "WIDTH HEIGHT"; empty computes it from the netlist's
-# area at SLICE_UTILIZATION percent with SLICE_GROWTH percent of layout growth.
-SLICE_OUTLINE     ?=
+# Die outline in um as "WIDTH HEIGHT", frozen at RTL freeze from the outline
+# that the netlist's area gave at SLICE_UTILIZATION percent with SLICE_GROWTH
+# percent of layout growth. Empty computes it again.
+SLICE_OUTLINE     ?= 257.472 105.840
 SLICE_UTILIZATION ?= 46
 SLICE_GROWTH      ?= 40
 SLICE_ASPECT      ?= 2.5
