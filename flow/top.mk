@@ -1,7 +1,7 @@
 # ==============================================================================
 # top.mk: build stages of the top
 # ==============================================================================
-# make top-synth top-floorplan top-place top-image top-early
+# make top-synth top-floorplan top-place top-image top-early top-gds
 
 TOP        := build/export_unit
 TOP_FLOW   := flow/export_unit
@@ -26,24 +26,56 @@ SLICE_LIB_FF := $(SLICE_VIEWS)/export_slice_FF.lib
 # ------------------------------------------------------------------------------
 # Sizes in um. TOP_BAND empty sizes the band from the netlist's area at
 # TOP_BAND_UTILIZATION percent after TOP_GROWTH percent of layout growth.
-TOP_STRIP            ?= 5
+TOP_STRIP            ?= 8
 TOP_CHANNEL          ?= 6
 TOP_BAND             ?=
 TOP_BAND_UTILIZATION ?= 30
 TOP_GROWTH           ?= 25
 TOP_SEED             ?= 1
 
+# From the clock tree on: corners loaded together, repair margins in ps and
+# the routing layers. Hold is repaired in full only on extracted wires after
+# routing. On estimates, which run high on the tree's wires, only misses of
+# over 1 ps are padded, because a margin there cost thousands of buffers.
+TOP_CORNERS               := SS FF
+TOP_SETUP_MARGIN          ?= 10
+TOP_HOLD_MARGIN           ?= 2
+TOP_ESTIMATE_HOLD_MARGIN  ?= -1
+TOP_LOOP_SLACK            ?= 235
+TOP_BOTTOM_LAYER          := M2
+TOP_TOP_LAYER             := M7
+
+# Fill cells, without decaps, which can break spacing to wires put in before them
+TOP_FILL_CELLS := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+
+# The routed slice's layout, merged into the top's GDS
+SLICE_GDS ?= $(SLICE)/6_final.gds
+
+# Settings of the team's router that its OpenROAD commands do not reach, such as
+# turning off its crosstalk cures
+LAYOUT_HOOK ?= tools/layout_hook.tcl
+
 export SLICE_LEF SLICE_LIB_SS SLICE_LIB_TT SLICE_LIB_FF
 export TOP_STRIP TOP_CHANNEL TOP_BAND TOP_BAND_UTILIZATION TOP_GROWTH TOP_SEED
+export TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_ESTIMATE_HOLD_MARGIN TOP_LOOP_SLACK TOP_BOTTOM_LAYER TOP_TOP_LAYER
+export TOP_FILL_CELLS LAYOUT_HOOK
 
 TOP_ENV = DESIGN=export_unit BUILD_DIR=$(TOP) FLOW_DIR=$(TOP_FLOW) \
           SDC_FILE=$(TOP_SDC) SHIFT_SDC_FILE=$(TOP_SHIFT)
 
 .PHONY: top-synth top-floorplan top-place top-image top-early
+.PHONY: top-cts top-repair top-groute top-route top-fill top-def top-gds
 top-synth:     $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-place:     $(TOP)/3_place.odb
 top-image:     $(TOP)/placed.png
+top-cts:       $(TOP)/4_cts.odb
+top-repair:    $(TOP)/4_repair.odb
+top-groute:    $(TOP)/5_groute.odb
+top-route:     $(TOP)/5_route.odb
+top-fill:      $(TOP)/5_fill.odb
+top-def:       $(TOP)/6_final.def
+top-gds:       $(TOP)/6_final.gds
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -77,6 +109,76 @@ $(TOP)/stamps/place: $(TOP)/2_floorplan.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/sc
 
 $(TOP)/3_place.odb $(TOP)/3_place.def &: $(TOP)/stamps/place
 	$(call run_stage,$(TOP),3_place,env $(TOP_ENV) $(PNR) $(TOP_FLOW)/place.tcl)
+
+# ------------------------------------------------------------------------------
+# Clock tree, balanced against the slices' own trees
+# ------------------------------------------------------------------------------
+TOP_LATE_ENV = $(TOP_ENV) CORNERS="$(TOP_CORNERS)"
+TOP_LATE_TCL = $(TOP_COMMON) $(TOP_FLOW)/timing.tcl $(TOP_FLOW)/balance.tcl $(TOP_FLOW)/hold.tcl $(TOP_SDC) \
+               $(SLICE_LIB_SS) $(SLICE_LIB_FF) $(LAYOUT_HOOK)
+
+$(TOP)/stamps/cts: $(TOP)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_LATE_TCL) FORCE
+	$(call stamp,$(TOP_CORNERS))
+
+$(TOP)/4_cts.odb: $(TOP)/stamps/cts
+	$(call run_stage,$(TOP),4_cts,env $(TOP_LATE_ENV) $(PNR) $(TOP_FLOW)/cts.tcl)
+
+# ------------------------------------------------------------------------------
+# Repair after the tree: setup at SS, hold at FF
+# ------------------------------------------------------------------------------
+$(TOP)/stamps/repair: $(TOP)/4_cts.odb $(TOP_FLOW)/repair.tcl $(TOP_LATE_TCL) FORCE
+	$(call stamp,$(TOP_CORNERS) $(TOP_SETUP_MARGIN) $(TOP_ESTIMATE_HOLD_MARGIN) $(TOP_LOOP_SLACK))
+
+$(TOP)/4_repair.odb: $(TOP)/stamps/repair
+	$(call run_stage,$(TOP),4_repair,env $(TOP_LATE_ENV) $(PNR) $(TOP_FLOW)/repair.tcl)
+
+# ------------------------------------------------------------------------------
+# Global route and repair on its estimates
+# ------------------------------------------------------------------------------
+$(TOP)/stamps/groute: $(TOP)/4_repair.odb $(TOP_FLOW)/groute.tcl $(TOP_LATE_TCL) FORCE
+	$(call stamp,$(TOP_CORNERS) $(TOP_SETUP_MARGIN) $(TOP_ESTIMATE_HOLD_MARGIN) $(TOP_LOOP_SLACK) \
+	  $(TOP_BOTTOM_LAYER) $(TOP_TOP_LAYER))
+
+$(TOP)/5_groute.odb: $(TOP)/stamps/groute
+	$(call run_stage,$(TOP),5_groute,env $(TOP_LATE_ENV) $(PNR) $(TOP_FLOW)/groute.tcl)
+
+# ------------------------------------------------------------------------------
+# Detailed route to M7
+# ------------------------------------------------------------------------------
+$(TOP)/stamps/route: $(TOP)/5_groute.odb $(TOP_FLOW)/route.tcl $(TOP_LATE_TCL) FORCE
+	$(call stamp,$(TOP_CORNERS) $(TOP_HOLD_MARGIN) $(TOP_BOTTOM_LAYER) $(TOP_TOP_LAYER))
+
+$(TOP)/5_route.odb: $(TOP)/stamps/route
+	$(call run_stage,$(TOP),5_route,env $(TOP_LATE_ENV) $(PNR) $(TOP_FLOW)/route.tcl)
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+$(TOP)/stamps/fill: $(TOP)/5_route.odb $(TOP_FLOW)/fill.tcl $(TOP_COMMON) FORCE
+	$(call stamp,$(TOP_FILL_CELLS))
+
+$(TOP)/5_fill.odb: $(TOP)/stamps/fill
+	$(call run_stage,$(TOP),5_fill,env $(TOP_ENV) $(PNR) $(TOP_FLOW)/fill.tcl)
+
+# ------------------------------------------------------------------------------
+# Final DEF, netlist and timing on extracted wires
+# ------------------------------------------------------------------------------
+$(TOP)/stamps/final: $(TOP)/5_fill.odb $(TOP_FLOW)/final.tcl $(TOP_LATE_TCL) FORCE
+	$(call stamp,$(TOP_CORNERS))
+
+$(TOP)/6_final.def $(TOP)/6_final.odb $(TOP)/6_final.v &: $(TOP)/stamps/final
+	$(call run_stage,$(TOP),6_final,env $(TOP_LATE_ENV) $(PNR) $(TOP_FLOW)/final.tcl)
+
+# ------------------------------------------------------------------------------
+# GDS with the slices merged
+# ------------------------------------------------------------------------------
+TOP_GDS_LIBS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+TOP_GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(SLICE_GDS) $(SLICE_LEF) $(TOP_FLOW)/merge_gds.py
+	$(call run_stage,$(TOP),6_gds,python3 $(TOP_FLOW)/merge_gds.py --def $< --out $@ --tech $(TOP_GDS_TECH) \
+	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(SLICE_LEF)) \
+	  $(addprefix --gds ,$(SLICE_GDS) $(TOP_GDS_LIBS)) --empty 'fakeram_*')
 
 # ------------------------------------------------------------------------------
 # Picture and early sign-off

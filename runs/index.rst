@@ -5,21 +5,47 @@ Run log index
 Every run that decided something is listed below, newest last. Slack is the
 worst setup slack at SS with 5% OCV and 35 ps uncertainty, from the stage's own
 report with ideal clocks. Hold, overflow and DRC are not measured before the
-clock tree and routing, and are marked with a dash. Cells are placed standard
-cells without taps, fill or macros. Area is the placed cell and macro area.
+clock tree and routing, and are marked with a dash. From the clock tree on,
+clocks are propagated, hold is the worst slack at FF in ns, and the routed
+stage is timed on extracted wires. Overflow is in tracks over the adjusted
+capacity after repair, and DRC counts the router's markers. Cells are placed
+standard cells without taps, fill or macros. Area is the placed cell and macro
+area.
 
 .. table::
 
-   ====  ==========  ======================  =========  =========  ==========  ====  ========  ===  ===========  ======
-   Run   Level       Source                  Stage      WNS (ns)   TNS (ns)    Hold  Overflow  DRC  Area (um2)   Cells
-   ====  ==========  ======================  =========  =========  ==========  ====  ========  ===  ===========  ======
-   P1a   slice       0d9c5a9, WB_DEPTH 2     placement  +0.176     0           -     -         -    10,923       12,984
-   P1b   slice       0d9c5a9, WB_DEPTH 3     placement  +0.154     0           -     -         -    11,338       14,570
-   P1c   slice       0d9c5a9, WB_DEPTH 4     placement  +0.137     0           -     -         -    11,882       17,686
-   P2a   top         686e094, RTL 6f218f9    placement  +0.019     0           -     -         -    -            17,094
-   P2b   top         7fefd33                 placement  +0.016     0           -     -         -    221,427      21,272
-   ====  ==========  ======================  =========  =========  ==========  ====  ========  ===  ===========  ======
+   ====  ==========  ======================  =========  =========  ==========  ======  ========  ===  ===========  ======
+   Run   Level       Source                  Stage      WNS (ns)   TNS (ns)    Hold    Overflow  DRC  Area (um2)   Cells
+   ====  ==========  ======================  =========  =========  ==========  ======  ========  ===  ===========  ======
+   P1a   slice       0d9c5a9, WB_DEPTH 2     placement  +0.176     0           -       -         -    10,923       12,984
+   P1b   slice       0d9c5a9, WB_DEPTH 3     placement  +0.154     0           -       -         -    11,338       14,570
+   P1c   slice       0d9c5a9, WB_DEPTH 4     placement  +0.137     0           -       -         -    11,882       17,686
+   P2a   top         686e094, RTL 6f218f9    placement  +0.019     0           -       -         -    -            17,094
+   P2b   top         7fefd33                 placement  +0.016     0           -       -         -    221,427      21,272
+   P3a   slice       8df66ab, first flow     tree       +0.019     0           +0.010  -         -    12,384       22,850
+   P3a   slice       8df66ab, first flow     glob. rt.  +0.102     0           +0.013  798       -    12,500       24,187
+   P3b   slice       35a2c39, routed flow    tree       +0.019     0           +0.010  -         -    12,285       21,737
+   P3b   slice       35a2c39, routed flow    glob. rt.  +0.103     0           +0.012  46        -    12,409       23,180
+   P3b   slice       35a2c39, routed flow    routed     +0.128     0           +0.007  -         0    12,409       23,180
+   P3b   slice       35a2c39, routed flow    sign-off   +0.138     0           +0.006  -         0    12,264       23,180
+   P4a   top         1e8e608, top flow       sign-off   +0.059     0           -0.003  -         0    221,883      25,671
+   P4b   top         35a2c39, top flow       tree       +0.012     0           +0.004  -         -    221,527      21,374
+   P4b   top         35a2c39, top flow       glob. rt.  +0.037     0           +0.006  429       -    221,883      25,671
+   P4b   top         35a2c39, top flow       routed     +0.051     0           +0.007  -         0    221,902      25,810
+   P4b   top         35a2c39, top flow       sign-off   +0.056     0           +0.006  -         0    221,902      25,810
+   P4c   top         35a2c39, top flow       tree       +0.012     0           +0.002  -         -    221,486      20,901
+   P4c   top         35a2c39, top flow       glob. rt.  +0.022     0           +0.001  25        -    221,488      20,930
+   P4c   top         35a2c39, top flow       routed     +0.037     0           +0.005  -         0    221,501      21,057
+   P4c   top         35a2c39, top flow       sign-off   +0.041     0           +0.005  -         0    221,501      21,057
+   P4d   top         35a2c39, later views    tree       -0.002     -0.002      -0.001  -         -    221,629      22,237
+   P4d   top         35a2c39, later views    glob. rt.  -          -           -       6,797     -    -            -
+   P4e   top         35a2c39, 8 um strips    tree       +0.004     0           -0.001  -         -    221,534      21,194
+   P4e   top         35a2c39, 8 um strips    glob. rt.  +0.019     0           +0.004  2         -    221,601      21,889
+   P4e   top         35a2c39, 8 um strips    routed     +0.032     0           +0.005  -         0    221,626      22,064
+   P4e   top         35a2c39, 8 um strips    sign-off   +0.033     0           +0.005  -         0    221,626      22,064
+   ====  ==========  ======================  =========  =========  ==========  ======  ========  ===  ===========  ======
 
 Each group of runs has a record of its cause and fix: "P1: write-buffer depth
-at placement" for P1a to P1c, and "P2: grant loop at placement" for P2a and
-P2b.
+at placement" for P1a to P1c, "P2: grant loop at placement" for P2a and P2b,
+"P3: slice from placement to GDS" for P3a and P3b, and "P4: top clock tree,
+routing and GDS" for P4a to P4e.

@@ -2,14 +2,28 @@
 # setup.tcl: libraries and parasitic estimates for the top
 # ==============================================================================
 
-set corner SS
-if {[info exists ::env(CORNER)]} {
-    set corner $::env(CORNER)
+# Placement is timed at SS alone. From the clock tree on, CORNERS loads SS and
+# FF together, so that setup is repaired at SS and hold at FF in one session.
+set corners SS
+if {[info exists ::env(CORNERS)]} {
+    set corners $::env(CORNERS)
+} elseif {[info exists ::env(CORNER)]} {
+    set corners $::env(CORNER)
 }
+set corner [lindex $corners 0]
 
 # The slices are hardened blocks, timed by their own views.
-foreach lib [concat $::env(LIB_$corner) $::env(SLICE_LIB_$corner)] {
-    read_liberty $lib
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+foreach name $corners {
+    foreach lib [concat $::env(LIB_$name) $::env(SLICE_LIB_$name)] {
+        if {[llength $corners] > 1} {
+            read_liberty -corner $name $lib
+        } else {
+            read_liberty $lib
+        }
+    }
 }
 set_dont_use $::env(DONT_USE)
 
