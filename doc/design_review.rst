@@ -190,3 +190,13 @@ by a failing case.
        registers in kept modules, and the grant only selects among them.
      - grant-loop report of the top's placement stage (run P2b)
      - 265 ps at placement; open at sign-off
+   * - M3
+     - With the slices' routed views, hold repair at the top put about 2,450
+       buffers on port paths into the 5 um port strips, and the strip beside
+       slice 7 needed 427 nets across an edge with 197 tracks, so global
+       routing failed.
+     - serious
+     - The strips are 8 um wide, which widens the die by 6 um. Hold buffers
+       on port paths join the strip group before legalization.
+     - top flow runs P4d (fails) and P4e (routes with no violation)
+     - passes in run P4e

@@ -1,6 +1,9 @@
 include = "signoff/export_unit.limits.toml"
 design = "design.json"
 
+# The clock and timing checks of the top read eight slices and their ports.
+patience = 3
+
 [files]
 synth = "build/export_unit/1_synth.v"
 def = "build/export_unit/6_final.def"
