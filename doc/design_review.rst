@@ -196,7 +196,7 @@ by a failing case.
        slice 7 needed 427 nets across an edge with 197 tracks, so global
        routing failed.
      - serious
-     - The strips are 8 um wide, which widens the die by 6 um. Hold buffers
+     - The strips are 10 um wide, which widens the die by 10 um. Hold buffers
        on port paths join the strip group before legalization.
-     - top flow runs P4d (fails) and P4e (routes with no violation)
+     - top flow runs P4d (fails), P4e (8 um, routes) and P5 (10 um, routes)
      - passes in run P4e

@@ -6,22 +6,34 @@ Ordered-append export unit: integration notes
 =================
 
 The unit is delivered as the top level ``export_unit`` with eight placed
-copies of the hardened slice ``export_slice``. The views below are built by
-``make`` from a clean checkout. Layout views past placement (routed DEF, GDS,
-SPEF) are not built yet.
+copies of the hardened slice ``export_slice``. ``make handoff`` collects the
+views below from a build of both levels to GDS and the top's whole sign-off
+run.
 
 .. table::
 
-   =========================  ============================================  ==================
-   View                       Built by                                      State
-   =========================  ============================================  ==================
-   slice netlist              ``make slice-place`` (placed, scan stitched)  placed
-   slice abstract (LEF)       ``make slice-views``                          from placement
-   slice Liberty, SS TT FF    ``make slice-views``, one corner a session    from placement
-   top netlist                ``make top-place``                            placed
-   constraints, both levels   ``constraints/``, by level and mode           complete
-   GDS, SPEF                  not built yet                                 open
-   =========================  ============================================  ==================
+   =========================  ================================================  =======================
+   View                       Source                                            Level
+   =========================  ================================================  =======================
+   GDS                        routed layout, slices merged at the top           slice, top
+   abstract (LEF)             routed slice, every layer up to M6 blocked        slice
+   Liberty, SS, TT and FF     routed slice with its parasitics, one corner a    slice
+                              session, from constraints without drivers
+   netlist                    final database                                    slice, top
+   parasitics (SPEF)          the flow's extraction, the sign-off run's at top  slice, top
+   constraints                by level and mode                                 slice, top
+   pin order                  the slice's final DEF, by edge                    slice
+   =========================  ================================================  =======================
+
+The slice's pins are ordered west (337, north to south), north (63, west to
+east) and east (281, north to south). Slices 4 to 7 are mirrored about the
+horizontal axis at the top, which reverses the order along their west and
+east edges. The list is kept as a table beside this document and is written
+from the final DEF.
+
+The die of the top is 273.888 by 918.0 um, and the slice's is 257.472 by
+105.84 um. Signal routing stops at M6 in the slice and at M7 at the top, and
+the slice's supply pins are its M6 straps.
 
 2. Slice port budgets
 =====================

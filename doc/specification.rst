@@ -317,7 +317,8 @@ repeaters and taps. The top's ``seq_`` wires run on M7 over the slices. A
 strip along the west and east die edges holds one buffer for each top port
 and the hold buffers of the port paths. The plan's 5 um ran out of routing
 tracks once hold was repaired on the routed slice views (design review, M3),
-so the strips are 8 um wide. The stock tap placement skips rows shorter than 14 um beside a
+so the strips are 10 um wide. The stock tap placement skips rows shorter
+than 14 um beside a
 macro. The flow therefore places taps itself in each row segment of the
 channels and strips.
 

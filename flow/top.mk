@@ -26,7 +26,7 @@ SLICE_LIB_FF := $(SLICE_VIEWS)/export_slice_FF.lib
 # ------------------------------------------------------------------------------
 # Sizes in um. TOP_BAND empty sizes the band from the netlist's area at
 # TOP_BAND_UTILIZATION percent after TOP_GROWTH percent of layout growth.
-TOP_STRIP            ?= 8
+TOP_STRIP            ?= 10
 TOP_CHANNEL          ?= 6
 TOP_BAND             ?=
 TOP_BAND_UTILIZATION ?= 30

@@ -128,6 +128,18 @@ foreach {chain clock} {16 core_clk 17 fab_clk} {
     set heads [lsort -integer -index 1 $heads]
     set heads [lsort -integer -index 0 $heads]
 
+    # The chain ends on a lone flop with a synchronous reset, so that scan_out
+    # is known once reset has acted. Synthesis names those registers with an
+    # SDFF suffix.
+    for {set index [expr {[llength $heads] - 1}]} {$index >= 0} {incr index -1} {
+        set inst [lindex $heads $index 2]
+        if {[string match {*$_SDFF*} [$inst getName]] && ![dict exists $successor $inst]} break
+    }
+    if {$index < 0} {
+        error "scan: $clock has no lone flop with a reset to end its chain on"
+    }
+    set heads [concat [lreplace $heads $index $index] [list [lindex $heads $index]]]
+
     set order {}
     foreach head $heads {
         set inst [lindex $head 2]
@@ -161,7 +173,7 @@ foreach {chain clock} {16 core_clk 17 fab_clk} {
         odb::dbInst_destroy [[lindex [$tied getITerms] 0] getInst]
         odb::dbNet_destroy $tied
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] "scan_out_${chain}_port"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] "scan_out_${chain}_buffer"]
     set outer [odb::dbNet_create $block "scan_out_${chain}_port"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $outer
