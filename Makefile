@@ -17,7 +17,7 @@ include checks/checks.mk
 # Entry points
 # ---------------------------------------------------------------------------
 
-.PHONY: help ci function slice-function top-function early images handoff
+.PHONY: help ci function slice-function top-function early images handoff signoff
 
 help:
 	@echo "make ci             every check of a landing"
@@ -26,6 +26,7 @@ help:
 	@echo "make slice-place    slice flow through placement"
 	@echo "make top-place      top flow through placement"
 	@echo "make early          early sign-off of both placed levels"
+	@echo "make signoff        both levels to GDS, a whole sign-off run of each, and the own checks"
 	@echo "make checks         own checks: scan shift, four-state, targets, IR sum, flat timing"
 	@echo "make checks-bad     each own check on its bad case, which it must fail"
 	@echo "make model          protocol models, outside CI"
@@ -55,6 +56,19 @@ early: $(SLICE)/3_place.def $(TOP)/3_place.def
 	  --out build/signoff/early_export_slice
 	signoff run signoff/export_unit.toml --early $(TOP)/3_place.def -j $(THREADS) \
 	  --out build/signoff/early_export_unit
+
+# ---------------------------------------------------------------------------
+# Sign-off of both levels, then the own checks on the final layouts
+# ---------------------------------------------------------------------------
+FINAL_CHECK_INPUTS := CHECK_SLICE_DEF=$(SLICE)/6_final.def CHECK_TOP_DEF=$(TOP)/6_final.def \
+                      CHECK_SLICE_NETLIST=$(SLICE)/6_final.v
+
+signoff: slice-gds top-gds
+	status=0; \
+	signoff run signoff/export_slice.toml -j $(THREADS) || status=1; \
+	signoff run signoff/export_unit.toml -j $(THREADS) || status=1; \
+	$(MAKE) checks $(FINAL_CHECK_INPUTS) || status=1; \
+	exit $$status
 
 # ---------------------------------------------------------------------------
 # Continuous integration

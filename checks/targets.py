@@ -81,6 +81,9 @@ def utilization(design, sizes, row_height):
     for name, (master, _) in design["components"].items():
         if master not in sizes:
             raise CheckError(f"{name}: master {master} is in no LEF")
+        # fill and decap are not counted, taps and macros are
+        if master.startswith(("FILLER", "DECAP")):
+            continue
         area += sizes[master][0] * sizes[master][1]
     return 100.0 * area / (width * height), width, height
 
