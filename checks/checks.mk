@@ -4,7 +4,7 @@
 
 include tools/four_state.mk
 
-CHECKS_DIR ?= build/checks
+CHECKS_DIR ?= $(CURDIR)/build/checks
 CHECKS_RUN := mkdir -p $(CHECKS_DIR)/logs &&
 
 # ------------------------------------------------------------------------------
@@ -27,6 +27,11 @@ CHECK_LEFS      := $(CHECK_CELL_LEFS) $(SRAM_LEF) $(SLICE_LEF)
 CELL_MODEL_LIBS := $(foreach group,AO INVBUF OA SIMPLE SEQ, \
                      $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_*VT_TT_nldm_*.lib*))
 CELL_MODELS     := $(CHECKS_DIR)/cells.v
+GATE_MODELS     := $(CHECKS_DIR)/clock_gates.v
+
+$(GATE_MODELS): checks/gate_models.py
+	@mkdir -p $(@D)
+	python3 checks/gate_models.py $@ $(CHECK_CELL_LEFS)
 
 # ------------------------------------------------------------------------------
 # Targets of the specification
@@ -78,17 +83,17 @@ $(CHECKS_DIR)/export_unit.v: FORCE
 # ------------------------------------------------------------------------------
 # Scan shift
 # ------------------------------------------------------------------------------
-SCAN_SHIFT = python3 checks/scan_shift.py --cell-models $(CELL_MODELS) --gate-model checks/clock_gate_cells.v \
+SCAN_SHIFT = python3 checks/scan_shift.py --cell-models $(CELL_MODELS) --gate-model $(GATE_MODELS) \
              --testbench checks/scan_shift_tb.sv --threads $(THREADS) $(addprefix --lef ,$(CHECK_LEFS))
 
 check-scan: check-scan-slice check-scan-top
 
-check-scan-slice: $(CELL_MODELS)
+check-scan-slice: $(CELL_MODELS) $(GATE_MODELS)
 	$(CHECKS_RUN) $(SCAN_SHIFT) --level slice --netlist $(CHECK_SLICE_NETLIST) --work $(CHECKS_DIR)/scan_slice \
 	  | tee $(CHECKS_DIR)/logs/scan_slice.log
 
 # The slices' own netlists stand in the top, so chains 0 to 15 are shifted too.
-check-scan-top: $(CELL_MODELS) $(CHECK_TOP_NETLIST)
+check-scan-top: $(CELL_MODELS) $(GATE_MODELS) $(CHECK_TOP_NETLIST)
 	$(CHECKS_RUN) $(SCAN_SHIFT) --level top --netlist $(CHECK_TOP_NETLIST) \
 	  --block export_slice=$(CHECK_SLICE_NETLIST) --work $(CHECKS_DIR)/scan_top \
 	  | tee $(CHECKS_DIR)/logs/scan_top.log
@@ -106,7 +111,7 @@ check-scan-bad: $(CELL_MODELS)
 # Four-state outputs after reset
 # ------------------------------------------------------------------------------
 RESET_UNIT_FILES  := tb/asap7_icg_model.sv tb/fakeram_256x128.v $(TOP_RTL) checks/reset_x_unit_tb.sv
-RESET_SLICE_FILES := $(CELL_MODELS) $(PLATFORM_DIR)/verilog/stdcell/empty.v checks/clock_gate_cells.v \
+RESET_SLICE_FILES := $(CELL_MODELS) $(PLATFORM_DIR)/verilog/stdcell/empty.v $(GATE_MODELS) \
                      tb/fakeram_256x128.v rtl/export_pkg.sv \
                      $(CHECK_SLICE_NETLIST) checks/reset_x_slice_tb.sv
 
@@ -116,7 +121,7 @@ check-reset-unit:
 	$(CHECKS_RUN) python3 checks/reset_x.py --level export_unit --log $(CHECKS_DIR)/logs/reset_unit_sim.log -- \
 	  $(call four_state_sim,$(RESET_UNIT_FILES),reset_x_unit_tb,$(CHECKS_DIR)/reset_unit)
 
-check-reset-slice: $(CELL_MODELS)
+check-reset-slice: $(CELL_MODELS) $(GATE_MODELS)
 	$(CHECKS_RUN) python3 checks/reset_x.py --level export_slice --log $(CHECKS_DIR)/logs/reset_slice_sim.log -- \
 	  $(call four_state_sim,$(RESET_SLICE_FILES),reset_x_slice_tb,$(CHECKS_DIR)/reset_slice)
 
