@@ -99,7 +99,7 @@ check-scan-top: $(CELL_MODELS) $(GATE_MODELS) $(CHECK_TOP_NETLIST)
 	  | tee $(CHECKS_DIR)/logs/scan_top.log
 
 # One flop whose scan enable is tied low breaks its chain in shift.
-check-scan-bad: $(CELL_MODELS)
+check-scan-bad: $(CELL_MODELS) $(GATE_MODELS)
 	@mkdir -p $(CHECKS_DIR)/scan_bad
 	sed -f tests/cases/export_slice_scan_enable_open.sed $(CHECK_SLICE_NETLIST) > $(CHECKS_DIR)/scan_bad/export_slice.v
 	if $(SCAN_SHIFT) --level slice --netlist $(CHECKS_DIR)/scan_bad/export_slice.v \
