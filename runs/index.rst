@@ -43,9 +43,13 @@ area.
    P4e   top         35a2c39, 8 um strips    glob. rt.  +0.019     0           +0.004  2         -    221,601      21,889
    P4e   top         35a2c39, 8 um strips    routed     +0.032     0           +0.005  -         0    221,626      22,064
    P4e   top         35a2c39, 8 um strips    sign-off   +0.033     0           +0.005  -         0    221,626      22,064
+   P5    top         cdf0778, 10 um strips   routed     +0.017     0           +0.004  31        0    221,490      20,885
+   S2    top         cdf0778                 sign-off   +0.015     0           +0.004  -         0    221,490      20,885
    ====  ==========  ======================  =========  =========  ==========  ======  ========  ===  ===========  ======
 
 Each group of runs has a record of its cause and fix: "P1: write-buffer depth
 at placement" for P1a to P1c, "P2: grant loop at placement" for P2a and P2b,
-"P3: slice from placement to GDS" for P3a and P3b, and "P4: top clock tree,
-routing and GDS" for P4a to P4e.
+"P3: slice from placement to GDS" for P3a and P3b, "P4: top clock tree,
+routing and GDS" for P4a to P4e, "S1: whole sign-off of the slice" for its
+sign-off run, and "P5 and S2: top routed with 10 um strips and its sign-off
+run" for P5 and S2.
