@@ -23,6 +23,7 @@ help:
 	@echo "make ci             every check of a landing"
 	@echo "make function       testbench, coverage and mutants under the sign-off command, both levels"
 	@echo "make sim            every testbench run in the simulator"
+	@echo "make sim-b0         testbench runs of the B0 revision on the patched RTL"
 	@echo "make slice-place    slice flow through placement"
 	@echo "make top-place      top flow through placement"
 	@echo "make early          early sign-off of both placed levels"
@@ -47,6 +48,21 @@ top-function:
 slice-function:
 	signoff run signoff/export_slice.toml --only $(FUNCTION_CHECKS) -j $(THREADS) \
 	  --out build/signoff/function_export_slice
+
+# ---------------------------------------------------------------------------
+# B0 RTL, the frozen RTL with the ECO patches applied to a copy
+# ---------------------------------------------------------------------------
+B0_DIR     := build/b0
+B0_PATCHES := $(sort $(wildcard eco/b0/*.patch))
+
+.PHONY: b0-rtl
+
+b0-rtl:
+	rm -rf $(B0_DIR)/rtl
+	mkdir -p $(B0_DIR)
+	cp -r rtl $(B0_DIR)/rtl
+	for patch in $(B0_PATCHES); do patch -d $(B0_DIR) -p1 --quiet --forward < $$patch; done
+	sed 's|^rtl/|$(B0_DIR)/rtl/|' tb/files.f > $(B0_DIR)/files.f
 
 # ---------------------------------------------------------------------------
 # Early sign-off of both placed levels
@@ -75,6 +91,7 @@ signoff: slice-gds top-gds
 # ---------------------------------------------------------------------------
 ci: tools-check
 	$(MAKE) function
+	$(MAKE) -j $(THREADS) sim-b0 sim-b0-bad
 	$(MAKE) slice-place slice-check slice-check-bad
 	$(MAKE) slice-equiv slice-equiv-bad
 	$(MAKE) top-place flow-check-faults
