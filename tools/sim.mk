@@ -48,6 +48,33 @@ $(addprefix sim-,$(SIM_RUNS)): sim-%:
 	@tail -1 $(SIM_DIR)/logs/$*.log | grep -x 'BENCH PASS'
 
 # ------------------------------------------------------------------------------
+# B0 revision, on the RTL copy with the ECO patches (make b0-rtl)
+# ------------------------------------------------------------------------------
+SIM_RUNS_B0  := workload bank_conflict kind_by_kind random-1 random-2
+
+.PHONY: sim-b0 $(addprefix sim-b0-,$(SIM_RUNS_B0))
+
+sim-b0: $(addprefix sim-b0-,$(SIM_RUNS_B0))
+
+$(addprefix sim-b0-,$(SIM_RUNS_B0)): sim-b0-%: b0-rtl
+	@mkdir -p $(SIM_DIR)/logs
+	$(SIM) sim tb/asap7_icg_model.sv -f $(B0_DIR)/files.f --top $(SIM_TOP) --seed 1 \
+	  --cache $(SIM_DIR)/cache-b0-$* $(ARGS_$*) +rev=b0 +period_ns=$(SIM_PERIOD) \
+	  > $(SIM_DIR)/logs/b0-$*.log || { tail -20 $(SIM_DIR)/logs/b0-$*.log; exit 1; }
+	@grep FIGURE $(SIM_DIR)/logs/b0-$*.log || true
+	@tail -1 $(SIM_DIR)/logs/b0-$*.log | grep -x 'BENCH PASS'
+
+# The A0 RTL, whose ready falls one entry late for a B0 engine, must fail.
+.PHONY: sim-b0-bad
+
+sim-b0-bad:
+	@mkdir -p $(SIM_DIR)/logs
+	! $(SIM) sim $(SIM_FILES) --top $(SIM_TOP) --seed 1 --cache $(SIM_DIR)/cache-b0-bad \
+	  $(ARGS_bank_conflict) +rev=b0 +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/logs/b0-bad.log
+	grep -q '^BENCH FAIL' $(SIM_DIR)/logs/b0-bad.log
+	@grep -m1 '^BENCH FAIL' $(SIM_DIR)/logs/b0-bad.log
+
+# ------------------------------------------------------------------------------
 # Verilator, as sign-off builds and runs the bench
 # ------------------------------------------------------------------------------
 VERILATOR_BIN := $(SIM_DIR)/verilator/V$(SIM_TOP)
