@@ -50,6 +50,9 @@ IR_TOTAL := 3.0
 # Offset of each slice's register mean clock arrival from the band's, in ps
 CLOCK_OFFSET := 30
 
+# Grant-loop setup slack at SS kept for ECO 1, in ps
+LOOP_SLACK := 235
+
 .PHONY: checks checks-bad check-scan check-scan-slice check-scan-top check-reset check-reset-unit \
         check-reset-slice check-targets check-ir check-flat check-flat-trial check-scan-bad \
         check-reset-bad check-targets-bad check-ir-bad check-flat-bad
@@ -178,7 +181,7 @@ check-ir-bad:
 # Flat timing
 # ------------------------------------------------------------------------------
 FLAT_TIMING = python3 checks/flat_timing.py --libs-ss "$(LIB_SS)" --libs-ff "$(LIB_FF)" \
-              --shift-sdc $(TOP_SHIFT) --offset $(CLOCK_OFFSET)
+              --shift-sdc $(TOP_SHIFT) --offset $(CLOCK_OFFSET) --loop $(LOOP_SLACK)
 
 check-flat:
 	$(CHECKS_RUN) $(FLAT_TIMING) --func-sdc $(TOP_SDC) --slice-dir $(SIGNOFF_SLICE) --top-dir $(SIGNOFF_TOP) \
@@ -190,12 +193,15 @@ check-flat-trial: $(CHECK_TOP_NETLIST)
 	-$(CHECKS_RUN) $(FLAT_TIMING) --func-sdc $(TOP_SDC) --trial --slice-netlist $(CHECK_SLICE_NETLIST) \
 	  --top-netlist $(CHECK_TOP_NETLIST) --work $(CHECKS_DIR)/flat_trial -- $(PNR) checks/flat_timing.tcl
 
-# One slice clocked 40 ps late, on the placed netlists
+# One slice clocked 40 ps late, and the sequencer's credits 300 ps late, on the
+# placed netlists
 check-flat-bad: $(CHECK_TOP_NETLIST)
 	@mkdir -p $(CHECKS_DIR)/flat_bad
-	cat $(TOP_SDC) tests/cases/export_unit_late_slice.sdc > $(CHECKS_DIR)/flat_bad/func.sdc
+	cat $(TOP_SDC) tests/cases/export_unit_late_slice.sdc tests/cases/export_unit_slow_loop.sdc \
+	  > $(CHECKS_DIR)/flat_bad/func.sdc
 	if $(FLAT_TIMING) --func-sdc $(CHECKS_DIR)/flat_bad/func.sdc --trial --slice-netlist $(CHECK_SLICE_NETLIST) \
 	  --top-netlist $(CHECK_TOP_NETLIST) --work $(CHECKS_DIR)/flat_bad -- $(PNR) checks/flat_timing.tcl \
 	  > $(CHECKS_DIR)/flat_bad/check.log; then status=0; else status=$$?; fi; \
 	  cat $(CHECKS_DIR)/flat_bad/check.log; \
-	  test $$status -eq 1 && grep -q "^FAIL clock offset SS u_slice3" $(CHECKS_DIR)/flat_bad/check.log
+	  test $$status -eq 1 && grep -q "^FAIL clock offset SS u_slice3" $(CHECKS_DIR)/flat_bad/check.log \
+	  && grep -q "^FAIL grant loop SS" $(CHECKS_DIR)/flat_bad/check.log

@@ -64,6 +64,8 @@ def session(args, corner, mode, command):
             figures["slack"] = (float(words[2]), words[3])
         elif words[1] == "clock" and len(words) == 5:
             figures["clock"][words[2]] = (float(words[3]), int(words[4]))
+        elif words[1] == "loop" and len(words) == 4:
+            figures["loop"] = (float(words[2]), int(words[3]))
         elif words[1] == "slices" and len(words) == 3:
             figures["slices"] = int(words[2])
         elif words[1:] == ["done"]:
@@ -72,6 +74,8 @@ def session(args, corner, mode, command):
             raise CheckError(f"{mode} {corner}: unparsed line '{line}'")
     if not figures.get("done") or "slack" not in figures or not figures.get("slices"):
         raise CheckError(f"{mode} {corner}: no slack or slices in {log}")
+    if mode == "func" and corner == "SS" and "loop" not in figures:
+        raise CheckError(f"{mode} {corner}: no grant-loop slack in {log}")
     if mode == "func" and ("band" not in figures["clock"] or len(figures["clock"]) != figures["slices"] + 1):
         raise CheckError(f"{mode} {corner}: clock arrival of {sorted(figures['clock'])} only, see {log}")
     return figures
@@ -89,6 +93,7 @@ def main():
     parser.add_argument("--func-sdc", required=True)
     parser.add_argument("--shift-sdc", required=True)
     parser.add_argument("--offset", type=float, required=True, help="ps")
+    parser.add_argument("--loop", type=float, required=True, help="grant-loop setup slack at SS, ps")
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("command", nargs=argparse.REMAINDER)
@@ -114,6 +119,12 @@ def main():
                         f"at {endpoint} (limit 0)")
                 if mode != "func":
                     continue
+
+                # Grant loop, kept for the B0 room check
+                if corner == "SS":
+                    loop, registers = figures["loop"]
+                    verdict(loop >= args.loop, f"grant loop SS: worst slack {loop:.1f} ps over {registers} "
+                            f"registers (limit {args.loop:g} ps)")
 
                 # Slice registers against the band's
                 band, _ = figures["clock"]["band"]

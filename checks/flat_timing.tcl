@@ -52,6 +52,20 @@ if {$worst eq ""} {
 puts [format "figure slack %.1f %s" [get_property $worst slack] [get_full_name [get_property $worst endpoint]]]
 
 # ------------------------------------------------------------------------------
+# Grant loop
+# ------------------------------------------------------------------------------
+# The loop's registers are those the flow reports at every stage.
+source flow/export_unit/timing.tcl
+if {$corner eq "SS" && $mode eq "func"} {
+    set loop_state [grant_loop_state]
+    if {[llength $loop_state] == 0} {
+        error "no grant-loop register"
+    }
+    report_grant_loop
+    puts [format "figure loop %.1f %d" [grant_loop_slack] [llength $loop_state]]
+}
+
+# ------------------------------------------------------------------------------
 # Register clock arrival by partition
 # ------------------------------------------------------------------------------
 # The arrival of each core_clk register's rising edge, midway between early and
