@@ -22,6 +22,7 @@ package export_agent_pkg;
   typedef struct {
     int slot;
     int kind;
+    bit early;
   } read_target_t;
 
   // ==========================================================================
@@ -231,15 +232,25 @@ package export_agent_pkg;
     bit            verify_all = 1'b0;
     bit            draining   = 1'b0;
 
+    // slot ownership as the pins show it, for the read order check
+    export_ref_model model;
+    int            grant_edge  [SLOTS];
+    int            export_edge [3][SLOTS];
+    int            early_reads = 0;
+
     read_target_t  verify [2][$];
     read_target_t  recent [6][$];
     read_target_t  direct [2][$];
 
     bit            pos_valid;
     int            pos_slot;
+    bit            pos_early;
     bit            attr_valid;
     int            attr_slot;
     int            attr_sel;
+    bit            attr_early;
+    bit            pos_judge  = 1'b0;
+    bit            attr_judge = 1'b0;
 
     function new(int engine_index, random_source source);
       engine = engine_index;
@@ -250,23 +261,31 @@ package export_agent_pkg;
     function void reset();
       pos_valid  = 1'b0;
       attr_valid = 1'b0;
+      pos_judge  = 1'b0;
+      attr_judge = 1'b0;
       for (int p = 0; p < 2; p++) begin
         verify[p].delete();
         direct[p].delete();
       end
       for (int b = 0; b < 6; b++)
         recent[b].delete();
+      for (int s = 0; s < SLOTS; s++) begin
+        grant_edge[s] = -1;
+        for (int k = 0; k < 3; k++)
+          export_edge[k][s] = -1;
+      end
     endfunction
 
     function int bank_of(int slot, int kind);
       return (kind == 0) ? slot % 2 : 2 + 2 * (kind - 1) + slot % 2;
     endfunction
 
-    function void note_export(int slot, int kind);
+    function void note_export(int slot, int kind, int edge_number);
       read_target_t target;
       int           bank;
       if (kind == 3)
         return;
+      export_edge[kind][slot] = edge_number;
       target.slot = slot;
       target.kind = kind;
       bank        = bank_of(slot, kind);
@@ -277,10 +296,12 @@ package export_agent_pkg;
         verify[(kind == 0) ? 0 : 1].push_back(target);
     endfunction
 
-    function void add_read(int slot, int kind);
+    // early marks a read that the run makes before the export on purpose
+    function void add_read(int slot, int kind, bit early = 1'b0);
       read_target_t target;
-      target.slot = slot;
-      target.kind = kind;
+      target.slot  = slot;
+      target.kind  = kind;
+      target.early = early;
       direct[(kind == 0) ? 0 : 1].push_back(target);
     endfunction
 
@@ -304,18 +325,30 @@ package export_agent_pkg;
           target = recent[bank][recent[bank].size() - 1];
         else
           target = recent[bank][random.below(recent[bank].size())];
-        return target;
+        if (read_allowed(target.slot, target.kind))
+          return target;
       end
-      target.slot = 2 * random.below(SLOTS / 2) + bank % 2;
+
+      // any slot of the bank that no grant holds unexported, else no read
       target.kind = (bank < 2) ? 0 : 1 + (bank - 2) / 2;
+      for (int i = 0; i < 8; i++) begin
+        target.slot = 2 * random.below(SLOTS / 2) + bank % 2;
+        if (read_allowed(target.slot, target.kind))
+          return target;
+      end
+      target.slot = -1;
       return target;
     endfunction
 
     function read_target_t pick_random(int port, int current_slot [2], int current_kind [2], bit current_valid [2]);
       read_target_t target;
       int           bank;
-      if (verify[port].size() > 0 && (draining || random.chance(verify_percent)))
-        return verify[port].pop_front();
+      // an export whose slot was granted again since is not read
+      if (verify[port].size() > 0 && (draining || random.chance(verify_percent))) begin
+        target = verify[port].pop_front();
+        if (read_allowed(target.slot, target.kind))
+          return target;
+      end
       bank = (port == 0) ? random.below(2) : 2 + random.below(4);
       return pick_in_bank(bank, current_slot, current_kind, current_valid);
     endfunction
@@ -344,8 +377,12 @@ package export_agent_pkg;
           target    = pick_random(0, current_slot, current_kind, current_valid);
           pos_valid = 1'b1;
         end
-        if (pos_valid)
-          pos_slot = target.slot;
+        if (pos_valid && target.slot < 0)
+          pos_valid = 1'b0;
+        if (pos_valid) begin
+          pos_slot  = target.slot;
+          pos_early = target.early;
+        end
       end
 
       if (!attr_valid) begin
@@ -369,18 +406,62 @@ package export_agent_pkg;
           target     = pick_random(1, current_slot, current_kind, current_valid);
           attr_valid = 1'b1;
         end
+        if (attr_valid && target.slot < 0)
+          attr_valid = 1'b0;
         if (attr_valid) begin
-          attr_slot = target.slot;
-          attr_sel  = target.kind - 1;
+          attr_slot  = target.slot;
+          attr_sel   = target.kind - 1;
+          attr_early = target.early;
         end
       end
     endfunction
 
     function void sample(bit pos_taken, bit attr_taken);
+      pos_judge  = pos_taken;
+      attr_judge = attr_taken;
       if (pos_taken)
         pos_valid = 1'b0;
       if (attr_taken)
         attr_valid = 1'b0;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Read order against grants and exports
+    // ------------------------------------------------------------------------
+
+    // A grant record gives order and space, not leave to read. A slot granted
+    // since reset may be read from the cycle its export for that grant is
+    // taken on.
+    function void note_grant(int first, int count, int edge_number);
+      for (int i = 0; i < count; i++)
+        grant_edge[(first + i) % SLOTS] = edge_number;
+    endfunction
+
+    function bit read_allowed(int slot, int kind);
+      return grant_edge[slot] < 0 || export_edge[kind][slot] >= grant_edge[slot];
+    endfunction
+
+    function void judge_read(int slot, int kind, bit early, int edge_number);
+      if (early) begin
+        if (!read_allowed(slot, kind))
+          early_reads++;
+        return;
+      end
+      read_after_export : assert (read_allowed(slot, kind))
+        else model.fail($sformatf("engine %0d read of slot %0d kind %0d at edge %0d comes before its export %s",
+                                  engine, slot, kind, edge_number,
+                                  $sformatf("(granted at edge %0d, last export at edge %0d)", grant_edge[slot],
+                                            export_edge[kind][slot])));
+    endfunction
+
+    // after the exports and grants of the same edge are noted
+    function void judge_reads(int edge_number);
+      if (pos_judge)
+        judge_read(pos_slot, 0, pos_early, edge_number);
+      if (attr_judge)
+        judge_read(attr_slot, 1 + attr_sel, attr_early, edge_number);
+      pos_judge  = 1'b0;
+      attr_judge = 1'b0;
     endfunction
 
   endclass

@@ -43,7 +43,8 @@ package export_ref_pkg;
   // Random source
   // ==========================================================================
 
-  // xorshift64* so that every simulator draws the same sequence for a seed
+  // xorshift64*, one sequence for each seed. Where one expression draws more
+  // than once, the order of the draws is the simulator's, so simulators differ.
   class random_source;
     longint unsigned state;
 

@@ -213,6 +213,7 @@ module export_unit_tb;
     for (int e = 0; e < ENGINES; e++) begin
       engines[e]    = new(e, random, rev_b0);
       assemblers[e] = new(e, random);
+      assemblers[e].model = model;
     end
     distributor = new(random);
     for (int e = 0; e < ENGINES; e++)
@@ -283,6 +284,11 @@ module export_unit_tb;
           current_kind[p]  = engines[e].exp_kind[p];
           current_valid[p] = engines[e].exp_valid[p];
         end
+
+        // a grant on the pins now is taken at the coming edge
+        if (se_gnt_valid[e] === 1'b1)
+          assemblers[e].note_grant(int'(se_gnt_base[e*SLOT_W +: SLOT_W]), int'(se_gnt_count[e*COUNT_W +: COUNT_W]),
+                                   edge_count + 1);
         assemblers[e].drive(edge_count + 1, current_slot, current_kind, current_valid);
 
         pa_pos_valid[e]                          = assemblers[e].pos_valid;
@@ -299,6 +305,38 @@ module export_unit_tb;
       pd_rel_count  = RELEASE_W'(distributor.rel_count);
     end
   end
+
+  // ==========================================================================
+  // Request order per engine
+  // ==========================================================================
+
+  // A taken request must be 1 to 127 numbers past the engine's previous one
+  // while that one waits for its grant. An engine with nothing waiting may go
+  // on from any number, because it can sit idle for any count of grants. A
+  // run that breaks the rule on purpose names the request it expects flagged.
+  int  order_last    [ENGINES] = '{default: -1};
+  int  order_waiting [ENGINES] = '{default: 0};
+  int  order_expected_engine = -1;
+  int  order_expected_seq = -1;
+  int  order_flagged = 0;
+
+  function automatic void check_request_order(int engine, int seq, int n);
+    int  step  = (seq - order_last[engine] + 256) % 256;
+    bit  later = order_waiting[engine] == 0 || (step >= 1 && step < 128);
+
+    request_order : assert (later)
+      else begin
+        order_flagged++;
+        if (engine == order_expected_engine && seq == order_expected_seq)
+          $display("request order: engine %0d sequence %0d after %0d flagged at edge %0d", engine, seq,
+                   order_last[engine], n);
+        else
+          model.fail($sformatf("engine %0d request of sequence %0d taken after sequence %0d, edge %0d", engine, seq,
+                               order_last[engine], n));
+      end
+    order_last[engine] = seq;
+    order_waiting[engine]++;
+  endfunction
 
   // ==========================================================================
   // Check, on the rising core edge
@@ -444,7 +482,7 @@ module export_unit_tb;
             model.take_export(e, slot[p], kind[p], p, data[p]);
         for (int p = 0; p < 2; p++)
           if (valid[p]) begin
-            assemblers[e].note_export(slot[p], kind[p]);
+            assemblers[e].note_export(slot[p], kind[p], n);
             if (first_export_edge < 0)
               first_export_edge = n;
             if (first_export_edge >= 0 && n >= first_export_edge + 500 && n < first_export_edge + 2500)
@@ -471,14 +509,20 @@ module export_unit_tb;
         request_open[e] = !in_reset && se_req_valid[e] === 1'b1 && se_req_ready[e] !== 1'b1;
         request_held[e] = request;
       end
-      if (se_req_valid[e] && se_req_ready[e] === 1'b1 && !in_reset)
+      if (se_req_valid[e] && se_req_ready[e] === 1'b1 && !in_reset) begin
+        check_request_order(e, int'(se_req_seq[e*SEQ_W +: SEQ_W]), n);
         model.take_request(e, engines[e].req_current);
+      end
+      if (in_reset)
+        order_waiting[e] = 0;
       engines[e].sample(ready, se_req_valid[e] && se_req_ready[e] === 1'b1);
 
       // grants
       if (se_gnt_valid[e] === 1'b1) begin
         grant_record_t record;
         grants_now++;
+        if (order_waiting[e] > 0)
+          order_waiting[e]--;
         record = model.observe_grant(e, int'(se_gnt_seq[e*SEQ_W +: SEQ_W]),
                                      int'(se_gnt_base[e*SLOT_W +: SLOT_W]),
                                      int'(se_gnt_count[e*COUNT_W +: COUNT_W]));
@@ -499,6 +543,8 @@ module export_unit_tb;
           burst_grants++;
         end
       end
+
+      assemblers[e].judge_reads(n);
     end
 
     if (grants_now > 1)
@@ -1457,6 +1503,10 @@ module export_unit_tb;
         assemblers[e].fixed.kind = kind;
         assemblers[e].paused     = 1'b0;
       end
+
+      // The reads start before the exports on purpose, to hold the bank.
+      for (int e = 0; e < ENGINES; e++)
+        assemblers[e].fixed.early = 1'b1;
       core_cycles(4);
 
       // a blocked bank takes its write buffer and the queue's three entries
@@ -1496,6 +1546,309 @@ module export_unit_tb;
         assemblers[e].mode = 0;
       wait_idle(2000, "write-buffer order");
     end
+  endtask
+
+  // ==========================================================================
+  // Directed runs of the review cases
+  // ==========================================================================
+
+  // read data of one engine, in the order it returns
+  int          watch_engine = -1;
+  bit [127:0]  pos_returned  [$];
+  bit [127:0]  attr_returned [$];
+
+  always @(posedge core_clk)
+    if (agents_built && watch_engine >= 0) begin
+      if (pa_pos_rdata_valid[watch_engine] === 1'b1)
+        pos_returned.push_back(pa_pos_rdata[watch_engine*DATA_W +: DATA_W]);
+      if (pa_attr_rdata_valid[watch_engine] === 1'b1)
+        attr_returned.push_back(pa_attr_rdata[watch_engine*DATA_W +: DATA_W]);
+    end
+
+  task automatic wait_reads(int engine);
+    while (!(assemblers[engine].idle() && model.reads_in_flight() == 0))
+      @(posedge core_clk);
+    core_cycles(2);
+  endtask
+
+  // Engine 0 sends sequence 5 ahead of 3, so no head ever carries 3 and the
+  // order stops there. A core reset clears the requests.
+  task automatic run_request_order();
+    int grants_settled;
+
+    configure(ORDER_INTERLEAVED, 100, 0, 30, 1'b1);
+    order_expected_engine = 0;
+    order_expected_seq    = 3;
+    engines[1].add_request(0, 16, 1);
+    engines[2].add_request(1, 16, 2);
+    engines[3].add_request(2, 16, 3);
+    engines[4].add_request(4, 16, 4);
+    engines[0].add_request(5, 16, 5);
+    engines[0].add_request(3, 16, 6);
+    next_request_seq = 6;
+
+    core_cycles(100);
+    grants_settled = model.grants_since_reset;
+    core_cycles(4000);
+    $display("request order: %0d grants, next_seq %0d, %0d requests wait, %0d flagged", model.grants_since_reset,
+             model.next_seq, model.pending_requests(), order_flagged);
+    if (order_flagged != 1)
+      model.fail($sformatf("request order: %0d requests flagged, expected 1", order_flagged));
+    if (grants_settled != 3 || model.grants_since_reset != 3 || model.next_seq != 3 || model.pending_requests() != 3)
+      model.fail($sformatf("request order: %0d grants and next_seq %0d, expected the order to stop at 3",
+                           model.grants_since_reset, model.next_seq));
+    check_quiet_status("order stopped at 3");
+
+    // the reset drops the waiting requests and the order starts again at 0
+    pulse_core_reset(8);
+    while (!(!pin_low && edge_count >= rise_edge + 5))
+      @(posedge core_clk);
+    order_expected_engine = -1;
+    for (int i = 0; i < 3 * ENGINES; i++)
+      send(i % ENGINES, 16);
+    wait_idle(4000, "grants after the core reset");
+    if (model.grants_since_reset != 3 * ENGINES)
+      model.fail($sformatf("after the core reset: %0d grants, expected %0d", model.grants_since_reset, 3 * ENGINES));
+    check_quiet_status("grants after the core reset");
+  endtask
+
+  // coverage only: where one export of slice 0 waits
+  function automatic bit slice0_queue_holds(int port, int slot, int kind, bit [127:0] value);
+    for (int i = 0; i < EXPQ_DEPTH; i++)
+      if (dut.u_slice0.queue_valid[port][i] && dut.u_slice0.queue_slot[port][i] == SLOT_W'(slot) &&
+          dut.u_slice0.queue_kind[port][i] == KIND_W'(kind) && dut.u_slice0.queue_data[port][i] == value)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit slice0_buffer_holds(int bank, int slot, bit [127:0] value);
+    for (int i = 0; i < WB_DEPTH; i++)
+      if (dut.u_slice0.buffer_valid[bank][i] && dut.u_slice0.buffer_row[bank][i] == ROW_W'(slot / 2) &&
+          dut.u_slice0.buffer_data[bank][i] == value)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit slice0_drained();
+    return dut.u_slice0.queue_valid == '0 && dut.u_slice0.buffer_valid == '0;
+  endfunction
+
+  // Both ports export attribute 0 of one slot. Reads of bank P0 in every
+  // cycle hold a position in port 0's queue, X waits behind it, and Y on
+  // port 1 overtakes X in the next cycle.
+  task automatic run_cross_port();
+    int          slot = 8;
+    int          bank = 2;  // A0
+    int          reads_sent = 0;
+    int          settled_from;
+    int          seen_x = 0;
+    int          seen_y = 0;
+    bit          overtaken = 1'b0;
+    bit          both_held = 1'b0;
+    bit [127:0]  value_x;
+    bit [127:0]  value_y;
+    bit [127:0]  kept;
+
+    configure(ORDER_INTERLEAVED, 100, 0, 0, 1'b0);
+    watch_engine = 0;
+    assemblers[0].mode      = 2;
+    assemblers[0].lock_bank = 0;
+    core_cycles(4);
+
+    // P0's write buffer fills and one more position waits in the queue
+    for (int i = 0; i <= WB_DEPTH; i++)
+      engines[0].add_export(0, 2 * (20 + i), 0);
+    core_cycles(20);
+
+    engines[0].add_export(0, slot, 1);
+    while (!(se_exp0_valid[0] === 1'b1 && se_exp0_slot[SLOT_W-1:0] == SLOT_W'(slot) &&
+             se_exp0_kind[KIND_W-1:0] == KIND_W'(1)))
+      @(posedge core_clk);
+    value_x = se_exp0_data[DATA_W-1:0];
+
+    // Y and the first read in the next cycle
+    engines[0].add_export(1, slot, 1);
+    assemblers[0].add_read(slot, 1);
+    reads_sent++;
+    @(posedge core_clk);
+    if (!(se_exp1_valid[0] === 1'b1 && se_exp1_slot[SLOT_W-1:0] == SLOT_W'(slot) &&
+          pa_attr_valid[0] === 1'b1 && pa_attr_slot[SLOT_W-1:0] == SLOT_W'(slot)))
+      model.fail("cross port: Y and the read are not on the pins in the cycle after X");
+    value_y = se_exp1_data[DATA_W-1:0];
+    $display("cross port: X %h on port 0, Y %h on port 1 one cycle later", value_x, value_y);
+
+    // a read in every cycle, with bank P0 still read
+    repeat (60) begin
+      assemblers[0].add_read(slot, 1);
+      reads_sent++;
+      @(posedge core_clk);
+      if (slice0_queue_holds(0, slot, 1, value_x) && slice0_buffer_holds(bank, slot, value_y))
+        overtaken = 1'b1;
+    end
+
+    // port 0's queue drains, and bank A0's buffer cannot while it is read
+    assemblers[0].mode = 0;
+    repeat (60) begin
+      assemblers[0].add_read(slot, 1);
+      reads_sent++;
+      @(posedge core_clk);
+    end
+    both_held = slice0_buffer_holds(bank, slot, value_x) && slice0_buffer_holds(bank, slot, value_y) &&
+                dut.u_slice0.queue_valid == '0;
+
+    // a pause in the reads lets the buffer drain
+    core_cycles(16);
+    if (!slice0_drained())
+      model.fail("cross port coverage: queues or buffers of slice 0 not empty after the pause");
+    settled_from = attr_returned.size();
+    repeat (40) begin
+      assemblers[0].add_read(slot, 1);
+      reads_sent++;
+      @(posedge core_clk);
+    end
+    wait_reads(0);
+
+    // every read returns X or Y, and one value once all has drained
+    foreach (attr_returned[i]) begin
+      if (attr_returned[i] == value_x)
+        seen_x++;
+      else if (attr_returned[i] == value_y)
+        seen_y++;
+      else
+        model.fail($sformatf("cross port: read %0d returned %h, neither X nor Y", i, attr_returned[i]));
+    end
+    if (attr_returned.size() != reads_sent)
+      model.fail($sformatf("cross port: %0d reads returned, %0d sent", attr_returned.size(), reads_sent));
+    kept = (settled_from < attr_returned.size()) ? attr_returned[settled_from] : '0;
+    for (int i = settled_from; i < attr_returned.size(); i++)
+      if (attr_returned[i] != kept)
+        model.fail($sformatf("cross port: read %0d after the drain returned %h, earlier ones %h", i,
+                             attr_returned[i], kept));
+    $display("cross port: %0d reads, %0d returned X and %0d returned Y", attr_returned.size(), seen_x, seen_y);
+    if (kept == value_x)
+      $display("cross port: X from port 0 kept after the drain");
+    else if (kept == value_y)
+      $display("cross port: Y from port 1 kept after the drain");
+
+    if (overtaken)
+      $display("cross port coverage: X waited in port 0's queue while Y was in bank A0's buffer");
+    if (both_held)
+      $display("cross port coverage: X and Y both held in bank A0's buffer while it is read in every cycle");
+    if (!overtaken)
+      model.fail("cross port coverage: Y never overtook X");
+    watch_engine = -1;
+    wait_idle(2000, "cross port");
+    check_quiet_status("cross port");
+  endtask
+
+  // A grant over slots that hold an older workgroup's data. The reads before
+  // the export return the older data, and a read in the cycle of the export
+  // returns the new data.
+  task automatic run_early_read();
+    int          engine = 2;
+    int          count  = 8;
+    int          seq;
+    int          same_cycle = 0;
+    int          early_before;
+    bit [127:0]  older [SLOTS][3];
+    bit [127:0]  newer [SLOTS][3];
+    bit [127:0]  seen;
+
+    configure(ORDER_INTERLEAVED, 100, 0, 0, 1'b0);
+    distributor.release_delay = 4;
+
+    // the older workgroup fills slots 0 to 7, and two unexported ones bring
+    // the base round to 0
+    send(engine, count);
+    wait_idle(2000, "older workgroup");
+    engines[engine].export_grants = 1'b0;
+    send(engine, MAX_COUNT - count);
+    send(engine, MAX_COUNT);
+    wait_idle(2000, "ring wrap");
+    if (model.base[engine] != 0)
+      model.fail($sformatf("early read: base %0d after the wrap, expected 0", model.base[engine]));
+
+    // the new grant's record is taken before any read
+    distributor.auto_release = 1'b0;
+    seq = next_request_seq % 256;
+    send(engine, count);
+    while (!(distributor.popped.size() > 0 && int'(distributor.popped[$].seq) == seq))
+      @(posedge core_clk);
+    core_cycles(2);
+
+    // reads before the export, made on purpose
+    watch_engine = engine;
+    early_before = assemblers[engine].early_reads;
+    for (int i = 0; i < count; i++)
+      for (int k = 0; k < 3; k++) begin
+        if (!model.defined[engine][k][i])
+          model.fail($sformatf("early read: slot %0d kind %0d holds no older data", i, k));
+        older[i][k] = model.store[engine][k][i];
+        assemblers[engine].add_read(i, k, 1'b1);
+      end
+    wait_reads(engine);
+    if (pos_returned.size() != count || attr_returned.size() != 2 * count)
+      model.fail($sformatf("early read: %0d position and %0d parameter reads returned, expected %0d and %0d",
+                           pos_returned.size(), attr_returned.size(), count, 2 * count));
+    if (assemblers[engine].early_reads - early_before != 3 * count)
+      model.fail($sformatf("early read: %0d reads came before the export, expected %0d",
+                           assemblers[engine].early_reads - early_before, 3 * count));
+    for (int i = 0; i < count; i++)
+      for (int k = 0; k < 3; k++) begin
+        seen = (k == 0) ? pos_returned[i] : attr_returned[2 * i + k - 1];
+        if (seen != older[i][k])
+          model.fail($sformatf("early read: slot %0d kind %0d returned %h, older data %h", i, k, seen, older[i][k]));
+      end
+
+    // each export read in the cycle it is taken
+    for (int i = 0; i < count; i++)
+      for (int k = 0; k < 3; k++) begin
+        bit exported;
+        bit read;
+
+        engines[engine].add_export(i % 2, i, k);
+        assemblers[engine].add_read(i, k);
+        @(posedge core_clk);
+        if (i % 2 == 0) begin
+          exported = se_exp0_valid[engine] === 1'b1 && int'(se_exp0_slot[engine*SLOT_W +: SLOT_W]) == i &&
+                     int'(se_exp0_kind[engine*KIND_W +: KIND_W]) == k;
+          newer[i][k] = se_exp0_data[engine*DATA_W +: DATA_W];
+        end else begin
+          exported = se_exp1_valid[engine] === 1'b1 && int'(se_exp1_slot[engine*SLOT_W +: SLOT_W]) == i &&
+                     int'(se_exp1_kind[engine*KIND_W +: KIND_W]) == k;
+          newer[i][k] = se_exp1_data[engine*DATA_W +: DATA_W];
+        end
+        if (k == 0)
+          read = pa_pos_valid[engine] === 1'b1 && int'(pa_pos_slot[engine*SLOT_W +: SLOT_W]) == i;
+        else
+          read = pa_attr_valid[engine] === 1'b1 && int'(pa_attr_slot[engine*SLOT_W +: SLOT_W]) == i &&
+                 int'(pa_attr_sel[engine]) == k - 1;
+        if (exported && read)
+          same_cycle++;
+      end
+    wait_reads(engine);
+    if (pos_returned.size() != 2 * count || attr_returned.size() != 4 * count)
+      model.fail($sformatf("early read: %0d position and %0d parameter reads returned in all, expected %0d and %0d",
+                           pos_returned.size(), attr_returned.size(), 2 * count, 4 * count));
+    for (int i = 0; i < count; i++)
+      for (int k = 0; k < 3; k++) begin
+        seen = (k == 0) ? pos_returned[count + i] : attr_returned[2 * (count + i) + k - 1];
+        if (seen != newer[i][k])
+          model.fail($sformatf("early read: slot %0d kind %0d read with its export returned %h, export %h", i, k,
+                               seen, newer[i][k]));
+      end
+    $display("early read: %0d reads before the export, %0d exports read in their own cycle",
+             assemblers[engine].early_reads - early_before, same_cycle);
+    if (same_cycle != 3 * count)
+      model.fail($sformatf("early read: %0d exports read in their own cycle, expected %0d", same_cycle, 3 * count));
+
+    watch_engine = -1;
+    distributor.add_release(engine, count);
+    distributor.popped.delete();
+    distributor.auto_release = 1'b1;
+    engines[engine].export_grants = 1'b1;
+    wait_idle(2000, "early read");
+    check_quiet_status("early read");
   endtask
 
   // ==========================================================================
@@ -1541,6 +1894,9 @@ module export_unit_tb;
       "fab_reset":     run_fab_reset();
       "registers":     run_registers();
       "corners":       run_corners();
+      "request_order": run_request_order();
+      "cross_port":    run_cross_port();
+      "early_read":    run_early_read();
       default:         model.fail($sformatf("unknown test %s", test_name));
     endcase
 
