@@ -73,7 +73,10 @@
       "+test=core_reset",
       "+test=fab_reset",
       "+test=registers",
-      "+test=corners"
+      "+test=corners",
+      "+test=request_order",
+      "+test=cross_port",
+      "+test=early_read"
     ],
     "timescale": "1ns/1ps"
   },

@@ -200,3 +200,77 @@ by a failing case.
        on port paths join the strip group before legalization.
      - top flow runs P4d (fails), P4e (8 um, routes) and P5 (10 um, routes)
      - passes in run P4e
+
+3. Second review of the plan
+============================
+
+A second reading of the requirements and the plan gave the cases below. Each
+case that held for the plan is listed with what the design does about it and
+the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 19 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - Engine 0 sends the request of workgroup 5 ahead of workgroup 3. The
+       sequencer compares ``next_seq`` only with the heads, so at 3 no head
+       matches and every engine stops until reset.
+     - serious
+     - Increasing sequence numbers per engine are a rule of the request port
+       (Ports and registers, section 3.1), and the bench checks every taken
+       request against it.
+     - ``test=request_order`` (the check flags the request, the order stops
+       as specified, a core reset recovers), the request check in every run
+     - passes: the request is flagged, the order stops at 3 for 4,000
+       cycles, and 24 grants follow the reset
+   * - C2
+     - With a 3-entry export queue and the B0 limit of 1, ready falls at full
+       rate although nothing is blocked, and each port sends 3 exports in 5
+       cycles.
+     - serious
+     - The bypass of finding M1 keeps the queue empty at full rate, so the
+       queue is not deepened.
+     - ``test=workload`` and ``test=bank_conflict`` in B0 on the patched RTL
+     - passes: B0 export_rate 2.000, kind-by-kind 1.353
+   * - C3
+     - In B0 the export sent in the cycle after ready falls meets ready low
+       at the pins. A valid/ready port ignores it and the vertex is lost.
+     - serious
+     - The export port takes an export on valid alone, and ready is a
+       permission (Ports and registers, section 3.3). ECO 2 changes only the
+       limit.
+     - B0 runs on the patched RTL pass; ``test=bank_conflict`` with a B0
+       engine on the A0 RTL fails, as it must
+     - passes: all 15 runs in B0; the A0 RTL fails bank_conflict with a
+       B0 engine
+   * - C4
+     - An export to one slot and kind waits in port 0's queue behind a bank
+       read while a newer one on port 1 goes straight to the bank. Reads then
+       return the older one, and it is written over the newer one.
+     - minor
+     - The order between the two ports is free for one slot and kind, and an
+       engine exports each slot and kind once per grant (Ports and registers,
+       section 3.5). The reference model accepts either export.
+     - ``test=cross_port``
+     - passes: X was kept and every read returned X or Y; both exports
+       waiting in the queues at once is not reached
+   * - C5
+     - A grant record is listed before the workgroup's exports, and primitive
+       assembly that takes it as permission to read gets the slots' previous
+       contents.
+     - serious
+     - A record gives order and space only. The shader engine reports a
+       workgroup's last export to the primitive distributor, and the first
+       read that returns it can be taken in the cycle that export is taken at
+       the slice pins, in A0 and B0 (Ports and registers, section 3.2;
+       Integration notes, section 5).
+     - ``test=early_read``, the read check of primitive assembly in every run
+     - passes: 24 early reads returned the older data, and 24 reads in
+       their export's cycle the new data

@@ -87,3 +87,29 @@ chain inverts at every stage, and a shift pattern must allow for it.
    top band, core               ``scan_in/out[16]``       ``core_clk``
    top band, fabric             ``scan_in/out[17]``       ``fab_clk``
    ===========================  ========================  ==================
+
+5. Export completion
+====================
+
+The export unit lists a grant record as soon as the grant is made, so a record
+gives order and space only. Primitive assembly must not read a workgroup's
+slots before the shader engine has reported to the primitive distributor that
+the workgroup's last export was sent. That report is part of the shader
+engine's interface with the distributor and does not pass through this unit.
+It must allow for the delays below, counted from the cycle in which the
+engine drives the last export.
+
+.. table::
+
+   ========  ====================================  ===============================
+   Stepping  Last export taken at the slice pins   First read that returns it
+   ========  ====================================  ===============================
+   A0        same cycle                            taken in that cycle or later
+   B0        one cycle later (register stage)      taken in that cycle or later
+   ========  ====================================  ===============================
+
+A read taken in the cycle in which an export to its slot and kind is taken
+returns that export (Ports and registers, section 3.4). A report that reaches
+the distributor no earlier than the last export reaches the slice pins is
+therefore enough in both steppings.
+

@@ -162,10 +162,14 @@ states.
 
 An engine sends each workgroup's request on ``se_req_*``. The slice's request
 queue holds 8 requests, and ``se_req_ready`` is registered. A request, once
-valid, is held unchanged until it is taken. Requests of one
-engine must carry increasing sequence numbers (modulo 256), every sequence
-number must be requested by exactly one engine, and at most 128 requests may be
-waiting at any time. A request whose sequence number is never sent stalls the
+valid, is held unchanged until it is taken. A request must carry a sequence
+number later, modulo 256, than that of every request of the same engine that
+still waits for its grant, so each engine sends its requests in sequence
+order. Every sequence number must be requested by exactly one engine, and at
+most 128 requests may be waiting at any time, which keeps the comparison
+modulo 256 unambiguous. A request that breaks the order waits behind a later
+one, no head then holds ``next_seq``, and the grant order stops until a core
+reset. A request whose sequence number is never sent stalls the
 grant order. No timeout exists.
 
 The grant sequencer holds ``next_seq`` (0 after reset) and, per engine, a
@@ -210,6 +214,16 @@ the same cycle as a grant to that engine, both are applied: the room check of
 that cycle uses the credit before either, the release is added and the sum is
 held at 512, and then the grant's count is subtracted.
 
+A grant record gives the workgroup's place in the order and its slots, and
+nothing more. It is listed when the grant is made, before the engine has
+exported any vertex, and the unit has no output that tells when a workgroup's
+exports are complete. The shader engine reports that to the primitive
+distributor, as given in the integration notes, section 5. Because a read taken
+in cycle *r* sees every export taken in cycle *r* or earlier (section 3.4), the
+first read that returns a workgroup's last export can be taken in the cycle in
+which that export is taken at the slice pins, in A0 and in B0. A read taken
+earlier returns the slot's previous contents.
+
 3.3 Exports
 -----------
 
@@ -223,6 +237,10 @@ a permission, not an acknowledge:
   valid in cycle *n* only if ready was high in cycle *n-1*.
 
 The slice never drops an export that keeps to this rule, in either revision.
+Because the slice takes an export on valid alone, the export that a B0 engine
+sends in the cycle after ready falls is taken like any other, and an engine
+that must wait drops valid rather than holding it. B0 therefore changes only
+the limit below.
 Ready is registered. It is high in cycle *n+1* when the port's export queue,
 as it stands after edge *n*, together with an export on the pins in cycle *n*,
 holds at most 2 exports in A0 or 1 in B0. That limit is one constant of the

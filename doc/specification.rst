@@ -76,10 +76,12 @@ edge. The slice contains the units below, listed from west to east.
 2.2 Export path
 ---------------
 
-An export is taken into the west-edge register of its port. It then enters
-the port's export queue, waits there until the crossbar finds a free entry in
-its bank's write buffer, and is written into the bank in a cycle in which the
-bank is not read. The bank and row follow from the kind and slot as given in
+An export is taken into the west-edge register of its port. When the port's
+export queue is empty it goes to the crossbar straight from that register;
+otherwise it enters the queue. It waits there until the crossbar finds a free
+entry in its bank's write buffer, and is written into the bank in a cycle in
+which the bank is not read. The bypass keeps the queue empty at full rate, so
+that B0's lower ready limit costs no rate (design review, finding M1). The bank and row follow from the kind and slot as given in
 Ports and registers, section 3.3. At best each step takes one cycle.
 
 Export ready is registered beside the queues. It depends only on the queue
@@ -679,17 +681,17 @@ the section that sets it and the check that measures it.
 12. Verification
 ================
 
-No testbench run, model check or sign-off run of this design has been made
-yet.
+The runs made so far, their figures and their commits are kept in the run
+log. This section gives the plan that they follow.
 
 12.1 Testbench
 --------------
 
 The self-checking top-level testbench is written from this specification and
 from Ports and registers by an engineer other than the RTL's author. A
-reference model predicts each grant, record, read and register value. Each
-run is made in A0 and, on the patched copy, in B0, where the engine model adds
-the export-bus register stage. The runs are listed below.
+reference model predicts each grant, record, read and register value. Every
+run is made in A0 and again in B0, where the engine model adds the export-bus
+register stage. The runs are listed below.
 
 .. table::
 
@@ -722,7 +724,39 @@ the export-bus register stage. The runs are listed below.
    test=fab_reset        the same for the fabric reset
    test=registers        reset values, access types, unmapped addresses and
                          the crossing delays of all registers
+   test=corners          the cases of Ports and registers, section 3.5, one by
+                         one
+   test=request_order    one engine sends its requests out of sequence order,
+                         against the rule of Ports and registers, section 3.1.
+                         The bench's request check flags it, the grant order
+                         stops as specified, and a core reset recovers
+   test=cross_port       both ports export one slot and kind while the older
+                         export waits behind a bank read. Every read returns
+                         one of the two, and one value is kept
+   test=early_read       reads of a granted workgroup's slots before its
+                         exports return the previous contents, and a read in
+                         the cycle of the last export returns it
    ====================  ======================================================
+
+Every run checks the engines' side of each port as a protocol monitor would:
+increasing sequence numbers on each engine's requests, the export permission
+of the revision, and, in primitive assembly's reads, no read of a granted slot
+before its export, except where a run reads early on purpose. In B0 every run
+is made again on the RTL with both ECO patches applied, and bank_conflict with
+a B0 engine on the A0 RTL must fail.
+
+The bench has these known gaps:
+
+* A lost export shows only as wrong data on a later read of its slot. On the
+  A0 RTL with a B0 engine, bank_conflict is the only run that fails.
+* ``test=cross_port`` does not reach the case in which both exports wait in
+  the queues at once.
+* The read check learns of a grant from the engine's grant port, two cycles
+  after the sequencer made it, so reads in those two cycles are not judged.
+* The random runs read only slots exported for their current grant, so reads
+  of a slot's previous contents are made only in ``test=early_read``.
+* Where one expression draws several random values, the simulators draw them
+  in different orders, so one seed gives different traffic in each.
 
 12.2 Protocol models
 --------------------
@@ -736,8 +770,8 @@ the export queues, the crossbar, the write buffers, the banks and the read
 forwarding, in A0 and B0, with only the stalls and bypasses that section 2
 states. Both check ownership of slots, data, order and freedom from deadlock at the
 smallest size at which requests collide. Their results, what each leaves out
-and the decisions they force will be recorded in this section, and each
-counterexample becomes a testbench run.
+and the decisions they forced are given in Protocol models, and each
+counterexample has become a testbench run.
 
 12.3 Sign-off
 -------------
