@@ -14,7 +14,8 @@ SIM_FILES    := tb/asap7_icg_model.sv -f tb/files.f
 # Runs, as listed in the bench section of design.json
 # ------------------------------------------------------------------------------
 SIM_RUNS     := workload grant_burst random-1 random-2 bank_conflict kind_by_kind \
-                space_wrap illegal core_reset fab_reset registers corners
+                space_wrap illegal core_reset fab_reset registers corners request_order \
+                cross_port early_read
 
 ARGS_workload       := +test=workload
 ARGS_grant_burst    := +test=grant_burst
@@ -28,6 +29,9 @@ ARGS_core_reset     := +test=core_reset
 ARGS_fab_reset      := +test=fab_reset
 ARGS_registers      := +test=registers
 ARGS_corners        := +test=corners
+ARGS_request_order  := +test=request_order
+ARGS_cross_port     := +test=cross_port
+ARGS_early_read     := +test=early_read
 
 # extra plusargs for every run, for example SIM_ARGS=+rev=b0
 SIM_ARGS     ?=
@@ -50,7 +54,7 @@ $(addprefix sim-,$(SIM_RUNS)): sim-%:
 # ------------------------------------------------------------------------------
 # B0 revision, on the RTL copy with the ECO patches (make b0-rtl)
 # ------------------------------------------------------------------------------
-SIM_RUNS_B0  := workload bank_conflict kind_by_kind random-1 random-2
+SIM_RUNS_B0  := $(SIM_RUNS)
 
 .PHONY: sim-b0 $(addprefix sim-b0-,$(SIM_RUNS_B0))
 
