@@ -793,6 +793,21 @@ module export_unit_tb;
     core_rst_n = 1'b1;
   endtask
 
+  // a short core reset, then the first cycles out of it
+  task automatic restart_core();
+    pulse_core_reset(8);
+    while (!(!pin_low && edge_count >= rise_edge + 5))
+      @(posedge core_clk);
+  endtask
+
+  // agent settings that the parts of a run change
+  function automatic void restore_agents();
+    distributor.auto_release  = 1'b1;
+    distributor.release_delay = 8;
+    for (int e = 0; e < ENGINES; e++)
+      engines[e].export_grants = 1'b1;
+  endfunction
+
   // ==========================================================================
   // Runs
   // ==========================================================================
@@ -1106,6 +1121,11 @@ module export_unit_tb;
                              model.grants_to[2] - granted[2], model.grants_to[3] - granted[3],
                              model.grants_to[6] - granted[6]));
     end
+
+    // engine 6's duplicate head waits for good, so a core reset clears it
+    restore_agents();
+    restart_core();
+    out_of_order_request();
   endtask
 
   task automatic light_traffic(int requests);
@@ -1379,6 +1399,14 @@ module export_unit_tb;
     write_buffer_order();
     wait_idle(4000, "corners");
     check_quiet_status("corners");
+
+    // The grants above left slots unexported, which would bar the reads
+    // below, so each later part starts from a core reset.
+    restore_agents();
+    restart_core();
+    cross_port_export();
+    restart_core();
+    read_before_export();
   endtask
 
   // COUNT_OVER waits for the grant of the clamped request
@@ -1549,7 +1577,7 @@ module export_unit_tb;
   endtask
 
   // ==========================================================================
-  // Directed runs of the review cases
+  // Later parts of the illegal and corners runs
   // ==========================================================================
 
   // read data of one engine, in the order it returns
@@ -1557,13 +1585,25 @@ module export_unit_tb;
   bit [127:0]  pos_returned  [$];
   bit [127:0]  attr_returned [$];
 
+  // per parameter read taken, whether export port 0 was held off then
+  bit          attr_port0_held [$];
+
   always @(posedge core_clk)
     if (agents_built && watch_engine >= 0) begin
       if (pa_pos_rdata_valid[watch_engine] === 1'b1)
         pos_returned.push_back(pa_pos_rdata[watch_engine*DATA_W +: DATA_W]);
       if (pa_attr_rdata_valid[watch_engine] === 1'b1)
         attr_returned.push_back(pa_attr_rdata[watch_engine*DATA_W +: DATA_W]);
+      if (pa_attr_valid[watch_engine] === 1'b1 && pa_attr_ready[watch_engine] === 1'b1)
+        attr_port0_held.push_back(se_exp0_ready[watch_engine] !== 1'b1);
     end
+
+  function automatic void watch(int engine);
+    pos_returned.delete();
+    attr_returned.delete();
+    attr_port0_held.delete();
+    watch_engine = engine;
+  endfunction
 
   task automatic wait_reads(int engine);
     while (!(assemblers[engine].idle() && model.reads_in_flight() == 0))
@@ -1573,7 +1613,7 @@ module export_unit_tb;
 
   // Engine 0 sends sequence 5 ahead of 3, so no head ever carries 3 and the
   // order stops there. A core reset clears the requests.
-  task automatic run_request_order();
+  task automatic out_of_order_request();
     int grants_settled;
 
     configure(ORDER_INTERLEAVED, 100, 0, 30, 1'b1);
@@ -1600,9 +1640,7 @@ module export_unit_tb;
     check_quiet_status("order stopped at 3");
 
     // the reset drops the waiting requests and the order starts again at 0
-    pulse_core_reset(8);
-    while (!(!pin_low && edge_count >= rise_edge + 5))
-      @(posedge core_clk);
+    restart_core();
     order_expected_engine = -1;
     for (int i = 0; i < 3 * ENGINES; i++)
       send(i % ENGINES, 16);
@@ -1612,51 +1650,31 @@ module export_unit_tb;
     check_quiet_status("grants after the core reset");
   endtask
 
-  // coverage only: where one export of slice 0 waits
-  function automatic bit slice0_queue_holds(int port, int slot, int kind, bit [127:0] value);
-    for (int i = 0; i < EXPQ_DEPTH; i++)
-      if (dut.u_slice0.queue_valid[port][i] && dut.u_slice0.queue_slot[port][i] == SLOT_W'(slot) &&
-          dut.u_slice0.queue_kind[port][i] == KIND_W'(kind) && dut.u_slice0.queue_data[port][i] == value)
-        return 1'b1;
-    return 1'b0;
-  endfunction
-
-  function automatic bit slice0_buffer_holds(int bank, int slot, bit [127:0] value);
-    for (int i = 0; i < WB_DEPTH; i++)
-      if (dut.u_slice0.buffer_valid[bank][i] && dut.u_slice0.buffer_row[bank][i] == ROW_W'(slot / 2) &&
-          dut.u_slice0.buffer_data[bank][i] == value)
-        return 1'b1;
-    return 1'b0;
-  endfunction
-
-  function automatic bit slice0_drained();
-    return dut.u_slice0.queue_valid == '0 && dut.u_slice0.buffer_valid == '0;
-  endfunction
-
   // Both ports export attribute 0 of one slot. Reads of bank P0 in every
-  // cycle hold a position in port 0's queue, X waits behind it, and Y on
-  // port 1 overtakes X in the next cycle.
-  task automatic run_cross_port();
+  // cycle keep port 0's queue full with X at its tail, and Y on port 1
+  // overtakes X in the next cycle.
+  task automatic cross_port_export();
     int          slot = 8;
-    int          bank = 2;  // A0
+    int          fill = WB_DEPTH + (rev_b0 ? 1 : 2);
     int          reads_sent = 0;
+    int          held_reads = 0;
+    int          y_while_held = 0;
+    int          blocked_reads;
     int          settled_from;
     int          seen_x = 0;
     int          seen_y = 0;
-    bit          overtaken = 1'b0;
-    bit          both_held = 1'b0;
     bit [127:0]  value_x;
     bit [127:0]  value_y;
     bit [127:0]  kept;
 
     configure(ORDER_INTERLEAVED, 100, 0, 0, 1'b0);
-    watch_engine = 0;
+    watch(0);
     assemblers[0].mode      = 2;
     assemblers[0].lock_bank = 0;
     core_cycles(4);
 
-    // P0's write buffer fills and one more position waits in the queue
-    for (int i = 0; i <= WB_DEPTH; i++)
+    // P0's write buffer fills and port 0's queue reaches the ready limit, so X drops ready
+    for (int i = 0; i < fill; i++)
       engines[0].add_export(0, 2 * (20 + i), 0);
     core_cycles(20);
 
@@ -1682,9 +1700,8 @@ module export_unit_tb;
       assemblers[0].add_read(slot, 1);
       reads_sent++;
       @(posedge core_clk);
-      if (slice0_queue_holds(0, slot, 1, value_x) && slice0_buffer_holds(bank, slot, value_y))
-        overtaken = 1'b1;
     end
+    blocked_reads = reads_sent;
 
     // port 0's queue drains, and bank A0's buffer cannot while it is read
     assemblers[0].mode = 0;
@@ -1693,13 +1710,11 @@ module export_unit_tb;
       reads_sent++;
       @(posedge core_clk);
     end
-    both_held = slice0_buffer_holds(bank, slot, value_x) && slice0_buffer_holds(bank, slot, value_y) &&
-                dut.u_slice0.queue_valid == '0;
 
-    // a pause in the reads lets the buffer drain
+    // a pause in the reads lets the buffers drain
     core_cycles(16);
-    if (!slice0_drained())
-      model.fail("cross port coverage: queues or buffers of slice 0 not empty after the pause");
+    if (se_exp0_ready[0] !== 1'b1 || se_exp1_ready[0] !== 1'b1)
+      model.fail($sformatf("cross port: export ready %b%b after the pause", se_exp1_ready[0], se_exp0_ready[0]));
     settled_from = attr_returned.size();
     repeat (40) begin
       assemblers[0].add_read(slot, 1);
@@ -1709,6 +1724,9 @@ module export_unit_tb;
     wait_reads(0);
 
     // every read returns X or Y, and one value once all has drained
+    if (attr_returned.size() != reads_sent || attr_port0_held.size() != reads_sent)
+      model.fail($sformatf("cross port: %0d reads taken and %0d returned, %0d sent", attr_port0_held.size(),
+                           attr_returned.size(), reads_sent));
     foreach (attr_returned[i]) begin
       if (attr_returned[i] == value_x)
         seen_x++;
@@ -1716,26 +1734,35 @@ module export_unit_tb;
         seen_y++;
       else
         model.fail($sformatf("cross port: read %0d returned %h, neither X nor Y", i, attr_returned[i]));
+      if (i < blocked_reads && i < attr_port0_held.size() && attr_port0_held[i]) begin
+        held_reads++;
+        if (attr_returned[i] == value_y)
+          y_while_held++;
+      end
     end
-    if (attr_returned.size() != reads_sent)
-      model.fail($sformatf("cross port: %0d reads returned, %0d sent", attr_returned.size(), reads_sent));
     kept = (settled_from < attr_returned.size()) ? attr_returned[settled_from] : '0;
     for (int i = settled_from; i < attr_returned.size(); i++)
       if (attr_returned[i] != kept)
         model.fail($sformatf("cross port: read %0d after the drain returned %h, earlier ones %h", i,
                              attr_returned[i], kept));
     $display("cross port: %0d reads, %0d returned X and %0d returned Y", attr_returned.size(), seen_x, seen_y);
+    $display("cross port: port 0 ready low at %0d of the %0d reads while bank P0 was read, %0d of them returned Y",
+             held_reads, blocked_reads, y_while_held);
     if (kept == value_x)
       $display("cross port: X from port 0 kept after the drain");
     else if (kept == value_y)
       $display("cross port: Y from port 1 kept after the drain");
 
-    if (overtaken)
-      $display("cross port coverage: X waited in port 0's queue while Y was in bank A0's buffer");
-    if (both_held)
-      $display("cross port coverage: X and Y both held in bank A0's buffer while it is read in every cycle");
-    if (!overtaken)
-      model.fail("cross port coverage: Y never overtook X");
+    // Port 0's ready stays low while X waits, and Y, taken later, is seen
+    // while X waits or is overwritten by X. Either shows that Y reached
+    // the bank first.
+    if (held_reads != blocked_reads)
+      model.fail($sformatf("cross port coverage: port 0 ready high at %0d reads while bank P0 was read",
+                           blocked_reads - held_reads));
+    if (y_while_held == 0 && kept != value_x)
+      model.fail("cross port coverage: no read shows Y ahead of X");
+    if (held_reads == blocked_reads && (y_while_held > 0 || kept == value_x))
+      $display("cross port coverage: X waited behind bank P0 while Y from port 1 went ahead of it");
     watch_engine = -1;
     wait_idle(2000, "cross port");
     check_quiet_status("cross port");
@@ -1744,7 +1771,7 @@ module export_unit_tb;
   // A grant over slots that hold an older workgroup's data. The reads before
   // the export return the older data, and a read in the cycle of the export
   // returns the new data.
-  task automatic run_early_read();
+  task automatic read_before_export();
     int          engine = 2;
     int          count  = 8;
     int          seq;
@@ -1777,7 +1804,7 @@ module export_unit_tb;
     core_cycles(2);
 
     // reads before the export, made on purpose
-    watch_engine = engine;
+    watch(engine);
     early_before = assemblers[engine].early_reads;
     for (int i = 0; i < count; i++)
       for (int k = 0; k < 3; k++) begin
@@ -1894,9 +1921,6 @@ module export_unit_tb;
       "fab_reset":     run_fab_reset();
       "registers":     run_registers();
       "corners":       run_corners();
-      "request_order": run_request_order();
-      "cross_port":    run_cross_port();
-      "early_read":    run_early_read();
       default:         model.fail($sformatf("unknown test %s", test_name));
     endcase
 
