@@ -73,10 +73,7 @@
       "+test=core_reset",
       "+test=fab_reset",
       "+test=registers",
-      "+test=corners",
-      "+test=request_order",
-      "+test=cross_port",
-      "+test=early_read"
+      "+test=corners"
     ],
     "timescale": "1ns/1ps"
   },

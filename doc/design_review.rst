@@ -226,8 +226,8 @@ the run that shows it.
      - Increasing sequence numbers per engine are a rule of the request port
        (Ports and registers, section 3.1), and the bench checks every taken
        request against it.
-     - ``test=request_order`` (the check flags the request, the order stops
-       as specified, a core reset recovers), the request check in every run
+     - ``test=illegal`` (the check flags the request, the order stops as
+       specified, a core reset recovers), the request check in every run
      - passes: the request is flagged, the order stops at 3 for 4,000
        cycles, and 24 grants follow the reset
    * - C2
@@ -248,7 +248,7 @@ the run that shows it.
        limit.
      - B0 runs on the patched RTL pass; ``test=bank_conflict`` with a B0
        engine on the A0 RTL fails, as it must
-     - passes: all 15 runs in B0; the A0 RTL fails bank_conflict with a
+     - passes: all 12 runs in B0; the A0 RTL fails bank_conflict with a
        B0 engine
    * - C4
      - An export to one slot and kind waits in port 0's queue behind a bank
@@ -258,9 +258,10 @@ the run that shows it.
      - The order between the two ports is free for one slot and kind, and an
        engine exports each slot and kind once per grant (Ports and registers,
        section 3.5). The reference model accepts either export.
-     - ``test=cross_port``
-     - passes: X was kept and every read returned X or Y; both exports
-       waiting in the queues at once is not reached
+     - ``test=corners``, cross-port part
+     - passes: port 0's ready stayed low at all 61 reads while bank P0 was
+       read, all 161 reads returned X, and X was kept after the drain. Both
+       exports waiting in the queues at once is not reached
    * - C5
      - A grant record is listed before the workgroup's exports, and primitive
        assembly that takes it as permission to read gets the slots' previous
@@ -271,6 +272,7 @@ the run that shows it.
        read that returns it can be taken in the cycle that export is taken at
        the slice pins, in A0 and B0 (Ports and registers, section 3.2;
        Integration notes, section 5).
-     - ``test=early_read``, the read check of primitive assembly in every run
+     - ``test=corners``, early-read part, and the read check of primitive
+       assembly in every run
      - passes: 24 early reads returned the older data, and 24 reads in
        their export's cycle the new data

@@ -717,7 +717,11 @@ register stage. The runs are listed below.
                          are released. No slot is granted twice
    test=illegal          vertex counts above 256, releases above 512 and
                          exports of kind 3. Checks the error flags and that
-                         the grant order never stalls
+                         the grant order never stalls on them. Then one
+                         engine sends its requests out of sequence order,
+                         against the rule of Ports and registers, section
+                         3.1. The bench's request check flags it, the grant
+                         order stops as specified, and a core reset recovers
    test=core_reset       core reset alone in mid-traffic with a control write
                          in flight, and an access on every port in the first
                          cycle after the reset ends
@@ -725,15 +729,10 @@ register stage. The runs are listed below.
    test=registers        reset values, access types, unmapped addresses and
                          the crossing delays of all registers
    test=corners          the cases of Ports and registers, section 3.5, one by
-                         one
-   test=request_order    one engine sends its requests out of sequence order,
-                         against the rule of Ports and registers, section 3.1.
-                         The bench's request check flags it, the grant order
-                         stops as specified, and a core reset recovers
-   test=cross_port       both ports export one slot and kind while the older
-                         export waits behind a bank read. Every read returns
-                         one of the two, and one value is kept
-   test=early_read       reads of a granted workgroup's slots before its
+                         one. Both ports export one slot and kind while the
+                         older export waits behind a bank read, and every
+                         read returns one of the two, and one value is kept.
+                         Reads of a granted workgroup's slots before its
                          exports return the previous contents, and a read in
                          the cycle of the last export returns it
    ====================  ======================================================
@@ -749,12 +748,14 @@ The bench has these known gaps:
 
 * A lost export shows only as wrong data on a later read of its slot. On the
   A0 RTL with a B0 engine, bank_conflict is the only run that fails.
-* ``test=cross_port`` does not reach the case in which both exports wait in
-  the queues at once.
+* The cross-port case of ``test=corners`` does not reach the case in which
+  both exports wait in the queues at once. The bench sees it only at the
+  ports, and because either export may be kept, an export on port 1 that is
+  lost there would pass.
 * The read check learns of a grant from the engine's grant port, two cycles
   after the sequencer made it, so reads in those two cycles are not judged.
 * The random runs read only slots exported for their current grant, so reads
-  of a slot's previous contents are made only in ``test=early_read``.
+  of a slot's previous contents are made only in ``test=corners``.
 * Where one expression draws several random values, the simulators draw them
   in different orders, so one seed gives different traffic in each.
 
