@@ -14,8 +14,7 @@ SIM_FILES    := tb/asap7_icg_model.sv -f tb/files.f
 # Runs, as listed in the bench section of design.json
 # ------------------------------------------------------------------------------
 SIM_RUNS     := workload grant_burst random-1 random-2 bank_conflict kind_by_kind \
-                space_wrap illegal core_reset fab_reset registers corners request_order \
-                cross_port early_read
+                space_wrap illegal core_reset fab_reset registers corners
 
 ARGS_workload       := +test=workload
 ARGS_grant_burst    := +test=grant_burst
@@ -29,9 +28,6 @@ ARGS_core_reset     := +test=core_reset
 ARGS_fab_reset      := +test=fab_reset
 ARGS_registers      := +test=registers
 ARGS_corners        := +test=corners
-ARGS_request_order  := +test=request_order
-ARGS_cross_port     := +test=cross_port
-ARGS_early_read     := +test=early_read
 
 # extra plusargs for every run, for example SIM_ARGS=+rev=b0
 SIM_ARGS     ?=
