@@ -184,7 +184,8 @@ $(SLICE)/stamps/views: $(SLICE)/$(SLICE_VIEW_SOURCE).odb $(SLICE_FLOW)/views.tcl
 	$(call stamp,$(SLICE_VIEW_SOURCE))
 
 $(SLICE)/views/export_slice.lef $(SLICE)/views/export_slice_SS.lib $(SLICE)/views/export_slice_TT.lib \
-$(SLICE)/views/export_slice_FF.lib &: $(SLICE)/stamps/views
+$(SLICE)/views/export_slice_FF.lib $(SLICE)/views/export_slice_SS.clock \
+$(SLICE)/views/export_slice_FF.clock &: $(SLICE)/stamps/views
 	@mkdir -p $(SLICE)/views
 	sed '/set_driving_cell/d' $(SLICE_SDC) > $(SLICE)/views/export_slice_views.sdc
 	$(call run_stage,$(SLICE),views_SS,env $(SLICE_ENV) VIEW_SOURCE=$(SLICE_VIEW_SOURCE) CORNER=SS $(PNR) $(SLICE_FLOW)/views.tcl)

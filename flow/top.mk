@@ -20,6 +20,8 @@ SLICE_LEF    := $(SLICE_VIEWS)/export_slice.lef
 SLICE_LIB_SS := $(SLICE_VIEWS)/export_slice_SS.lib
 SLICE_LIB_TT := $(SLICE_VIEWS)/export_slice_TT.lib
 SLICE_LIB_FF := $(SLICE_VIEWS)/export_slice_FF.lib
+SLICE_CLOCK_SS := $(SLICE_VIEWS)/export_slice_SS.clock
+SLICE_CLOCK_FF := $(SLICE_VIEWS)/export_slice_FF.clock
 
 # ------------------------------------------------------------------------------
 # Settings
@@ -39,7 +41,9 @@ TOP_SEED             ?= 1
 # over 1 ps are padded, because a margin there cost thousands of buffers.
 TOP_CORNERS               := SS FF
 TOP_SETUP_MARGIN          ?= 10
-TOP_HOLD_MARGIN           ?= 2
+# Flat timing found hold on port paths into a slice up to 5 ps worse than the
+# slice's view showed, so the routed margin covers that.
+TOP_HOLD_MARGIN           ?= 8
 TOP_ESTIMATE_HOLD_MARGIN  ?= -1
 TOP_LOOP_SLACK            ?= 235
 TOP_BOTTOM_LAYER          := M2
@@ -55,7 +59,7 @@ SLICE_GDS ?= $(SLICE)/6_final.gds
 # turning off its crosstalk cures
 LAYOUT_HOOK ?= tools/layout_hook.tcl
 
-export SLICE_LEF SLICE_LIB_SS SLICE_LIB_TT SLICE_LIB_FF
+export SLICE_LEF SLICE_LIB_SS SLICE_LIB_TT SLICE_LIB_FF SLICE_CLOCK_SS SLICE_CLOCK_FF
 export TOP_STRIP TOP_CHANNEL TOP_BAND TOP_BAND_UTILIZATION TOP_GROWTH TOP_SEED
 export TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_ESTIMATE_HOLD_MARGIN TOP_LOOP_SLACK TOP_BOTTOM_LAYER TOP_TOP_LAYER
 export TOP_FILL_CELLS LAYOUT_HOOK
@@ -115,7 +119,7 @@ $(TOP)/3_place.odb $(TOP)/3_place.def &: $(TOP)/stamps/place
 # ------------------------------------------------------------------------------
 TOP_LATE_ENV = $(TOP_ENV) CORNERS="$(TOP_CORNERS)"
 TOP_LATE_TCL = $(TOP_COMMON) $(TOP_FLOW)/timing.tcl $(TOP_FLOW)/balance.tcl $(TOP_FLOW)/hold.tcl $(TOP_SDC) \
-               $(SLICE_LIB_SS) $(SLICE_LIB_FF) $(LAYOUT_HOOK)
+               $(SLICE_LIB_SS) $(SLICE_LIB_FF) $(SLICE_CLOCK_SS) $(SLICE_CLOCK_FF) $(LAYOUT_HOOK)
 
 $(TOP)/stamps/cts: $(TOP)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_LATE_TCL) FORCE
 	$(call stamp,$(TOP_CORNERS))

@@ -41,6 +41,19 @@ proc slice_tree_latency {liberty slew} {
     expr {([lindex $values 0] + [lindex $values 1]) / 2.0}
 }
 
+# The registers' mean inside the slice, written with its views at an ideal
+# clock edge, carried to the slew on its pin by the view's tree paths.
+proc slice_register_latency {scene slew} {
+    set liberty $::env(SLICE_LIB_$scene)
+    set channel [open $::env(SLICE_CLOCK_$scene)]
+    set text [read $channel]
+    close $channel
+    if {![regexp {register_mean ([-0-9.]+)} $text -> mean]} {
+        error "balance: no register_mean in $::env(SLICE_CLOCK_$scene)"
+    }
+    expr {$mean + [slice_tree_latency $liberty $slew] - [slice_tree_latency $liberty 0.0]}
+}
+
 proc interpolate {index table value} {
     set last [expr {[llength $index] - 2}]
     for {set i 0} {$i < $last && $value > [lindex $index [expr {$i + 1}]]} {incr i} {}
@@ -55,7 +68,7 @@ proc slice_offsets {scene liberty} {
     set offsets {}
     foreach inst [get_cells -filter "ref_name == export_slice" *] {
         set name [get_full_name $inst]
-        set inside [slice_tree_latency $liberty [clock_slew $name/core_clk $scene]]
+        set inside [slice_register_latency $scene [clock_slew $name/core_clk $scene]]
         dict set offsets $name [expr {[clock_arrival $name/core_clk $scene] + $inside - $band}]
     }
     return $offsets
@@ -80,7 +93,7 @@ proc report_slice_offsets {scene liberty} {
     puts [format "balance %s: band mean %.1f ps" $scene [mean_clock_arrival core_clk $scene]]
     dict for {name offset} [slice_offsets $scene $liberty] {
         puts [format "balance %s: %-10s %+6.1f ps, own tree %.1f ps" $scene $name $offset \
-                  [slice_tree_latency $liberty [clock_slew $name/core_clk $scene]]]
+                  [slice_register_latency $scene [clock_slew $name/core_clk $scene]]]
     }
 }
 
