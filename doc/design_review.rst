@@ -36,9 +36,9 @@ The findings are listed below with the test or run that covers each.
        and B0.
      - bank pipeline model, ``test=bank_conflict`` and ``test=workload``,
        each in A0 and B0
-     - A0 runs pass (bank_conflict, workload 2.000); bank pipeline model
-       passes in A0 and B0 with the bypass of M1; B0 bench runs belong to
-       the B0 stepping
+     - passes: bank_conflict and workload (2.000) in A0 and in B0 on the
+       patched RTL; bank pipeline model passes in A0 and B0 with the bypass
+       of M1
    * - R2
      - Positions live in P0 and P1, which primitive assembly reads in every
        cycle. Exports sent kind by kind, 64 of each, take about 140 cycles
@@ -142,7 +142,7 @@ The findings are listed below with the test or run that covers each.
      - The goal is 2.0, measured over the steady-state window of Ports and
        registers, section 3.7.
      - ``test=workload`` in A0 and B0
-     - A0 passes (2.000); B0 run belongs to the B0 stepping
+     - passes: 2.000 in A0 and in B0 on the patched RTL
    * - R12
      - A grant-loop budget of 80% of the period leaves 0.200 ns of slack
        after uncertainty, 17% of the period, short of the 20% kept for
@@ -180,7 +180,8 @@ by a failing case.
        from the pin register, so the queue stays empty at full rate.
      - bank pipeline model runs rate_b0_d2 (fails without the bypass) and
        bypass_rate_b0_d4 (passes)
-     - passes in the model; the B0 bench run belongs to the B0 stepping
+     - passes in the model, and in B0 on the patched RTL (export_rate
+       2.000)
    * - M2
      - Synthesis built the grant loop's credit arithmetic as one ripple chain
        after a six-way head select, and left 19 ps of the 235 ps that ECO 1

@@ -31,7 +31,7 @@ horizontal axis at the top, which reverses the order along their west and
 east edges. The list is kept as a table beside this document and is written
 from the final DEF.
 
-The die of the top is 273.888 by 918.0 um, and the slice's is 257.472 by
+The die of the top is 278.208 by 918.0 um, and the slice's is 257.472 by
 105.84 um. Signal routing stops at M6 in the slice and at M7 at the top, and
 the slice's supply pins are its M6 straps.
 

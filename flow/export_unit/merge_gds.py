@@ -88,7 +88,10 @@ def main():
     if left:
         sys.exit(f"merge_gds: {len(left)} cells without layout, first {left[0]}")
 
-    layout.write(args.out)
+    # no time stamps, so that the same layout gives the same file
+    options = kdb.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"merge_gds: {args.out}, top cell {top.name}, {len(top.called_cells())} cells below it")
 
 

@@ -78,7 +78,10 @@ def main():
 
     if errors:
         sys.exit(f"merge: {errors} errors")
-    merged.write(args.out)
+    # no time stamps, so that the same layout gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    merged.write(args.out, options)
     print(f"merge: wrote {args.out}")
 
 
