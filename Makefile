@@ -117,7 +117,9 @@ handoff: $(TOP)/6_final.gds $(SLICE)/views/export_slice.lef
 	cp $(SLICE)/6_final.v $(HANDOFF)/export_slice.v
 	cp $(SLICE)/6_final.spef $(HANDOFF)/export_slice.spef
 	cp $(SLICE)/views/export_slice.lef $(SLICE)/views/export_slice_SS.lib \
-	  $(SLICE)/views/export_slice_TT.lib $(SLICE)/views/export_slice_FF.lib $(HANDOFF)/
+	  $(SLICE)/views/export_slice_TT.lib $(SLICE)/views/export_slice_FF.lib \
+	  $(SLICE)/views/export_slice_SS.clock $(SLICE)/views/export_slice_TT.clock \
+	  $(SLICE)/views/export_slice_FF.clock $(HANDOFF)/
 	cp $(TOP)/6_final.gds $(HANDOFF)/export_unit.gds
 	cp $(TOP)/6_final.v $(HANDOFF)/export_unit.v
 	# the top's parasitics are those that its whole sign-off run extracted

@@ -133,8 +133,8 @@ The findings are listed below with the test or run that covers each.
      - The flow places taps by its own script in every row segment of the
        channels and strips.
      - ``signoff run --early`` at every level, placement check of a full run
-     - early sign-off passes at both levels; full placement check not run
-       yet
+     - passes: early sign-off at both levels, and the placement check of
+       the whole runs S5 and S6
    * - R11
      - An export-rate goal of 1.96 lets a slice drop one export in fifty,
        where two per cycle are required.
@@ -151,8 +151,9 @@ The findings are listed below with the test or run that covers each.
      - The budget is a setup slack of at least 0.235 ns at SS with 5% OCV in
        A0.
      - grant-loop paths in the timing reports at placement and sign-off
-     - 265 ps at placement with the flow seed (run P2b); other seeds 160
-       and 248 ps; sign-off not run
+     - passes: 347.8 ps in flat timing on sign-off parasitics (run C2);
+       265 ps at placement with the flow seed (run P2b), other seeds 160 and
+       248 ps
 
 2. Later findings
 =================
@@ -190,7 +191,7 @@ by a failing case.
      - The head count is registered, every candidate credit is formed from
        registers in kept modules, and the grant only selects among them.
      - grant-loop report of the top's placement stage (run P2b)
-     - 265 ps at placement; open at sign-off
+     - passes: 347.8 ps in flat timing on sign-off parasitics (run C2)
    * - M3
      - With the slices' routed views, hold repair at the top put about 2,450
        buffers on port paths into the 5 um port strips, and the strip beside

@@ -19,6 +19,7 @@ run.
    abstract (LEF)             routed slice, every layer up to M6 blocked        slice
    Liberty, SS, TT and FF     routed slice with its parasitics, one corner a    slice
                               session, from constraints without drivers
+   register clock mean        the same sessions, at each corner                 slice
    netlist                    final database                                    slice, top
    parasitics (SPEF)          the flow's extraction, the sign-off run's at top  slice, top
    constraints                by level and mode                                 slice, top
@@ -70,6 +71,13 @@ Each slice takes ``core_clk`` on its north edge and a registered
 ``core_rst_n`` is synchronized in the band by two flip-flops and is bounded by
 a maximum delay of 588 ps as an asynchronous input. ``fab_clk`` and
 ``fab_rst_n`` reach only the register file in the band.
+
+The top's clock tree places each slice's register mean within 30 ps of the
+band's at SS and FF. The slice's timing view gives only its shortest and
+longest clock tree path, whose middle lies 10 to 15 ps above the registers'
+mean, so the slice's build also writes that mean for each corner, measured
+at an ideal edge on ``core_clk`` (257.2 ps at SS, 151.9 ps at FF). An
+integrator who balances the slices again should use the mean.
 
 4. Scan
 =======

@@ -252,7 +252,11 @@ in Ports and registers, section 3.8.
 The clock tree of each slice is built when the slice is hardened. The top's
 tree drives the eight slice clock pins and the band's registers, and must
 bring the mean clock arrival at each slice's registers within 30 ps of the
-band's mean. The slice port budgets carry this offset (section 9.3).
+band's mean. The slice port budgets carry this offset (section 9.3). The top
+takes each slice's register mean from the slice's build, at each corner,
+because the middle of the timing view's shortest and longest clock tree path
+lies 10 to 15 ps above it. The offset is judged by flat timing of both
+levels.
 
 6. Scan and clock gating
 ========================
