@@ -21,16 +21,16 @@ export_unit,bench_export_rate,2
 export_unit,bench_grant_rate,1
 export_unit,bench_kind_by_kind_rate,1.342
 export_unit,bench_read_latency,5
-export_unit,cell_area_um2,3026.28
+export_unit,cell_area_um2,3190.22
 export_unit,core_area_um2,255395
 export_unit,die_area_um2,255395
 export_unit,excepted_endpoints,256
 export_unit,exceptions,14
-export_unit,hold_slack_ns,0.004236
+export_unit,hold_slack_ns,0.008756
 export_unit,max_delays_ns,1.764
 export_unit,period_ns,1.176
-export_unit,power_mw,357.986
-export_unit,setup_slack_ns,0.014912
+export_unit,power_mw,359.323
+export_unit,setup_slack_ns,0.037765
 export_unit,synth_cells,12921
 export_unit,timed_endpoints,25442
-export_unit,wire_length_um,306385
+export_unit,wire_length_um,357411
