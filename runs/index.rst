@@ -45,6 +45,15 @@ area.
    P4e   top         35a2c39, 8 um strips    sign-off   +0.033     0           +0.005  -         0    221,626      22,064
    P5    top         cdf0778, 10 um strips   routed     +0.017     0           +0.004  31        0    221,490      20,885
    S2    top         cdf0778                 sign-off   +0.015     0           +0.004  -         0    221,490      20,885
+   S5    slice       b77e250                 sign-off   +0.138     0           +0.006  -         0    12,264       23,180
+   S6    top         b77e250                 sign-off   +0.015     0           +0.004  -         0    221,490      20,885
+   C1    flat        b77e250, S5 and S6      flat       +0.049     0           -0.000  -         -    -            -
+   P6    top         34380c3, register mean  tree       -0.002     -0.002      -0.001  -         -    221,473      -
+   P6    top         34380c3, register mean  glob. rt.  +0.027     0           -0.001  16        -    -            -
+   P6    top         34380c3, register mean  routed     +0.042     0           +0.008  -         0    221,654      -
+   S7    slice       eeb0521                 sign-off   +0.138     0           +0.006  -         0    12,264       23,180
+   S8    top         eeb0521                 sign-off   +0.038     0           +0.009  -         0    221,654      22,751
+   C2    flat        eeb0521, S7 and S8      flat       +0.041     0           +0.010  -         -    -            -
    ====  ==========  ======================  =========  =========  ==========  ======  ========  ===  ===========  ======
 
 Each group of runs has a record of its cause and fix: "P1: write-buffer depth
@@ -52,4 +61,7 @@ at placement" for P1a to P1c, "P2: grant loop at placement" for P2a and P2b,
 "P3: slice from placement to GDS" for P3a and P3b, "P4: top clock tree,
 routing and GDS" for P4a to P4e, "S1: whole sign-off of the slice" for its
 sign-off run, and "P5 and S2: top routed with 10 um strips and its sign-off
-run" for P5 and S2.
+run" for P5 and S2, and "S5 to S8: both levels signed off, flat timing and
+balance" for S5 to S8, C1, P6 and C2. The C rows are flat timing across the
+hierarchy, with all eight slices, on the sign-off runs' netlists and
+parasitics; C1's hold is -0.3 ps.
