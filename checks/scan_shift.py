@@ -262,14 +262,17 @@ def stubs(lef_paths, masters, path):
 
 
 def legal_copy(path, netlist, work):
-    """The netlist, or a copy in which instances named like a net are renamed."""
+    """A copy without unconnected cells, in which instances named like a net are renamed."""
+    with open(path) as handle:
+        text = handle.read()
+
+    # Fill and tap cells have no pins. The top's netlists hold over a million
+    # of them, which took the simulator's build past this machine's memory.
+    text = re.sub(r"^\s*\w+\s+\S+\s*\(\s*\)\s*;\s*\n", "", text, flags=re.M)
+
     # The scan stitching names a port buffer and its output net alike, which
     # Verilog refuses in one module.
     clashes = sorted(set(netlist["instances"]) & set(netlist["widths"]))
-    if not clashes:
-        return os.path.abspath(path)
-    with open(path) as handle:
-        text = handle.read()
     for name in clashes:
         text = re.sub(rf"^(\s*\w+\s+){re.escape(name)}(\s*\()", rf"\g<1>{name}_cell\g<2>", text, flags=re.M)
     copy = os.path.join(work, os.path.basename(path))
