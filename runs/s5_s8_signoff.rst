@@ -98,7 +98,11 @@ those of S5. Their last lines read:
 
 The own checks then ran on the same layouts and sign-off outputs (run C2) and
 passed: flat timing, the summed IR drop, scan shift through every chain of
-both levels, four-state after reset and the targets.
+both levels, four-state after reset and the targets. Scan shift through the
+top's 18 chains first ran out of memory in the simulator's build, on the
+million fill and tap cells of the final netlists. It passed once the check
+left cells without pins out (commit ``29f5174``), and the slice's chains and
+the bad case gave the same results as before.
 
 .. table::
 
