@@ -134,7 +134,7 @@ The findings are listed below with the test or run that covers each.
        channels and strips.
      - ``signoff run --early`` at every level, placement check of a full run
      - passes: early sign-off at both levels, and the placement check of
-       the whole runs S5 and S6
+       the whole runs S5 to S8
    * - R11
      - An export-rate goal of 1.96 lets a slice drop one export in fifty,
        where two per cycle are required.
