@@ -24,3 +24,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline frozen at RTL freeze: 257.472 x 105.84 um for 46% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 27251

@@ -71,3 +71,8 @@ min = 1.0
 [[goal]]
 figure = "bench_read_latency"
 max = 7
+
+# Outline frozen at RTL freeze: 278.208 x 918.0 um, channels at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 255395
