@@ -9,6 +9,7 @@ THREADS     ?= 4
 .DEFAULT_GOAL := help
 
 include flow/flow.mk
+include flow/b0.mk
 include tools/sim.mk
 include models/model.mk
 include checks/checks.mk
@@ -48,21 +49,6 @@ top-function:
 slice-function:
 	signoff run signoff/export_slice.toml --only $(FUNCTION_CHECKS) -j $(THREADS) \
 	  --out build/signoff/function_export_slice
-
-# ---------------------------------------------------------------------------
-# B0 RTL, the frozen RTL with the ECO patches applied to a copy
-# ---------------------------------------------------------------------------
-B0_DIR     := build/b0
-B0_PATCHES := $(sort $(wildcard eco/b0/*.patch))
-
-.PHONY: b0-rtl
-
-b0-rtl:
-	rm -rf $(B0_DIR)/rtl
-	mkdir -p $(B0_DIR)
-	cp -r rtl $(B0_DIR)/rtl
-	for patch in $(B0_PATCHES); do patch -d $(B0_DIR) -p1 --quiet --forward < $$patch; done
-	sed 's|^rtl/|$(B0_DIR)/rtl/|' tb/files.f > $(B0_DIR)/files.f
 
 # ---------------------------------------------------------------------------
 # Early sign-off of both placed levels
