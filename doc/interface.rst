@@ -246,6 +246,11 @@ as it stands after edge *n*, together with an export on the pins in cycle *n*,
 holds at most 2 exports in A0 or 1 in B0. That limit is one constant of the
 slice. Export ready is low while the slice is in reset.
 
+An export sent against this rule is outside the interface. It can be lost
+together with the exports that wait on the same port, and that port's later
+exports can leave its queue out of order until the slice is reset. The RTL
+flags the case by an assertion in simulation.
+
 An export of kind 3 is discarded and sets ``ERROR.BAD_KIND``. Slot bit 0 and
 the kind choose the bank, and slot bits 8 to 1 the row.
 
@@ -389,7 +394,9 @@ phase, while both domains are out of reset. After a reset of either domain
 the control word is applied within 60 ns of both domains being out of reset. Writes closer together than that
 may merge, and the core then applies the last one. The core sends a status
 snapshot (``STATUS``, ``GRANTS``, error events) continuously, and a read
-returns a snapshot taken within the last 60 ns. A control word is never applied
+returns a snapshot taken within the last 60 ns. All fields of one snapshot
+are taken into the fabric domain at one fabric edge, so a read never returns
+an older snapshot than an earlier read. A control word is never applied
 in part: the core holds either the old or the new value of every field.
 
 4. Registers
@@ -428,8 +435,10 @@ The fields are as follows.
    GRANTS        31:0    0      grant count
    ============  ======  =====  ========================================================
 
-An ERROR bit is set by an event in the core once the snapshot that carries it
-is taken in the fabric domain, and is cleared by writing 1 to it. An event and
+An ERROR bit is set by an event in the core when the snapshot that carries it
+is taken in the fabric domain, and is cleared by writing 1 to it. Each event
+sets its bit once, so a clear written after the bit reads 1 leaves it clear
+until a new event. An event and
 a clear in the same cycle leave the bit set.
 
 5. Slice partition ``export_slice``

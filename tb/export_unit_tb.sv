@@ -747,6 +747,81 @@ module export_unit_tb;
     model.error_expected &= ~bits;
   endtask
 
+  // ERROR is read in every fabric cycle until the flag shows, then cleared
+  // at once while the reads go on. A snapshot that carried the event and is
+  // taken again would set the flag a second time.
+  task automatic clear_on_sight(int flag, string what);
+    logic [31:0] mask = 32'h1 << flag;
+    int          polls = 0;
+    int          set_after_clear = 0;
+
+    @(negedge fab_clk);
+    ahb_address(ADDR_ERROR, 1'b0, 1'b1);
+    do begin
+      @(negedge fab_clk);
+      polls++;
+    end while ((ahb_hrdata & mask) == 0 && polls < 400);
+    if ((ahb_hrdata & mask) == 0) begin
+      model.fail($sformatf("%s: ERROR bit %0d not set after %0d reads", what, flag, polls));
+      ahb_idle();
+      return;
+    end
+
+    ahb_address(ADDR_ERROR, 1'b1, 1'b1);
+    @(negedge fab_clk);
+    ahb_hwdata = mask;
+    ahb_address(ADDR_ERROR, 1'b0, 1'b1);
+    repeat (50) begin
+      @(negedge fab_clk);
+      if ((ahb_hrdata & mask) != 0)
+        set_after_clear++;
+    end
+    ahb_idle();
+    @(posedge fab_clk);
+    model.error_expected &= ~mask[2:0];
+    $display("%s: ERROR bit %0d read 1 after %0d reads and was cleared", what, flag, polls);
+    if (set_after_clear > 0)
+      model.fail($sformatf("%s: ERROR bit %0d set again in %0d of 50 reads after its clear, with one event",
+                           what, flag, set_after_clear));
+  endtask
+
+  // GRANTS and STATUS are read in turn, one per fabric cycle. Both come from
+  // one snapshot, so a STATUS read never shows an older one than the GRANTS
+  // read just before it. In one snapshot NEXT_SEQ leads the low byte of
+  // GRANTS by 0 or 1, because GRANTS counts a grant one cycle later.
+  task automatic status_after_grants(int pairs);
+    logic [31:0] grants;
+    logic [31:0] status;
+    logic [31:0] first_grants;
+    logic [7:0]  lead;
+    int          behind = 0;
+
+    @(negedge fab_clk);
+    ahb_address(ADDR_GRANTS, 1'b0, 1'b1);
+    for (int i = 0; i < pairs; i++) begin
+      @(negedge fab_clk);
+      grants = ahb_hrdata;
+      ahb_address(ADDR_STATUS, 1'b0, 1'b1);
+      @(negedge fab_clk);
+      status = ahb_hrdata;
+      ahb_address(ADDR_GRANTS, 1'b0, 1'b1);
+      if (i == 0)
+        first_grants = grants;
+      lead = status[15:8] - grants[7:0];
+      if (lead >= 8'd128) begin
+        behind++;
+        model.fail($sformatf("STATUS.NEXT_SEQ %0d read after GRANTS %0d comes from an older snapshot",
+                             status[15:8], grants));
+      end
+    end
+    ahb_idle();
+    @(posedge fab_clk);
+    $display("snapshot order: %0d pairs, GRANTS from %0d to %0d, %0d STATUS reads behind", pairs, first_grants,
+             grants, behind);
+    if (grants - first_grants < 32'(pairs / 2))
+      model.fail($sformatf("snapshot order: only %0d grants during %0d pairs of reads", grants - first_grants, pairs));
+  endtask
+
   // a request that has room, list space and leave to go must have been granted
   function automatic void check_no_stall(string what);
     for (int e = 0; e < ENGINES; e++) begin
@@ -1371,6 +1446,25 @@ module export_unit_tb;
     check_quiet_status("BAD_KIND");
     clear_errors(3'b100);
     check_quiet_status("ERROR cleared");
+
+    // each flag cleared as soon as it reads 1
+    engines[6].add_export(0, 6, 3);
+    clear_on_sight(ERR_BAD_KIND, "BAD_KIND on sight");
+    distributor.add_release(3, SLOTS + 1 - model.credit[3]);
+    clear_on_sight(ERR_RELEASE_OVER, "RELEASE_OVER on sight");
+    send(3, 300);
+    clear_on_sight(ERR_COUNT_OVER, "COUNT_OVER on sight");
+    wait_idle(2000, "flags cleared on sight");
+    check_quiet_status("flags cleared on sight");
+
+    // STATUS straight after GRANTS while empty requests are granted
+    for (int i = 0; i < 160; i++)
+      send(i % ENGINES, 0);
+    core_cycles(20);
+    status_after_grants(48);
+    wait_idle(2000, "snapshot order");
+    check_quiet_status("snapshot order");
+
     ahb_read(ADDR_STATUS, status);
     if (status & ~STATUS_MASK)
       model.fail($sformatf("STATUS reserved bits set: 0x%08h", status));
