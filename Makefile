@@ -28,7 +28,8 @@ help:
 	@echo "make slice-place    slice flow through placement"
 	@echo "make top-place      top flow through placement"
 	@echo "make early          early sign-off of both placed levels"
-	@echo "make signoff        both levels to GDS, a whole sign-off run of each, and the own checks"
+	@echo "make signoff        A0 and B0, both levels to GDS, a whole sign-off run of each, and the own checks"
+	@echo "make b0-gds         B0 layouts of both levels by ECO on the A0 layouts"
 	@echo "make checks         own checks: scan shift, four-state, targets, IR sum, flat timing"
 	@echo "make checks-bad     each own check on its bad case, which it must fail"
 	@echo "make model          protocol models, outside CI"
@@ -65,18 +66,37 @@ early: $(SLICE)/3_place.def $(TOP)/3_place.def
 FINAL_CHECK_INPUTS := CHECK_SLICE_DEF=$(SLICE)/6_final.def CHECK_TOP_DEF=$(TOP)/6_final.def \
                       CHECK_SLICE_NETLIST=$(SLICE)/6_final.v
 
-signoff: slice-gds top-gds
+# B0 reads the B0 layouts and runs, and its grant loop has no reserve left.
+B0_CHECK_INPUTS := CHECKS_DIR=$(CURDIR)/build/checks_b0 \
+                   CHECK_SLICE_DEF=$(B0_SLICE)/6_final.def CHECK_TOP_DEF=$(B0_TOP)/6_final.def \
+                   CHECK_SLICE_NETLIST=$(B0_SLICE)/6_final.v SLICE_LEF=$(B0_SLICE_VIEWS)/export_slice.lef \
+                   SIGNOFF_SLICE=build/signoff/export_slice_b0 SIGNOFF_TOP=build/signoff/export_unit_b0 \
+                   TOP_RTL="$(B0_TOP_RTL)" LOOP_SLACK=0
+
+signoff: slice-gds top-gds b0-gds
 	status=0; \
 	signoff run signoff/export_slice.toml -j $(THREADS) || status=1; \
 	signoff run signoff/export_unit.toml -j $(THREADS) || status=1; \
+	signoff run signoff/export_slice_b0.toml -j $(THREADS) || status=1; \
+	signoff run signoff/export_unit_b0.toml -j $(THREADS) || status=1; \
 	$(MAKE) checks $(FINAL_CHECK_INPUTS) || status=1; \
+	$(MAKE) checks $(B0_CHECK_INPUTS) || status=1; \
 	exit $$status
+
+# Lock, design and bench of the B0 configurations, for CI
+.PHONY: b0-function b0-slice-function b0-top-function
+b0-function: b0-slice-function b0-top-function
+
+b0-slice-function b0-top-function: b0-%-function: b0-rtl
+	signoff run signoff/export_$(if $(filter slice,$*),slice,unit)_b0.toml --only lock,design,bench -j $(THREADS) \
+	  --out build/signoff/function_$*_b0
 
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
 ci: tools-check
 	$(MAKE) function
+	$(MAKE) -j 2 b0-function
 	$(MAKE) -j $(THREADS) sim-b0 sim-b0-bad
 	$(MAKE) slice-place slice-check slice-check-bad
 	$(MAKE) slice-equiv slice-equiv-bad
