@@ -111,8 +111,10 @@ The findings are listed below with the test or run that covers each.
        The estimates are placed counts and are held by the project's own
        figures against 26,000, 14,000 and 222,000. ``WB_DEPTH`` is set from
        the first placement.
-     - placement check of a full run (placed cell counts)
-     - placed counts in the README (run P1c, P2b); no full run yet
+     - placed cell counts of the whole runs, reported by the targets check
+     - passes the locked ceiling in runs S7 and S8; the targets check of run
+       C2 reports 23,180 slice, 22,751 top and 208,191 unit cells against
+       the estimates, the top 63% over its own, mostly in hold buffers
    * - R9
      - The slice budgets left out the offset between the top's clock tree and
        the slices' trees. A slice whose registers clock 85 ps after the
@@ -123,7 +125,8 @@ The findings are listed below with the test or run that covers each.
        band's, and the slice budgets carry 30 ps in their maximum and minimum
        delays.
      - flat timing script at SS and FF in both modes
-     - open: no clock tree or flat timing yet; budgets carry the offset
+     - passes in run C2: slice offsets -19.8 to +12.5 ps at SS and -0.1 to
+       +12.0 ps at FF, flat hold +10.0 ps at FF
    * - R10
      - The stock tap placement skips rows shorter than 14 um beside a macro.
        The channels of at most 12 um and the 5 um port-buffer strips then
@@ -201,7 +204,7 @@ by a failing case.
      - The strips are 10 um wide, which widens the die by 10 um. Hold buffers
        on port paths join the strip group before legalization.
      - top flow runs P4d (fails), P4e (8 um, routes) and P5 (10 um, routes)
-     - passes in run P4e
+     - passes in runs P4e and P5, and in the whole run S8
 
 3. Second review of the plan
 ============================

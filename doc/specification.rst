@@ -578,11 +578,12 @@ that use it, beside the export queues.
 ----------
 
 Both ECOs belong to B0. After netlist freeze the floorplan, macros, pins,
-power grid and clock tree are frozen. Each ECO is a script on the frozen
+power grid and clock tree are frozen. Each ECO is a script on the routed A0
 database, and its RTL change is a patch applied to a copy, so that the A0
-build is unchanged. Spare cells are placed in A0 beside the grant sequencer
-and beside the export-ready logic at the west end of the macro row. The limits
-per ECO are given below, with the moved-cell counts at the estimates.
+build is unchanged. A0 holds no spare cells, so new cells are placed in the
+free row space beside the logic they join, and every other cell keeps its
+place. The limits per ECO are given below, with the moved-cell counts at 1%
+of the A0 placed counts.
 
 .. table::
 
@@ -590,12 +591,30 @@ per ECO are given below, with the moved-cell counts at the estimates.
    Limit                              Slice            Top
    =================================  ===============  ===============
    cells added or resized             300              300
-   cells moved, 1% of existing        about 260        about 140
+   cells moved, 1% of existing        231              227
    =================================  ===============  ===============
 
 New flops join existing clock leaves and scan chains. B0 is signed off under
 separate configurations at both levels, with the same limits, a list of the
 frozen items and the B0 targets.
+
+10.4 Patch
+----------
+
+No tool computes a functional patch, so the patch is found by comparison.
+The B0 RTL is synthesized with the A0 script, and both netlists are simulated
+with random values on every register, clock-gate and macro output and on the
+inputs. Points whose values differ are the registers, macro pins and outputs
+that the change reaches.
+
+For ECO 2 these are the two export-ready registers alone, and the patch
+copies their fan-in cones from the B0 netlist, down to nets that the A0
+layout already carries. For ECO 1 the change reaches every register of the
+grant loop, so the patch is made where the room check enters the grant
+select instead. The room check of one engine is synthesized alone, and its
+cone drives the A0 net or gate pins that carry the A0 check, found by the
+same simulation. The patched netlist is simulated against the B0 netlist
+once more, and equivalence with the B0 RTL is proved at sign-off.
 
 11. Targets
 ===========
