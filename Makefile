@@ -10,6 +10,7 @@ THREADS     ?= 4
 
 include flow/flow.mk
 include flow/b0.mk
+include flow/handoff.mk
 include tools/sim.mk
 include models/model.mk
 include checks/checks.mk
@@ -34,7 +35,8 @@ help:
 	@echo "make checks-bad     each own check on its bad case, which it must fail"
 	@echo "make model          protocol models, outside CI"
 	@echo "make images         layout pictures for the documents"
-	@echo "make handoff        GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, and the slice pin order"
+	@echo "make handoff        GDS, LEF, Liberty, netlists, SPEF and SDC of both levels and revisions"
+	@echo "make handoff-compare  the top's A0 Liberty against flat timing on port paths"
 
 # ---------------------------------------------------------------------------
 # Function, by the sign-off command
@@ -111,26 +113,3 @@ ci: tools-check
 images: $(SLICE)/placed.png $(TOP)/placed.png
 	convert $(SLICE)/placed.png -resize 900x doc/images/export_slice_placed.png
 	convert $(TOP)/placed.png -resize 260x doc/images/export_unit_placed.png
-
-# ---------------------------------------------------------------------------
-# Hand-off views
-# ---------------------------------------------------------------------------
-HANDOFF := build/handoff
-
-handoff: $(TOP)/6_final.gds $(SLICE)/views/export_slice.lef
-	@mkdir -p $(HANDOFF)
-	cp $(SLICE)/6_final.gds $(HANDOFF)/export_slice.gds
-	cp $(SLICE)/6_final.v $(HANDOFF)/export_slice.v
-	cp $(SLICE)/6_final.spef $(HANDOFF)/export_slice.spef
-	cp $(SLICE)/views/export_slice.lef $(SLICE)/views/export_slice_SS.lib \
-	  $(SLICE)/views/export_slice_TT.lib $(SLICE)/views/export_slice_FF.lib \
-	  $(SLICE)/views/export_slice_SS.clock $(SLICE)/views/export_slice_TT.clock \
-	  $(SLICE)/views/export_slice_FF.clock $(HANDOFF)/
-	cp $(TOP)/6_final.gds $(HANDOFF)/export_unit.gds
-	cp $(TOP)/6_final.v $(HANDOFF)/export_unit.v
-	# the top's parasitics are those that its whole sign-off run extracted
-	for corner in SS TT FF; do \
-	  cp build/signoff/export_unit/parasitics/$$corner.spef $(HANDOFF)/export_unit_$$corner.spef; \
-	done
-	cp constraints/*.sdc $(HANDOFF)/
-	python3 flow/handoff/pin_order.py --def $(SLICE)/6_final.def --out doc/export_slice_pins.csv

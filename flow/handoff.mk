@@ -1,0 +1,169 @@
+# ==============================================================================
+# handoff.mk: hand-off views of the A0 and B0 revisions
+# ==============================================================================
+
+$(if $(B0_SLICE_VIEWS),,$(error handoff.mk must be included after flow/flow.mk and flow/b0.mk))
+
+HANDOFF         := build/handoff
+HANDOFF_CORNERS := SS TT FF
+
+# ------------------------------------------------------------------------------
+# Build folders of each revision
+# ------------------------------------------------------------------------------
+HANDOFF_SLICE_A0       := $(SLICE)
+HANDOFF_SLICE_VIEWS_A0 := $(SLICE_VIEWS)
+HANDOFF_TOP_A0         := $(TOP)
+
+HANDOFF_SLICE_B0       := $(B0_SLICE)
+HANDOFF_SLICE_VIEWS_B0 := $(B0_SLICE_VIEWS)
+HANDOFF_TOP_B0         := $(B0_TOP)
+
+# ------------------------------------------------------------------------------
+# Delivered files, by level
+# ------------------------------------------------------------------------------
+HANDOFF_SLICE_VIEWS := export_slice.lef $(foreach corner,$(HANDOFF_CORNERS),export_slice_$(corner).lib \
+                       export_slice_$(corner).clock)
+HANDOFF_SLICE_FILES := export_slice.gds export_slice.v export_slice.spef $(HANDOFF_SLICE_VIEWS) \
+                       export_slice_func.sdc export_slice_shift.sdc export_slice_pins.csv
+HANDOFF_UNIT_VIEWS  := export_unit.spef export_unit.lef $(foreach corner,$(HANDOFF_CORNERS),export_unit_$(corner).lib)
+HANDOFF_UNIT_FILES  := export_unit.gds export_unit.v $(HANDOFF_UNIT_VIEWS) export_unit_func.sdc export_unit_shift.sdc
+
+# Files that the top's constraints source
+HANDOFF_SDC_SOURCES := $(shell sed -n 's/^source //p' $(TOP_SDC))
+
+HANDOFF_UNIT_SCRIPTS := flow/handoff/parasitics.tcl flow/handoff/views.tcl $(TOP_COMMON)
+HANDOFF_UNIT_INPUTS  := $(sort $(LIB_SS) $(LIB_TT) $(LIB_FF)) $(TOP_SDC) $(HANDOFF_SDC_SOURCES) \
+                        $(PLATFORM_DIR)/rcx_patterns.rules $(PLATFORM_DIR)/setRC.tcl
+
+# ------------------------------------------------------------------------------
+# Stamps on files read where they lie
+# ------------------------------------------------------------------------------
+# The build folders' files are never prerequisites here, so that a hand-off
+# runs no layout stage again while others work on the same checkout. The stamp
+# hashes them with its prerequisites instead, keeps the list of hashes beside
+# it for the check at the end, and stops on a missing or empty file.
+# $(call input_stamp,FILES)
+define input_stamp
+	@mkdir -p $(@D)
+	@for file in $(1); do test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; done
+	@sha256sum $(sort $(1) $(filter-out FORCE,$^)) > $@.files
+	@sha256sum < $@.files > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+# A made file older than its source means that the level is being rebuilt, or
+# was left part way.
+# $(call not_older,MADE,SOURCES)
+define not_older
+	@for made in $(1); do for source in $(2); do \
+	  for file in $$made $$source; do test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; done; \
+	  test ! $$made -ot $$source || { echo "handoff: $$made is older than $$source"; exit 1; }; \
+	done; done
+endef
+
+# ------------------------------------------------------------------------------
+# Rules of one revision
+# ------------------------------------------------------------------------------
+# $(call handoff_revision,REVISION,SLICE_DIR,SLICE_VIEWS_DIR,TOP_DIR)
+define handoff_revision
+
+# Slice: its views as built, and the pin order from its DEF
+$(HANDOFF)/$(1)/work/stamps/slice: flow/handoff/pin_order.py FORCE
+	$$(call not_older,$(2)/6_final.gds,$(2)/6_final.def)
+	$$(call not_older,$(addprefix $(3)/,$(HANDOFF_SLICE_VIEWS)),$(2)/6_final.odb)
+	$$(call input_stamp,$(2)/6_final.gds $(2)/6_final.v $(2)/6_final.spef $(2)/6_final.def \
+	  $(addprefix $(3)/,$(HANDOFF_SLICE_VIEWS)) $(SLICE_SDC) $(SLICE_SHIFT))
+
+$(addprefix $(HANDOFF)/$(1)/export_slice/,$(HANDOFF_SLICE_FILES)) &: $(HANDOFF)/$(1)/work/stamps/slice
+	@mkdir -p $(HANDOFF)/$(1)/export_slice
+	cp $(2)/6_final.gds $(HANDOFF)/$(1)/export_slice/export_slice.gds
+	cp $(2)/6_final.v $(HANDOFF)/$(1)/export_slice/export_slice.v
+	cp $(2)/6_final.spef $(HANDOFF)/$(1)/export_slice/export_slice.spef
+	cp $(addprefix $(3)/,$(HANDOFF_SLICE_VIEWS)) $(SLICE_SDC) $(SLICE_SHIFT) $(HANDOFF)/$(1)/export_slice/
+	python3 flow/handoff/pin_order.py --def $(2)/6_final.def --out $(HANDOFF)/$(1)/export_slice/export_slice_pins.csv
+
+# Top: GDS with the slices merged, netlist and constraints as built
+$(HANDOFF)/$(1)/work/stamps/unit: FORCE
+	$$(call not_older,$(4)/6_final.gds,$(4)/6_final.def $(2)/6_final.gds $(3)/export_slice.lef)
+	$$(call input_stamp,$(4)/6_final.gds $(4)/6_final.v $(TOP_SDC) $(TOP_SHIFT))
+
+$(addprefix $(HANDOFF)/$(1)/export_unit/,export_unit.gds export_unit.v export_unit_func.sdc export_unit_shift.sdc) &: \
+  $(HANDOFF)/$(1)/work/stamps/unit
+	@mkdir -p $(HANDOFF)/$(1)/export_unit
+	cp $(4)/6_final.gds $(HANDOFF)/$(1)/export_unit/export_unit.gds
+	cp $(4)/6_final.v $(HANDOFF)/$(1)/export_unit/export_unit.v
+	cp $(TOP_SDC) $(TOP_SHIFT) $(HANDOFF)/$(1)/export_unit/
+
+# Top: parasitics of the final database, then its abstract and timing views,
+# one corner a session, on the revision's slice views
+$(HANDOFF)/$(1)/work/stamps/unit_views: $(HANDOFF_UNIT_SCRIPTS) FORCE
+	$$(call not_older,$(4)/6_final.odb,$(foreach corner,$(HANDOFF_CORNERS),$(3)/export_slice_$(corner).lib))
+	$$(call input_stamp,$(4)/6_final.odb $(foreach corner,$(HANDOFF_CORNERS),$(3)/export_slice_$(corner).lib) \
+	  $(HANDOFF_UNIT_INPUTS))
+
+$(addprefix $(HANDOFF)/$(1)/export_unit/,$(HANDOFF_UNIT_VIEWS)) &: $(HANDOFF)/$(1)/work/stamps/unit_views
+	@mkdir -p $(HANDOFF)/$(1)/export_unit
+	sed '/set_driving_cell/d' $(TOP_SDC) > $(HANDOFF)/$(1)/work/export_unit_views.sdc
+	$$(call run_stage,$(HANDOFF)/$(1)/work,parasitics,env -u CORNERS CORNER=SS FLOW_DIR=$(TOP_FLOW) \
+	  SLICE_LIB_SS=$(3)/export_slice_SS.lib TOP_DB=$(4)/6_final.odb \
+	  SPEF_FILE=$(HANDOFF)/$(1)/export_unit/export_unit.spef $(PNR) flow/handoff/parasitics.tcl)
+	$(foreach corner,$(HANDOFF_CORNERS),
+	$$(call run_stage,$(HANDOFF)/$(1)/work,views_$(corner),env -u CORNERS CORNER=$(corner) FLOW_DIR=$(TOP_FLOW) \
+	  SLICE_LIB_$(corner)=$(3)/export_slice_$(corner).lib TOP_DB=$(4)/6_final.odb \
+	  SPEF_FILE=$(HANDOFF)/$(1)/export_unit/export_unit.spef VIEWS_SDC=$(HANDOFF)/$(1)/work/export_unit_views.sdc \
+	  VIEW_DIR=$(HANDOFF)/$(1)/export_unit $(PNR) flow/handoff/views.tcl))
+
+# Every input must still hold the content that its stamp was taken on.
+.PHONY: handoff-$(1)
+handoff-$(1): $(addprefix $(HANDOFF)/$(1)/export_slice/,$(HANDOFF_SLICE_FILES)) \
+              $(addprefix $(HANDOFF)/$(1)/export_unit/,$(HANDOFF_UNIT_FILES))
+	@sha256sum --check --quiet $(addprefix $(HANDOFF)/$(1)/work/stamps/,slice.files unit.files unit_views.files) \
+	  || { echo "handoff: inputs of $(1) changed during the hand-off, run it again"; exit 1; }
+	@echo "handoff $(1): $(HANDOFF)/$(1)"
+
+# Port slack of the top's views against flat timing, setup at SS and hold at FF
+$(HANDOFF)/$(1)/work/stamps/compare: $(addprefix $(HANDOFF)/$(1)/export_slice/,export_slice.v export_slice.spef) \
+  $(addprefix $(HANDOFF)/$(1)/export_unit/,export_unit.v export_unit.spef export_unit_SS.lib export_unit_FF.lib) \
+  $(TOP_SDC) $(HANDOFF_SDC_SOURCES) flow/handoff/port_paths.tcl flow/common.tcl FORCE
+	$$(call stamp,$(LIB_SS) $(LIB_FF))
+
+$(HANDOFF)/$(1)/work/port_paths_SS.txt $(HANDOFF)/$(1)/work/port_paths_FF.txt &: $(HANDOFF)/$(1)/work/stamps/compare
+	$(foreach corner,SS FF,
+	$$(call run_stage,$(HANDOFF)/$(1)/work,flat_$(corner),env CORNER=$(corner) LEVEL=flat \
+	  SLICE_NETLIST=$(HANDOFF)/$(1)/export_slice/export_slice.v SLICE_SPEF=$(HANDOFF)/$(1)/export_slice/export_slice.spef \
+	  TOP_NETLIST=$(HANDOFF)/$(1)/export_unit/export_unit.v TOP_SPEF=$(HANDOFF)/$(1)/export_unit/export_unit.spef \
+	  SDC_FILE=$(TOP_SDC) FIGURES_FILE=$(HANDOFF)/$(1)/work/flat_$(corner).txt $(PNR) flow/handoff/port_paths.tcl)
+	$$(call run_stage,$(HANDOFF)/$(1)/work,view_$(corner),env CORNER=$(corner) LEVEL=view \
+	  TOP_LIB=$(HANDOFF)/$(1)/export_unit/export_unit_$(corner).lib TOP_NETLIST=$(HANDOFF)/$(1)/export_unit/export_unit.v \
+	  SDC_FILE=$(TOP_SDC) WORK_DIR=$(HANDOFF)/$(1)/work FIGURES_FILE=$(HANDOFF)/$(1)/work/flat_$(corner).txt \
+	  TABLE_FILE=$(HANDOFF)/$(1)/work/port_paths_$(corner).txt $(PNR) flow/handoff/port_paths.tcl))
+
+.PHONY: handoff-compare-$(1)
+handoff-compare-$(1): $(HANDOFF)/$(1)/work/port_paths_SS.txt $(HANDOFF)/$(1)/work/port_paths_FF.txt
+	@cat $$^
+
+endef
+
+$(eval $(call handoff_revision,A0,$(HANDOFF_SLICE_A0),$(HANDOFF_SLICE_VIEWS_A0),$(HANDOFF_TOP_A0)))
+$(eval $(call handoff_revision,B0,$(HANDOFF_SLICE_B0),$(HANDOFF_SLICE_VIEWS_B0),$(HANDOFF_TOP_B0)))
+
+# ------------------------------------------------------------------------------
+# Entry points
+# ------------------------------------------------------------------------------
+# The pin order in the documents is A0's. The revisions are built one after the
+# other, so that no more than one session of THREADS threads runs at a time.
+.PHONY: handoff handoff-views handoff-compare
+.NOTPARALLEL: handoff-views
+
+# The layouts of both revisions are brought up to date first, in a make of
+# their own, and the views are then taken from them as they lie.
+handoff:
+	$(MAKE) slice-gds top-gds b0-gds
+	$(MAKE) handoff-views
+
+handoff-views: handoff-A0 handoff-B0 doc/export_slice_pins.csv
+
+doc/export_slice_pins.csv: $(HANDOFF)/A0/export_slice/export_slice_pins.csv FORCE
+	@cmp -s $< $@ || { cp $< $@; echo "pin order: $@ written"; }
+
+handoff-compare: handoff-compare-A0
