@@ -77,6 +77,7 @@ B0_CHECK_INPUTS := CHECKS_DIR=$(CURDIR)/build/checks_b0 \
 
 signoff: slice-gds top-gds b0-gds
 	status=0; \
+	$(MAKE) top-bumps-check || status=1; \
 	signoff run signoff/export_slice.toml -j $(THREADS) || status=1; \
 	signoff run signoff/export_unit.toml -j $(THREADS) || status=1; \
 	signoff run signoff/export_slice_b0.toml -j $(THREADS) || status=1; \

@@ -44,6 +44,7 @@ TOP_SETUP_MARGIN          ?= 10
 # Flat timing found hold on port paths into a slice up to 5 ps worse than the
 # slice's view showed, so the routed margin covers that.
 TOP_HOLD_MARGIN           ?= 8
+TOP_ROUTE_SETUP_MARGIN    ?= 5
 TOP_ESTIMATE_HOLD_MARGIN  ?= -1
 TOP_LOOP_SLACK            ?= 235
 TOP_BOTTOM_LAYER          := M2
@@ -61,7 +62,7 @@ LAYOUT_HOOK ?= tools/layout_hook.tcl
 
 export SLICE_LEF SLICE_LIB_SS SLICE_LIB_TT SLICE_LIB_FF SLICE_CLOCK_SS SLICE_CLOCK_FF
 export TOP_STRIP TOP_CHANNEL TOP_BAND TOP_BAND_UTILIZATION TOP_GROWTH TOP_SEED
-export TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_ESTIMATE_HOLD_MARGIN TOP_LOOP_SLACK TOP_BOTTOM_LAYER TOP_TOP_LAYER
+export TOP_SETUP_MARGIN TOP_ROUTE_SETUP_MARGIN TOP_HOLD_MARGIN TOP_ESTIMATE_HOLD_MARGIN TOP_LOOP_SLACK TOP_BOTTOM_LAYER TOP_TOP_LAYER
 export TOP_FILL_CELLS LAYOUT_HOOK
 
 TOP_ENV = DESIGN=export_unit BUILD_DIR=$(TOP) FLOW_DIR=$(TOP_FLOW) \
@@ -150,7 +151,7 @@ $(TOP)/5_groute.odb: $(TOP)/stamps/groute
 # Detailed route to M7
 # ------------------------------------------------------------------------------
 $(TOP)/stamps/route: $(TOP)/5_groute.odb $(TOP_FLOW)/route.tcl $(TOP_LATE_TCL) FORCE
-	$(call stamp,$(TOP_CORNERS) $(TOP_HOLD_MARGIN) $(TOP_BOTTOM_LAYER) $(TOP_TOP_LAYER))
+	$(call stamp,$(TOP_CORNERS) $(TOP_ROUTE_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_BOTTOM_LAYER) $(TOP_TOP_LAYER))
 
 $(TOP)/5_route.odb: $(TOP)/stamps/route
 	$(call run_stage,$(TOP),5_route,env $(TOP_LATE_ENV) $(PNR) $(TOP_FLOW)/route.tcl)
@@ -183,6 +184,22 @@ $(TOP)/6_final.gds: $(TOP)/6_final.def $(SLICE_GDS) $(SLICE_LEF) $(TOP_FLOW)/mer
 	$(call run_stage,$(TOP),6_gds,python3 $(TOP_FLOW)/merge_gds.py --def $< --out $@ --tech $(TOP_GDS_TECH) \
 	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(SLICE_LEF)) \
 	  $(addprefix --gds ,$(SLICE_GDS) $(TOP_GDS_LIBS)) --empty 'fakeram_*')
+
+# ------------------------------------------------------------------------------
+# Supply feed points under the chip's bumps
+# ------------------------------------------------------------------------------
+# The sign-off configurations of both revisions include the committed points.
+# top-bumps writes them again from the final DEF, and top-bumps-check fails
+# where they no longer match the layout's straps.
+TOP_BUMPS := signoff/export_unit_bumps.toml
+
+.PHONY: top-bumps top-bumps-check
+top-bumps: $(TOP)/6_final.def flow/export_unit/bumps.py
+	python3 flow/export_unit/bumps.py --def $< --out $(TOP_BUMPS)
+
+top-bumps-check: $(TOP)/6_final.def flow/export_unit/bumps.py
+	python3 flow/export_unit/bumps.py --def $< --out $(TOP)/bumps.toml
+	cmp $(TOP)/bumps.toml $(TOP_BUMPS)
 
 # ------------------------------------------------------------------------------
 # Picture and early sign-off

@@ -1,4 +1,5 @@
-include = "signoff/export_unit.limits.toml"
+# Supply feed points of the chip's bumps (Integration notes, section 6)
+include = ["signoff/export_unit.limits.toml", "signoff/export_unit_bumps.toml"]
 design = "build/b0/export_unit.json"
 
 # The clock and timing checks of the top read eight slices and their ports.

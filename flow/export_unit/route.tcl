@@ -46,14 +46,24 @@ for {set round 0} {$round < 8} {incr round} {
 }
 
 # ------------------------------------------------------------------------------
-# Hold on extracted wires
+# Hold on extracted wires, then setup on the wires of the hold buffers
 # ------------------------------------------------------------------------------
 extract_parasitics -for_timing -ext_model_file $rules
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -setup_margin $::env(TOP_ROUTE_SETUP_MARGIN)
 hold_buffers_to_strips
 detailed_placement
 global_route
 route_details
+
+# Routing the hold buffers can take the last picoseconds of setup on a port
+# path into a slice, which the estimate before it did not see.
+extract_parasitics -for_timing -ext_model_file $rules
+if {[sta::worst_slack -max] < 0} {
+    repair_timing -setup -setup_margin $::env(TOP_ROUTE_SETUP_MARGIN)
+    detailed_placement
+    global_route
+    route_details
+}
 check_antennas
 
 # ------------------------------------------------------------------------------
