@@ -18,14 +18,16 @@ def signature_map(simulation, nets):
     """One net of each function, nearest to its source.
 
     A register's own output is taken before a gate's, and a gate's before a
-    buffer's, so that the patch does not hang on a hold or repair buffer."""
+    buffer's, so that the patch does not hang on a hold or repair buffer. An
+    input port comes last, since logic must stay behind its port buffer."""
     table = {}
     for net in nets:
         value = simulation.net(net)
-        rank = 0
+        rank = 3
         if net in simulation.driver:
             master = simulation.netlist.instances[simulation.driver[net][0]][0]
             cell = simulation.cells[master]
+            rank = 0
             if cell.logic:
                 rank = 2 if master.startswith(("BUF", "HB")) else 1
         if value not in table or rank < table[value][0]:
