@@ -281,3 +281,55 @@ the run that shows it.
        assembly in every run
      - passes: 24 early reads returned the older data, and 24 reads in
        their export's cycle the new data
+
+4. Review of A0 before the ECOs
+===============================
+
+A review of the signed-off A0 design gave the findings below. Each was settled
+on A0 before the ECOs were run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 19 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - A2
+     - Three top mutants survive the bench: the status crossing's take stuck
+       at 1, the export queue's count bit 2 stuck at 0, and an inverted clock
+       at a head-buffer gate.
+     - minor
+     - ``test=registers`` reads ``GRANTS`` and ``STATUS`` in turn while
+       grants are made and fails on an older snapshot, and clears each error
+       flag as soon as it reads 1. The interface states both rules and the
+       outcome of an export against the rule (Ports and registers, sections
+       3.3, 3.9 and 4). The other two mutants change nothing at the ports in
+       functional mode, for the reasons in run F2.
+     - mutant check of the top configuration (run F2)
+     - mutant 9 caught (28 of 30); 12 and 16 listed without a test in run
+       F2 and the README
+   * - A3
+     - The top's IR drop was read with every M9 strap fed along its length.
+       M9 is the top metal, so the chip feeds the unit through bumps, and
+       with a 50 um bump grid the A0 grid dropped 6.5% on VDD and 9.4% on
+       VSS, with 27 of 108 bumps over no strap of their net.
+     - serious
+     - The sign-off configurations take the bumps' feed points
+       (Integration notes, section 6). M8 and M9 straps of 2 um every
+       3.125 um put two or three straps of each net under every pad, and the
+       edge M7 pairs stand 4 um in to feed the port-buffer strips.
+     - IR check of the top's whole runs, and the summed drop of both
+       levels in the own checks
+     - trial G1d: 1.55% on VDD, 1.98% on VSS at the top; whole runs in the
+       README
+   * - A4
+     - Rows R8 and R9 read "no full run yet" and "no clock tree or flat
+       timing yet" though runs S7, S8 and C2 cover both.
+     - minor
+     - Every row's status names the run that covers it.
+     - this table
+     - passes

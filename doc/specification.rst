@@ -289,11 +289,16 @@ all gates during shift.
 
 The slice grid uses M1 and M2 rails and M5 and M6 straps. The M5 straps also
 cross the macros and connect to their M4 supply pins. The slice's supply pins
-are its M6 straps. The top's grid uses M7, M8 and M9 and lands on those pins.
+are its M6 straps. The top's grid uses M7 pairs about every 10.8 um, which
+land on those pins, and M8 and M9 straps of 2 um, VDD and VSS in turn every
+3.125 um. The M9 straps are the top's supply pins.
 
-The static IR-drop limit of 3% per rail is shared between the levels, because
-their drops add. The slice grid is allowed 1.0%, and the top 2.0%
-from its feed points to the slice supply pins. Each macro is taken at 3 mW,
+The chip feeds the unit through bumps over it, taken as a 50 um grid with VDD
+and VSS in a checkerboard and 16 um pads, each landing on the M9 straps of its
+net under it (Integration notes, section 6). The static IR-drop limit of 3%
+per rail is shared between the levels, because their drops add. The slice
+grid is allowed 1.0%, and the top 2.0% from the bumps to the slice supply
+pins. Each macro is taken at 3 mW,
 which is 18 mW per slice and 144 mW in all. Figures that rest on this value
 are estimates.
 

@@ -21,10 +21,10 @@ M8 and M9 straps. Its Liberty is written at SS, TT and FF, one corner a
 session, on the revision's slice Liberty and from the functional constraints
 without ``set_driving_cell``. The platform's extraction rules hold one model
 (``DensityRate 1``), so one extraction, ``export_unit.spef``, stands for all
-three corners, as the slice's does. Read back with the final stage's setup, it
-gives the slack of that extraction handed straight to the timer (+40.4 ps
-setup at SS, +7.7 ps hold at FF). The final stage's log reads +41.9 and
-+8.0 ps, and that difference was not traced.
+three corners, as the slice's does. On the build before run G1, read back
+with the final stage's setup, it gave the slack of that extraction handed
+straight to the timer (+40.4 ps setup at SS, +7.7 ps hold at FF), where the
+final stage's log read +41.9 and +8.0 ps. That difference was not traced.
 
 2. Top's Liberty against flat timing, A0
 ========================================
@@ -50,53 +50,57 @@ and the same at FF:
        WORK_DIR=A0/work FIGURES_FILE=A0/work/flat_SS.txt TABLE_FILE=A0/work/port_paths_SS.txt \
        $(PNR) flow/handoff/port_paths.tcl
 
-Folders are under ``build/handoff``. The table gives the worst port of each
-interface and direction in flat timing, in ps. A positive difference is slack
-that the Liberty shows and flat timing does not.
+Folders are under ``build/handoff``. The figures are from the build of
+commit ``820d806``, the layouts of runs S9 to S12. The table gives the worst
+port of each interface and direction in flat timing, in ps. A positive
+difference is slack that the Liberty shows and flat timing does not.
 
 .. table::
 
    ======================  =========  ========  ========  ==========
    Path                    Check      Liberty   Flat      Difference
    ======================  =========  ========  ========  ==========
-   se_exp1_valid[0] in     setup SS   698.5     695.3     +3.1
-   se_exp1_ready[1] out    setup SS   -272.2    -267.0    -5.1
-   pa_attr_sel[0] in       setup SS   759.2     757.1     +2.1
-   pa_pos_rdata[187] out   setup SS   -374.4    -369.1    -5.3
-   pd_gol_ready in         setup SS   697.8     696.2     +1.7
-   pd_rel_ready out        setup SS   -404.3    -400.7    -3.5
-   ahb_hsel in             setup SS   757.6     757.1     +0.5
-   ahb_hrdata[18] out      setup SS   752.6     753.8     -1.2
-   se_exp1_data[971] in    hold FF    -302.8    -301.2    -1.6
-   se_gnt_seq[60] out      hold FF    390.4     388.0     +2.4
-   pa_attr_slot[68] in     hold FF    -302.2    -299.6    -2.6
-   pa_pos_rdata[986] out   hold FF    386.9     384.5     +2.4
-   pd_rel_count[0] in      hold FF    -283.5    -281.6    -1.9
-   pd_gol_seq[5] out       hold FF    387.8     386.5     +1.3
-   ahb_hwdata[8] in        hold FF    -31.9     -31.4     -0.5
-   ahb_hrdata[4] out       hold FF    100.1     99.7      +0.4
+   se_exp1_valid[0] in     setup SS   686.1     682.9     +3.3
+   se_exp1_ready[1] out    setup SS   -285.7    -280.5    -5.1
+   pa_attr_sel[5] in       setup SS   785.1     783.2     +1.9
+   pa_pos_rdata[187] out   setup SS   -387.1    -382.1    -5.0
+   pd_gol_ready in         setup SS   691.8     690.2     +1.6
+   pd_gol_valid out        setup SS   -428.2    -425.2    -2.9
+   ahb_hsel in             setup SS   734.2     733.8     +0.4
+   ahb_hrdata[17] out      setup SS   762.4     763.5     -1.2
+   se_exp1_data[762] in    hold FF    -312.7    -311.0    -1.6
+   se_gnt_count[33] out    hold FF    404.9     402.3     +2.6
+   pa_pos_slot[35] in      hold FF    -312.0    -308.8    -3.1
+   pa_pos_rdata[474] out   hold FF    400.8     398.2     +2.6
+   pd_rel_engine[1] in     hold FF    -297.4    -295.5    -1.9
+   pd_rel_ready out        hold FF    393.6     392.2     +1.4
+   ahb_haddr[3] in         hold FF    -31.1     -30.5     -0.5
+   ahb_hrdata[4] out       hold FF    100.2     99.9      +0.4
    ======================  =========  ========  ========  ==========
 
-Over all 5,056 timed ports of the four interfaces, the Liberty shows at most
-5.4 ps of setup slack (``se_exp0_valid[3]``) and 6.5 ps of hold slack
+Over all timed ports of the four interfaces, the Liberty shows at most
+5.4 ps of setup slack (``se_exp0_valid[4]``) and 6.4 ps of hold slack
 (``pa_pos_slot[38]``) that flat timing does not, and the top's routed hold
 margin of 8 ps covers the latter. Its largest error is 13.8 ps pessimistic,
-at setup on ``pa_pos_slot[11]``. Its checks carry the derates and its
+at setup on ``pa_pos_slot[38]``. Its checks carry the derates and its
 clock-to-output arcs do not, so it must be read with the constraints'
 ``-cell_delay`` derates, which reach only the arcs. Without them its outputs
-showed 38.7 to 42.1 ps too much setup slack at SS.
+showed 38.7 to 42.1 ps too much setup slack at SS (on the build before the
+grid change of run G1).
 
 3. B0
 =====
 
 On B0 the other rows give A0's differences within 0.6 ps. At the shader
-engines' export valid inputs, however, the Liberty shows 70.8 to 71.4 ps more
-setup slack than flat timing (``se_exp1_valid[0]``: 737.4 against 666.6 ps).
-The error is in the B0 slice's Liberty, whose setup check at
-``se_exp1_valid`` is 137.5 ps at zero slews (A0's is 176.5 ps), while the
-slice's own timing gives 205.4 ps through the ECO 2 cells ``eco2_2`` and
-``eco2_3`` to ``export_ready[1]``. Its cause was not found. The slice keeps
-115.0 ps of slack on that path against its own port budget.
+engines' export valid inputs, however, the Liberty shows up to 53.6 ps more
+setup slack than flat timing (``se_exp1_valid[3]``: 790.8 against 737.2 ps).
+The error is in the B0 slice's Liberty: its setup check at ``se_exp1_valid``
+is lower than A0's, while the slice's own timing through the ECO 2 cells to
+``export_ready[1]`` is longer (99.4 ps of slack against A0's 127.0). On the
+first B0 slice of the session, before the patch finder's port fix, the error
+was 70.8 to 71.4 ps. Its cause was not found. The slice keeps its slack on
+that path against its own port budget, and flat timing of B0 is the figure
+to trust on those ports.
 
 4. Not checked
 ==============
