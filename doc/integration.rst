@@ -6,9 +6,10 @@ Ordered-append export unit: integration notes
 =================
 
 The unit is delivered as the top level ``export_unit`` with eight placed
-copies of the hardened slice ``export_slice``. ``make handoff`` collects the
-views below from a build of both levels to GDS and the top's whole sign-off
-run.
+copies of the hardened slice ``export_slice``, in two steppings. A0 is the
+frozen design, and B0 is A0 with ECO 1 and ECO 2 made on its routed layouts
+(section 7). ``make handoff`` builds both steppings to GDS and collects the
+views below into ``build/handoff/A0`` and ``build/handoff/B0``.
 
 .. table::
 
@@ -16,12 +17,15 @@ run.
    View                       Source                                            Level
    =========================  ================================================  =======================
    GDS                        routed layout, slices merged at the top           slice, top
-   abstract (LEF)             routed slice, every layer up to M6 blocked        slice
-   Liberty, SS, TT and FF     routed slice with its parasitics, one corner a    slice
-                              session, from constraints without drivers
-   register clock mean        the same sessions, at each corner                 slice
+   abstract (LEF)             routed layout, every used layer blocked, the      slice, top
+                              top's M8 and M9 supply straps as its pins
+   Liberty, SS, TT and FF     routed layout with its parasitics, one corner a   slice, top
+                              session, from constraints without drivers; the
+                              top's reads the slices as their Liberty
+   register clock mean        the slice's view sessions, at each corner         slice
    netlist                    final database                                    slice, top
-   parasitics (SPEF)          the flow's extraction, the sign-off run's at top  slice, top
+   parasitics (SPEF)          the flow's extraction of the final database, one  slice, top
+                              model for all three corners
    constraints                by level and mode                                 slice, top
    pin order                  the slice's final DEF, by edge                    slice
    =========================  ================================================  =======================
@@ -30,23 +34,51 @@ The slice's pins are ordered west (337, north to south), north (63, west to
 east) and east (281, north to south). Slices 4 to 7 are mirrored about the
 horizontal axis at the top, which reverses the order along their west and
 east edges. The list is kept as a table beside this document and is written
-from the final DEF.
+from the final DEF. B0 keeps every pin of A0 in place.
 
 The die of the top is 278.208 by 918.0 um, and the slice's is 257.472 by
 105.84 um. Signal routing stops at M6 in the slice and at M7 at the top, and
-the slice's supply pins are its M6 straps.
+the slice's supply pins are its M6 straps. The top's constraints source the
+sign-off command's SDC helper (``at_mean_arrival``), which a receiver needs.
 
-2. Slice port budgets
-=====================
+The top's Liberty was compared with flat timing on the port paths of every
+interface (run H1). In A0 it shows at most 5.4 ps of setup slack and 6.5 ps
+of hold slack that flat timing does not. It must be read with the
+constraints' ``-cell_delay`` derates, because its clock-to-output arcs do
+not carry them. In B0 it reads the shader engines' export-valid inputs up to
+54 ps too well at setup, an error of the B0 slice's Liberty (section 9).
 
-The slice budgets follow from the top's, which the specification sets at the
-die edge. Each adds the top's port buffer in the edge strip and its wire to
-the slice edge (45 ps at SS, 15 ps at FF, measured on a BUFx4 driving about
-6 um of M4 and M5), and carries the 30 ps by which the top's clock tree may
-place the slice's registers away from the band's, in both directions. The
-``seq_`` link leaves the top 530 ps for its register, three repeaters over up
-to 450 um of M7 and setup (about 305 ps at SS), and the slice keeps 581 ps,
-which the reset's fan-out to every register needs.
+2. Ports and budgets
+====================
+
+The top's ports are listed by interface in Ports and registers, section 2.
+Their budgets are set at the die edge, measured from the mean clock arrival
+at the band's registers, and are the same in A0 and B0.
+
+.. table::
+
+   ==================================  ========  ==============  ===========================
+   Interface                           Edge      Port bits       Budget, in and out
+   ==================================  ========  ==============  ===========================
+   shader engines (``se_*``)           west      2,696           470 ps on ``core_clk``
+   primitive assembly (``pa_*``)       east      2,248           590 ps on ``core_clk``
+   primitive distributor (``pd_*``)    east      55              590 ps on ``core_clk``
+   AHB-Lite (``ahb_*``)                west      86              45% of ``fab_clk``, 900 ps
+   ``core_rst_n``                      west      1               588 ps, asynchronous
+   ``scan_*``                          west      37              50% of the period
+   ==================================  ========  ==============  ===========================
+
+Ports that lead to one slice stand on the die edge beside that slice's pins,
+and the rest beside the top band.
+
+The slice budgets follow from the top's. Each adds the top's port buffer in
+the edge strip and its wire to the slice edge (45 ps at SS, 15 ps at FF,
+measured on a BUFx4 driving about 6 um of M4 and M5), and carries the 30 ps by
+which the top's clock tree may place the slice's registers away from the
+band's, in both directions. The ``seq_`` link leaves the top 530 ps for its
+register, three repeaters over up to 450 um of M7 and setup (about 305 ps at
+SS), and the slice keeps 581 ps, which the reset's fan-out to every register
+needs.
 
 .. table::
 
@@ -60,7 +92,8 @@ which the reset's fan-out to every register needs.
    ==============================  ==========  ==========  ==========================
 
 The minimum of -15 ps is the 15 ps of the top's buffer at FF less the 30 ps
-offset, and the ``seq_`` minimum counts the top's register and wire as zero. The budgets are written in the slice's constraints and in its sign-off
+offset, and the ``seq_`` minimum counts the top's register and wire as zero.
+The budgets are written in the slice's constraints and in its sign-off
 configuration.
 
 3. Clocks and resets
@@ -76,25 +109,48 @@ The top's clock tree places each slice's register mean within 30 ps of the
 band's at SS and FF. The slice's timing view gives only its shortest and
 longest clock tree path, whose middle lies 10 to 15 ps above the registers'
 mean, so the slice's build also writes that mean for each corner, measured
-at an ideal edge on ``core_clk`` (257.2 ps at SS, 151.9 ps at FF). An
-integrator who balances the slices again should use the mean.
+at an ideal edge on ``core_clk``. An integrator who balances the slices again
+should use the mean. The mean clock arrivals at the registers, from an ideal
+edge at the clock port, are the following (runs S9 and S10, B0 within
+0.2 ps).
+
+.. table::
+
+   ==================================  ============  ============  ============
+   Clock and registers                 SS (ps)       TT (ps)       FF (ps)
+   ==================================  ============  ============  ============
+   ``core_clk``, top band              622.9         448.5         348.0
+   ``core_clk``, inside a slice        257.2         190.4         151.9
+   ``core_clk``, slices in the top     613 to 634    -             356 to 361
+   ``fab_clk``, register file          81.2          58.0          45.0
+   ==================================  ============  ============  ============
+
+The slices' figures in the top come from flat timing (run C3), and the
+slice's own from its view sessions. Each domain's reset alone, and the
+cycles at which it takes effect, are given in Ports and registers, section
+3.8.
 
 4. Scan
 =======
 
 Every flop is a scan flop and the chains are stitched by location after the
 first global placement. ASAP7's scan flop has only an inverted output, so each
-chain inverts at every stage, and a shift pattern must allow for it.
+chain inverts at every stage, and a shift pattern must allow for it. Each
+slice holds two chains, which the top brings out to its own ports, so every
+chain runs through one level only. Shift is timed at 100 MHz on both clocks,
+with ``scan_en`` high, and the clock gates are open in shift.
 
 .. table::
 
-   ===========================  ========================  ==================
-   Chains                       Top ports                 Clock
-   ===========================  ========================  ==================
-   slice *i*, chains 0 and 1    ``scan_in/out[2i+1:2i]``  ``core_clk``
-   top band, core               ``scan_in/out[16]``       ``core_clk``
-   top band, fabric             ``scan_in/out[17]``       ``fab_clk``
-   ===========================  ========================  ==================
+   ===========================  ========================  ============  ==========
+   Chains                       Top ports                 Clock         Flops
+   ===========================  ========================  ============  ==========
+   slice *i*, chains 0 and 1    ``scan_in/out[2i+1:2i]``  ``core_clk``  2,765 each
+   top band, core               ``scan_in/out[16]``       ``core_clk``  3,554
+   top band, fabric             ``scan_in/out[17]``       ``fab_clk``   125
+   ===========================  ========================  ============  ==========
+
+The counts are those of A0 and B0 alike, since neither ECO adds a flop.
 
 5. Export completion
 ====================
@@ -121,3 +177,109 @@ returns that export (Ports and registers, section 3.4). A report that reaches
 the distributor no earlier than the last export reaches the slice pins is
 therefore enough in both steppings.
 
+
+6. Power
+========
+
+The unit has one supply, VDD at 0.7 V, and its ground VSS. The top's supply
+pins are its M9 straps: 2 um wide, VDD and VSS in turn every 3.125 um across
+the die, running its full height. M8 straps of the same width and pitch cross
+them, M7 pairs every 10.8 um reach down to the rails and to the slices' M6
+straps, which are the slices' supply pins.
+
+The drop analysis assumes the chip's bumps on a 50 um grid over the unit,
+VDD and VSS in a checkerboard, with the unit's lower left corner 25 um from a
+bump in x and in y. Each bump has a pad of about 16 um and lands on the two or
+three M9 straps of its net under it. The 306 feed points (153 per net) are
+listed in the top's sign-off configuration. A bump plan with less feed than
+this one, or the unit placed off the grid, needs the drop judged again. The
+power at the workload and the static drop of each level are as follows.
+
+.. table::
+
+   ==============================  ============  ============  ============
+   Figure                          Slice         Top           Summed
+   ==============================  ============  ============  ============
+   power at the workload, TT       43.9 mW       360.0 mW
+   static drop, VDD, A0            0.51%         1.55%         2.06%
+   static drop, VSS, A0            0.30%         1.98%         2.28%
+   static drop, VDD, B0            0.51%         S12           S12
+   static drop, VSS, B0            0.30%         S12           S12
+   limit                           1%            2%            3%
+   ==============================  ============  ============  ============
+
+The figures of A0 are from runs S9, S10 and C3, and those of B0 from runs
+S11, S12 and C4. The top's power includes the eight slices, each at its own
+run's figure, and the SRAMs' power comes from their typical view (section 8).
+
+7. B0 stepping
+==============
+
+B0 is A0 with two functional ECOs, made as scripts on the routed A0 layouts,
+so the floorplan, macros, pins, power grid and clock tree of A0 stand. The
+shader engine of B0 adds a register stage on its export bus. It may raise
+``se_expN_valid`` in a cycle only if ``se_expN_ready`` was high in the cycle
+before, and the slice takes every export that keeps to that rule (Ports and
+registers, section 3.3). ECO 2 lowers the slice's ready limit by one export to
+allow for the stage. An engine of A0's kind runs on B0 unchanged, and a B0
+engine must not be used with A0, whose ready falls one export late for it.
+
+ECO 1 grants a request when the engine's credit covers the request's clamped
+vertex count, where A0 waits for room for a full workgroup of 256. The check
+is made in the one-cycle grant loop, which keeps 256.5 ps of setup slack at
+SS in B0 (261.6 ps in A0) in flat timing (runs C4 and C3). The ECOs changed
+the cells below (run E1).
+
+.. table::
+
+   =========================  =============  =============
+   Figure                     ECO 2, slice   ECO 1, top
+   =========================  =============  =============
+   cells added                4              104
+   cells removed              10             4
+   cells resized or moved     0              0
+   nets rerouted              34             294
+   =========================  =============  =============
+
+8. Estimates
+============
+
+The SRAM macro has a typical view only, which stands in at every corner with
+10% derates. Every figure that includes its delay or power is therefore an
+estimate: the slice's read paths and the paths into the banks at SS and FF,
+the slice's power (33.0 of its 43.9 mW are the six SRAMs at the workload),
+the top's power, which counts eight slices, and the IR drop of both levels,
+which follows that power.
+
+9. Known weaknesses
+===================
+
+- The slice keeps 6 ps of hold slack at FF on its own. Inside the top, flat
+  timing finds more, but an integrator who retimes the slices should keep
+  that margin in mind.
+- The top's drop on VSS is close to its 2% share (section 6), so the bump
+  plan is binding.
+- The B0 top's Liberty reads the export-valid inputs up to 54 ps better at
+  setup than flat timing, an error that lies in the B0 slice's Liberty (run
+  H1). Flat timing of B0 (run C4) is the figure to trust on those ports. The
+  cause was not found.
+- The top's LEF obstructions reach 27 nm past the die outline, where the M9
+  straps overshoot it.
+- An export sent against the permission rule can be lost with the exports
+  waiting on its port (Ports and registers, section 3.3). The RTL flags it by
+  an assertion in simulation only.
+
+10. What was run
+================
+
+Both steppings were built from a clean checkout and passed a whole run of the
+sign-off command at both levels, and the own checks on the same layouts: flat
+timing across the hierarchy with all eight slices at SS and FF, the summed IR
+drop, scan shift through every chain, four-state outputs after reset and the
+targets (the README names the runs and their commit). The hand-off views were
+compared with flat timing on port paths in A0 and B0 (run H1).
+
+Not run: the release bars of the sign-off command, any tool outside the flow
+reading the views, timing at TT against the TT Liberty, the shift mode
+through the top's Liberty, current density, and gate-level simulation of the
+B0 layouts beyond the sign-off command's own.

@@ -94,13 +94,12 @@ grid change of run G1).
 On B0 the other rows give A0's differences within 0.6 ps. At the shader
 engines' export valid inputs, however, the Liberty shows up to 53.6 ps more
 setup slack than flat timing (``se_exp1_valid[3]``: 790.8 against 737.2 ps).
-The error is in the B0 slice's Liberty: its setup check at ``se_exp1_valid``
-is lower than A0's, while the slice's own timing through the ECO 2 cells to
-``export_ready[1]`` is longer (99.4 ps of slack against A0's 127.0). On the
-first B0 slice of the session, before the patch finder's port fix, the error
-was 70.8 to 71.4 ps. Its cause was not found. The slice keeps its slack on
-that path against its own port budget, and flat timing of B0 is the figure
-to trust on those ports.
+The error lies in the B0 slice's Liberty at ``se_exp1_valid``, since the
+top's paths to those pins are A0's. The slice's own timing of the path through
+the ECO 2 cells to ``export_ready[1]`` has 158.8 ps of slack against A0's
+127.0 ps (one corner, SS). On the first B0 slice of the session, before the
+patch finder's port fix, the error was 70.8 to 71.4 ps. Its cause was not
+found, and flat timing of B0 is the figure to trust on those ports.
 
 4. Not checked
 ==============

@@ -54,6 +54,15 @@ area.
    S7    slice       eeb0521                 sign-off   +0.138     0           +0.006  -         0    12,264       23,180
    S8    top         eeb0521                 sign-off   +0.038     0           +0.009  -         0    221,654      22,751
    C2    flat        eeb0521, S7 and S8      flat       +0.041     0           +0.010  -         -    -            -
+   G1d   top         1252c35, bump grid      routed     +0.011     0           +0.008  -         0    -            -
+   S9    slice       2775642                 sign-off   +0.138     0           +0.006  -         0    12,264       23,180
+   S10   top         820d806                 sign-off   +0.010     0           +0.007  -         0    221,239      23,091
+   C3    flat        820d806, S9 and S10     flat       +0.017     0           +0.010  -         -    -            -
+   E1    slice B0    820d806, ECO 2          routed     +0.119     0           +0.010  -         0    12,263       23,174
+   E1    top B0      820d806, ECO 1          routed     +0.012     0           +0.008  -         0    221,252      23,191
+   S11   slice B0    820d806                 sign-off   +0.138     0           +0.006  -         0    12,263       23,174
+   S12a  top B0      820d806, partial        sign-off   +0.010     0           +0.007  -         -    221,252      23,191
+   C4    flat B0     820d806, S11, S12a      flat       +0.020     0           +0.010  -         -    -            -
    ====  ==========  ======================  =========  =========  ==========  ======  ========  ===  ===========  ======
 
 Each group of runs has a record of its cause and fix: "P1: write-buffer depth
@@ -62,6 +71,10 @@ at placement" for P1a to P1c, "P2: grant loop at placement" for P2a and P2b,
 routing and GDS" for P4a to P4e, "S1: whole sign-off of the slice" for its
 sign-off run, and "P5 and S2: top routed with 10 um strips and its sign-off
 run" for P5 and S2, and "S5 to S8: both levels signed off, flat timing and
-balance" for S5 to S8, C1, P6 and C2. The C rows are flat timing across the
-hierarchy, with all eight slices, on the sign-off runs' netlists and
+balance" for S5 to S8, C1, P6 and C2, "G1: top IR drop with the chip's
+bumps" for the grid trials G1a to G1d (the table gives G1d's build),
+"E1: ECO 1 and ECO 2 on the A0 layouts" for the B0 stages, and "S9 to S12:
+A0 and B0 signed off" for S9 to S12, C3 and C4. S9 ran at commit ``2775642``,
+whose slice inputs are those of ``820d806``. The C rows are flat timing across
+the hierarchy, with all eight slices, on the sign-off runs' netlists and
 parasitics; C1's hold is -0.3 ps.

@@ -16,60 +16,68 @@ The top level after placement (left) and one slice (right).
 
 ## Status
 
-The A0 design is **signed off**. Both levels of commit `eeb0521` were built
-from a clean checkout and passed a whole run of the sign-off command on that
-one build, the slice in run S7 and the top in run S8 (SIGNOFF PASS at each).
-The project's own checks passed on the same layouts in run C2: flat timing
-across the hierarchy with all eight slices, the summed IR drop, scan shift
-through every chain, four-state after reset and the targets that the command
-does not measure. Scan shift of the top ran with the check of commit
-`29f5174`, which leaves the fill cells out of the simulation. These are the
-steps of `make signoff`, run one at a time.
+Both steppings are built from a clean checkout by `make signoff`, and every
+level of each was judged on one build of commit `820d806`.
 
-An earlier pair of runs at `b77e250` (S5 and S6) also gave SIGNOFF PASS at
-both levels, but flat timing on those layouts found the slices up to 43 ps
-early against the band at SS and a hold miss of 0.3 ps on a port path into a
-slice (run C1). The balance now uses the slices' register mean and the top's
-routed hold margin is 8 ps, which S7, S8 and C2 judge.
+- **A0 is signed off.** The slice passed a whole run of the sign-off command
+  in run S9 and the top in run S10 (SIGNOFF PASS at each), and the project's
+  own checks passed on the same layouts in run C3: flat timing across the
+  hierarchy with all eight slices, the IR drop summed over both levels, scan
+  shift through every chain, four-state outputs after reset and the targets
+  that the command does not measure. The top's grid was changed since the
+  first sign-off (runs S7 and S8 at `eeb0521`): the IR drop is now judged at
+  the chip's bumps, which the old grid missed by far (run G1).
+- **B0**: the slice passed its whole run (S11, SIGNOFF PASS). The top passed
+  every check of a partial run (S12a) except those it left out: DRC, power,
+  IR, mutants, levels, goals and record. Its whole run, S12, had not ended
+  at this commit, so the B0 top is not yet signed off. The own checks on the B0 layouts (C4) passed for scan shift, four-state,
+  targets and flat timing; the summed IR drop waits for S12.
+- Release 1.0 is not named yet: the release run (`make signoff` on an empty
+  build, then `signoff run --release` at all four levels) has not been run.
 
 RTL freeze: commit `2f5d471`, with `WB_DEPTH` 4 and the slice outline frozen at
-257.472 by 105.84 um (27,251 um2, 46.9% utilization in run S7). The top's die
-is 278.208 by 918.0 um. Later RTL changes need a reason from a report, a
-review or a failing test. The B0 changes stand as patches in `eco/b0/`, which
-`make b0-rtl` applies to a copy of the frozen RTL.
+257.472 by 105.84 um (27,251 um2). The top's die is 278.208 by 918.0 um. B0 is
+A0 with two functional ECOs made on the routed A0 layouts (`make b0-gds`): ECO
+1 checks room against each request's vertex count in the top's grant loop,
+and ECO 2 makes the slice's export ready fall one entry earlier for the B0
+shader engine's export-bus register. Their RTL changes stand as
+patches in `eco/b0/`, and the ECO stages are in each level's flow folder. The
+integration notes (`doc/integration.rst`) describe the hand-off of both
+steppings, and the tool notes (`tools/README.rst`) which tool runs each step.
 
 The table gives each target of the specification against what was measured.
-Run names refer to the run log in `runs/`. Sign-off figures are from runs S7
-(slice) and S8 (top), both at commit `eeb0521` on one build of both layouts.
-Own-check figures are from run C2 on the same layouts, and testbench figures
-from the simulator runs of commit `b77e250` (`make sim sim-b0`), whose
-testbench and RTL are those of `eeb0521`.
+Run names refer to the run log in `runs/`. Sign-off figures are from the
+whole runs S9 to S11, the partial run S12a of the B0 top and the own checks
+C3 (A0) and C4 (B0), all on one build of commit `820d806` from a clean
+checkout. Testbench figures are the sign-off command's bench runs in the same
+runs.
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Setup at SS, both modes | slack at least 0 | slice +0.138 ns, top +0.038 ns | S7, S8 |
-| Hold at FF, both modes | slack at least 0 | slice +0.006 ns, top +0.009 ns | S7, S8 |
-| Flat timing, eight slices | setup and hold at least 0 | setup +41.3 ps, hold +10.0 ps | C2 |
-| Slice clock against the band | register means within 30 ps | -19.8 to +12.5 ps at SS, -0.1 to +12.0 ps at FF | C2 |
-| Grant-loop setup slack, A0 | at least 0.235 ns | 0.348 ns | C2 |
-| Uncertainty, OCV | 35 ps setup, 8 ps hold, 5% | in the constraints, judged | S7, S8 |
-| Port budgets | west 470 ps, east 590 ps, AHB 45% | in the constraints, judged | S8 |
-| Slice utilization | 46% | 46.9% | S7 |
-| Channels between partitions | at most 12 um | 6.43 to 6.48 um | C2 |
-| SLVT share | at most 25% of cells | 0% at both levels | C2 |
-| Static IR drop | within 3% per rail | slice 0.51%, top 1.40%, summed 1.90% (VDD) | S7, S8, C2 |
-| Export rate | 2.0 per slice per cycle | 2.000 in A0 and B0 | testbench, workload |
-| Kind-by-kind export rate | at least 1.25 | 1.342 in A0, 1.353 in B0 | testbench, kind_by_kind |
-| Grant rate | 1.0 per cycle | 1.000 in A0 and B0 | testbench, grant_burst |
-| Read latency | at most 7 cycles | 5 | testbench, every run |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | S7, S8 |
-| Mutants caught | 85% of all, 70% of control | slice 100% and 100%, top 90% and 100% | S7, S8 |
-| Cells, slice | about 26,000 placed | 23,180 | S7 |
-| Cells, top's own | about 14,000 placed | 22,751 | S8 |
-| Cells, whole unit | about 222,000 placed | 208,191 | C2 |
-| SRAM macros | 48 | 48 | C2 |
-| ECOs for B0 | at most 300 cells, 1% moved | RTL patches only, layout not started | |
-| Sign-off | SIGNOFF PASS at every level | PASS at both levels | S7, S8 |
+| Target | Specification | A0 | B0 | Source |
+|---|---|---|---|---|
+| Setup at SS, both modes | slack at least 0 | slice +0.138 ns, top +0.010 ns | slice +0.138 ns, top +0.010 ns | S9, S10; S11, S12a |
+| Hold at FF, both modes | slack at least 0 | slice +0.006 ns, top +0.007 ns | slice +0.006 ns, top +0.007 ns | S9, S10; S11, S12a |
+| Flat timing, eight slices | setup and hold at least 0 | setup +16.6 ps, hold +10.0 ps | setup +20.3 ps, hold +10.0 ps | C3, C4 |
+| Slice clock against the band | register means within 30 ps | -9.7 to +10.9 ps at SS, +7.6 to +13.1 ps at FF | -9.8 to +10.9 ps at SS, +7.6 to +13.0 ps at FF | C3, C4 |
+| Grant-loop setup slack | A0 at least 0.235 ns, B0 at least 0 | 0.262 ns | 0.257 ns | C3, C4 |
+| Uncertainty, OCV | 35 ps setup, 8 ps hold, 5% | in the constraints, judged | the same | S9 to S12a |
+| Port budgets | west 470 ps, east 590 ps, AHB 45% | in the constraints, judged | the same | S10, S12a |
+| Slice utilization | 46% | 46.9% | 46.9% | S9, S11 |
+| Channels between partitions | at most 12 um | 6.43 to 6.48 um | the same | C3, C4 |
+| SLVT share | at most 25% of cells | 0% at both levels | 0% at both levels | C3, C4 |
+| Static IR drop, bump feed | within 3% per rail, summed | VDD 2.06%, VSS 2.28% (slice 0.51% and 0.30%, top 1.55% and 1.98%) | slice 0.51% and 0.30%, top and sum with S12 | S9, S10, C3; S11 |
+| Export rate | 2.0 per slice per cycle | 2.000 | 2.000 | bench of S10, S12a |
+| Kind-by-kind export rate | at least 1.25 | 1.342 | 1.342 | bench of S10, S12a |
+| Grant rate | 1.0 per cycle | 1.000 | 1.000 | bench of S10, S12a |
+| Read latency | at most 7 cycles | 5 | 5 | bench of S10, S12a |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% at both levels | S9, S10; S11, S12a |
+| Mutants caught | 85% of all, 70% of control | slice 100% and 100%, top 93% and 100% | slice 100% and 100% | S9, S10; S11 |
+| Cells, slice | about 26,000 placed | 23,180 | 23,174 | S9, S11 |
+| Cells, top's own | about 14,000 placed | 23,091 | 23,191 | S10, S12a |
+| Cells, whole unit | about 222,000 placed | 208,531 | 208,583 | C3, C4 |
+| SRAM macros | 48 | 48 | 48 | C3, C4 |
+| ECO cells added or resized | at most 300 per level | - | slice 4, top 104 | S11, S12a |
+| ECO cells moved | at most 1% (231 slice, 227 top) | - | 0 at both levels | S11, S12a |
+| Sign-off | SIGNOFF PASS at every level | PASS at both levels | slice PASS, top not yet judged whole | S9, S10; S11, S12 |
 
 The top's own cells include a buffer for each of its 5,093 ports and the hold
 buffers of its port paths. No logic is added to reach a size.
@@ -80,35 +88,51 @@ Closed:
 
 - The documents in `doc/`: ports and registers of both levels, the
   specification with the testbench plan, the design-review table with the
-  second review's cases C1 to C5, the protocol models, the integration notes
-  with export completion for A0 and B0, and the slice pin order.
+  findings of both reviews of the plan and the review of A0 (A2 to A4), the
+  protocol models, the integration notes of both steppings as a datasheet,
+  and the slice pin order.
 - Protocol models of the grant protocol and the bank pipeline (`make model`,
-  outside CI). They found that B0 needs the queue bypass, which the RTL has.
+  outside CI).
 - Full RTL of both levels, the reference model and the testbench with twelve
   runs, coverage of 100% of lines and branches, and mutants above both bars.
   Every run checks the engines' request order, the export permission and the
-  reads of primitive assembly as a protocol monitor would.
-- Both levels to GDS (`make slice-gds`, `make top-gds`; `make signoff` runs
-  both and then the sign-off command and the own checks).
-- Sign-off of both levels (runs S7 and S8) and the own checks on the same
-  layouts (run C2), each own check with a bad case that it fails.
-- The B0 RTL: ECO 1 (room checked against the head's vertex count) and ECO 2
-  (export ready limit 1) as patches, with all twelve runs passing in B0 on the
-  patched RTL, and bank_conflict failing, as it must, when a B0 engine drives
-  the A0 RTL. Both run in CI.
+  reads of primitive assembly as a protocol monitor would. Top mutant 9 is
+  now caught (run F2).
+- A0 at both levels: GDS, whole sign-off runs S9 and S10, and the own checks
+  C3, each own check with a bad case that it fails (`make checks-bad`). The
+  top's grid feeds the chip's bumps within the drop limits (run G1).
+- B0 by ECO on the routed A0 layouts (`make b0-gds`, run E1): 4 cells added
+  in the slice and 104 in the top, none resized or moved, every B0 netlist
+  proved equal to the resynthesized B0 RTL by the sign-off command. The B0
+  slice's whole run S11 passed. CI runs lock, design and bench of both B0
+  configurations.
+- Hand-off views of both steppings (`make handoff`): GDS, LEF and Liberty at
+  three corners of both levels, netlists, SPEF and constraints, and the top's
+  Liberty compared with flat timing on port paths (run H1).
 
 Open:
 
-- The B0 layout ECOs, their sign-off configurations with a `[frozen]` table,
-  and the cell and movement counts against 300 cells and 1%.
-- The release bars (`signoff run --release`) have not been run.
+- The B0 top's whole run (S12): every check of the partial run S12a passed,
+  but DRC, power, IR drop, mutants, levels and the ECO goals of the B0 top
+  have not yet been judged in a whole run, nor the IR drop summed over both
+  B0 levels.
+- Release 1.0: the release run (`make signoff` from an empty build, then
+  `signoff run --release` on all four configurations) has not been run.
 
 Known weaknesses:
 
-- The slice keeps only 6 ps of hold slack at FF on its own. The top's run
-  times each slice by its view, which read port paths into a slice about
-  5 ps better than flat timing; the top's routed hold margin of 8 ps covers
-  that, and only flat timing (run C2) shows it.
+- The top's VSS drop is 1.98% against its 2% share, so the bump plan of the
+  integration notes (section 6) is binding, and the slice keeps only 6 ps of
+  hold slack at FF on its own (10.0 ps inside the top, run C3).
+- The top's Liberty is within 5.4 ps (setup) and 6.4 ps (hold) of flat timing
+  in A0, but in B0 it reads the export-valid inputs up to 54 ps too well, an
+  error of the B0 slice's Liberty whose cause was not found (run H1).
+- The grant loop keeps 262 ps of setup slack in A0 (C3), close to the 235 ps
+  kept for ECO 1, after the top's M7 pairs moved for the bump feed.
+- Two top mutants have no test (runs F1 and F2): the export queue's count bit
+  2, reached only by an export against the permission rule, on which the RTL
+  asserts, and an inverted head-buffer clock gate, which changes nothing at
+  the ports with `scan_en` low.
 
 Weaknesses of the testbench, also listed in the specification's testbench
 plan:
@@ -120,18 +144,16 @@ plan:
   port 1 lost there would pass.
 - The read check learns of a grant two cycles after the sequencer made it,
   and the random runs read only exported slots.
-- Three mutants of the top survive (the status crossing's take, the export
-  queue's count bit 2 and an inverted head-buffer clock gate) and have no
-  test yet. The first cannot be told from a newer snapshot, which the status
-  rule allows, and the second is not reached by an engine that keeps the
-  export rule.
+- A status load stuck at 1 in every field still gives a snapshot within
+  60 ns at each read, and only the sign-off command's crossing check sees it.
 
 ## Use
 
 The CI entry point is `bash .ci/run`, which runs the test command `make ci`.
-`make signoff` builds both levels to GDS and runs the sign-off command and the
-own checks, and `make handoff` collects the hand-off views. Other targets are
-listed by `make help`.
+`make signoff` builds A0 and B0 at both levels to GDS and runs the sign-off
+command on each and the own checks on each stepping, and `make handoff`
+builds the hand-off views of both steppings. Other targets are listed by
+`make help`.
 
 The project needs:
 
@@ -150,13 +172,13 @@ Build outputs go to `build/`, which may be a link to a scratch disk.
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `tb/` | testbench, reference model and the SRAM's simulation model |
-| `eco/` | RTL patches of the B0 stepping |
+| `eco/` | RTL patches of the B0 stepping and the room check that ECO 1 synthesizes |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, grid, scan, placement, clock tree, routing and GDS scripts, make stages |
+| `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO, GDS and hand-off scripts, make stages |
 | `checks/` | the project's own checks beside the sign-off command |
 | `tools/` | the team tools' make includes, synthesis script and layout hook |
 | `models/` | Murphi protocol models |
-| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `signoff/` | sign-off configurations of both steppings, the locked limits, the bumps' feed points and the pending list |
 | `doc/` | specification, interface, review, models, integration notes, pin order |
 | `runs/` | run log and run records |
 | `tests/cases/` | bad inputs for the project's own checks |
