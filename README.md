@@ -29,9 +29,10 @@ level of each was judged on one build of commit `820d806`.
   the chip's bumps, which the old grid missed by far (run G1).
 - **B0**: the slice passed its whole run (S11, SIGNOFF PASS). The top passed
   every check of a partial run (S12a) except those it left out: DRC, power,
-  IR, mutants, levels, goals and record. Its whole run, S12, had not ended
-  at this commit, so the B0 top is not yet signed off. The own checks on the B0 layouts (C4) passed for scan shift, four-state,
-  targets and flat timing; the summed IR drop waits for S12.
+  IR, mutants, levels, goals and record. Its whole run, S12, had not ended at
+  this commit, so the B0 top is not yet signed off. The own checks on the B0
+  layouts (C4) passed for scan shift, four-state, targets and flat timing; the
+  summed IR drop waits for S12.
 - Release 1.0 is not named yet: the release run (`make signoff` on an empty
   build, then `signoff run --release` at all four levels) has not been run.
 
