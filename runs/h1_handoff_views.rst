@@ -98,8 +98,13 @@ The error lies in the B0 slice's Liberty at ``se_exp1_valid``, since the
 top's paths to those pins are A0's. The slice's own timing of the path through
 the ECO 2 cells to ``export_ready[1]`` has 158.8 ps of slack against A0's
 127.0 ps (one corner, SS). On the first B0 slice of the session, before the
-patch finder's port fix, the error was 70.8 to 71.4 ps. Its cause was not
-found, and flat timing of B0 is the figure to trust on those ports.
+patch finder's port fix, the error was 70.8 to 71.4 ps. In a session set up
+as the view's (one corner, SS, its SPEF and constraints without drivers), the
+path from ``se_exp1_valid`` to ``export_ready[1]`` takes 364.4 ps, the
+register's setup 20.0 ps and its clock 239.7 ps, which puts the setup check at
+144.7 ps, while the written view gives 90.6 ps at zero slew (A0: 173.4 ps).
+The view's writer thus drops about 54 ps of that path, and why was not found.
+Flat timing of B0 is the figure to trust on those ports.
 
 4. Not checked
 ==============
