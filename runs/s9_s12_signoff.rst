@@ -98,7 +98,11 @@ not analysed. The top's IR drop is now judged at the bumps: 1.55% on VDD and
 5. Not checked
 ==============
 
-The release bars (``signoff run --release``) were not run. The B0 top's whole run S12 had not ended
-at this commit, so the DRC, power, IR drop, mutants, levels and ECO goals of
-the B0 top, and the IR drop summed over both B0 levels, are not yet judged in
-a whole run.
+The release bars (``signoff run --release``) were not run. The B0 top's whole
+run S12 was started after S11 and stopped in its DRC (46 of 516 windows done),
+with every check before it passed, so the DRC, IR drop, mutants, levels and
+ECO goals of the B0 top, and the IR drop summed over both B0 levels, are not
+yet judged in a whole run. At ``-j 4`` a top's whole run took 2 hours 43
+minutes (S10, beside other runs), most of it in DRC, whose 516 windows ran
+four at a time on a machine of 15 cores. A later run of a top should be given
+more jobs.
