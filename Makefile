@@ -35,6 +35,7 @@ help:
 	@echo "make checks-bad     each own check on its bad case, which it must fail"
 	@echo "make model          protocol models, outside CI"
 	@echo "make images         layout pictures for the documents"
+	@echo "make release        the release bars of every configuration, after make signoff"
 	@echo "make handoff        GDS, LEF, Liberty, netlists, SPEF and SDC of both levels and revisions"
 	@echo "make handoff-compare  the top's A0 Liberty against flat timing on port paths"
 
@@ -75,16 +76,32 @@ B0_CHECK_INPUTS := CHECKS_DIR=$(CURDIR)/build/checks_b0 \
                    SIGNOFF_SLICE=build/signoff/export_slice_b0 SIGNOFF_TOP=build/signoff/export_unit_b0 \
                    TOP_RTL="$(B0_TOP_RTL)" LOOP_SLACK=0
 
+# SIGNOFF_JOBS sets the sign-off command's cores alone; THREADS, which the flow
+# reads, stays pinned so that the layouts repeat. RELEASE and RECORD name the
+# configurations whose whole run applies the release bars or writes its figures
+# to the record. A release compares with the record, so a level is recorded in
+# a run before its first release.
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_CONFIGS := export_slice export_unit export_slice_b0 export_unit_b0
+RELEASE ?=
+RECORD  ?=
+signoff_flags = $(if $(filter $(1),$(RELEASE)),--release) $(if $(filter $(1),$(RECORD)),--record)
+
 signoff: slice-gds top-gds b0-gds
 	status=0; \
 	$(MAKE) top-bumps-check || status=1; \
-	signoff run signoff/export_slice.toml -j $(THREADS) || status=1; \
-	signoff run signoff/export_unit.toml -j $(THREADS) || status=1; \
-	signoff run signoff/export_slice_b0.toml -j $(THREADS) || status=1; \
-	signoff run signoff/export_unit_b0.toml -j $(THREADS) || status=1; \
+	$(foreach config,$(SIGNOFF_CONFIGS),signoff run signoff/$(config).toml -j $(SIGNOFF_JOBS) \
+	  $(call signoff_flags,$(config)) || status=1; ) \
 	$(MAKE) checks $(FINAL_CHECK_INPUTS) || status=1; \
 	$(MAKE) checks $(B0_CHECK_INPUTS) || status=1; \
 	exit $$status
+
+# The release bars on each configuration, on the layouts that make signoff
+# built and judged
+.PHONY: release $(addprefix release-,$(SIGNOFF_CONFIGS))
+release: $(addprefix release-,$(SIGNOFF_CONFIGS))
+$(addprefix release-,$(SIGNOFF_CONFIGS)): release-%:
+	signoff run signoff/$*.toml --release -j $(SIGNOFF_JOBS)
 
 # Lock, design and bench of the B0 configurations, for CI
 .PHONY: b0-function b0-slice-function b0-top-function
