@@ -7,6 +7,9 @@ $(if $(B0_SLICE_VIEWS),,$(error handoff.mk must be included after flow/flow.mk a
 HANDOFF         := build/handoff
 HANDOFF_CORNERS := SS TT FF
 
+# Largest difference between a slice view's input arc and its own timing, in ps
+VIEW_ARC_TOLERANCE ?= 5.0
+
 # ------------------------------------------------------------------------------
 # Build folders of each revision
 # ------------------------------------------------------------------------------
@@ -142,6 +145,20 @@ $(HANDOFF)/$(1)/work/port_paths_SS.txt $(HANDOFF)/$(1)/work/port_paths_FF.txt &:
 handoff-compare-$(1): $(HANDOFF)/$(1)/work/port_paths_SS.txt $(HANDOFF)/$(1)/work/port_paths_FF.txt
 	@cat $$^
 
+# Slice view's input arcs against a session on its database, one corner each.
+# The view writer leaves paths through an adder's CON to SN arc out.
+$(foreach corner,SS FF,
+.PHONY: handoff-view-arcs-$(1)-$(corner)
+handoff-view-arcs-$(1)-$(corner):
+	$$(call not_older,$(3)/export_slice_$(corner).lib $(3)/export_slice_views.sdc,$(2)/6_final.odb $(2)/6_final.spef)
+	$$(call run_stage,$(HANDOFF)/view_arcs,$(1)_$(corner),env $(SLICE_ENV) BUILD_DIR=$(2) CORNER=$(corner) \
+	  VIEW_SDC=$(3)/export_slice_views.sdc MARGINS_FILE=$(HANDOFF)/view_arcs/$(1)_$(corner).margins \
+	  $(PNR) flow/handoff/view_arcs.tcl)
+	python3 flow/handoff/view_arcs.py --lib $(3)/export_slice_$(corner).lib \
+	  --margins $(HANDOFF)/view_arcs/$(1)_$(corner).margins --tolerance $(VIEW_ARC_TOLERANCE) \
+	  --out $(HANDOFF)/view_arcs/$(1)_$(corner).rpt
+)
+
 endef
 
 $(eval $(call handoff_revision,A0,$(HANDOFF_SLICE_A0),$(HANDOFF_SLICE_VIEWS_A0),$(HANDOFF_TOP_A0)))
@@ -167,3 +184,10 @@ doc/export_slice_pins.csv: $(HANDOFF)/A0/export_slice/export_slice_pins.csv FORC
 	@cmp -s $< $@ || { cp $< $@; echo "pin order: $@ written"; }
 
 handoff-compare: handoff-compare-A0
+
+# Every corner of both revisions is run, and a miss fails the target at the end.
+.PHONY: handoff-view-arcs
+handoff-view-arcs:
+	status=0; \
+	$(foreach revision,A0 B0,$(foreach corner,SS FF,$(MAKE) handoff-view-arcs-$(revision)-$(corner) || status=1; )) \
+	exit $$status
