@@ -259,10 +259,16 @@ which follows that power.
   that margin in mind.
 - The top's drop on VSS is close to its 2% share (section 6), so the bump
   plan is binding.
-- The B0 top's Liberty reads the export-valid inputs up to 54 ps better at
-  setup than flat timing, an error that lies in the B0 slice's Liberty (run
-  H1). Flat timing of B0 (run C4) is the figure to trust on those ports. The
-  cause was not found.
+- The B0 Liberty of both levels reads the export-valid inputs too well at
+  setup. At the slice, ``se_exp1_valid`` is off by 51.1 ps and
+  ``se_exp0_valid`` by 24.4 ps at SS (21.7 and 11.8 ps at FF), and the top's
+  Liberty carries the error (up to 53.6 ps against flat timing, run H1). The
+  view writer leaves out paths through an adder's ``CON`` to ``SN`` arc, and
+  ECO 2 made such a path the slowest (run H2). Add 52 ps at SS and 22 ps at
+  FF to those setup arcs. The ports have over 700 ps of slack, and flat timing
+  of B0 (run C4) is the figure to trust. ``make handoff-view-arcs`` checks
+  every input arc of the slice's views against its own timing and fails on
+  B0.
 - The top's LEF obstructions reach 27 nm past the die outline, where the M9
   straps overshoot it.
 - An export sent against the permission rule can be lost with the exports

@@ -95,16 +95,43 @@ On B0 the other rows give A0's differences within 0.6 ps. At the shader
 engines' export valid inputs, however, the Liberty shows up to 53.6 ps more
 setup slack than flat timing (``se_exp1_valid[3]``: 790.8 against 737.2 ps).
 The error lies in the B0 slice's Liberty at ``se_exp1_valid``, since the
-top's paths to those pins are A0's. The slice's own timing of the path through
-the ECO 2 cells to ``export_ready[1]`` has 158.8 ps of slack against A0's
-127.0 ps (one corner, SS). On the first B0 slice of the session, before the
-patch finder's port fix, the error was 70.8 to 71.4 ps. In a session set up
-as the view's (one corner, SS, its SPEF and constraints without drivers), the
-path from ``se_exp1_valid`` to ``export_ready[1]`` takes 364.4 ps, the
-register's setup 20.0 ps and its clock 239.7 ps, which puts the setup check at
-144.7 ps, while the written view gives 90.6 ps at zero slew (A0: 173.4 ps).
-The view's writer thus drops about 54 ps of that path, and why was not found.
-Flat timing of B0 is the figure to trust on those ports.
+top's paths to those pins are A0's.
+
+Run H2 (``make handoff-view-arcs``, on the same build) found the cause. The
+view writer does not time through the ``CON`` to ``SN`` arc of the full and
+half adders (``FAx1``, ``HAxp5``), whose sum output is built from their own
+carry output, so every path through one is left out of the model. With those
+arcs disabled in the session (``set_disable_timing -from CON -to SN`` on all
+29 adders of the slice), the session's margins equal the written view's to
+0.01 ps on all 718 setup and 718 hold arcs of both revisions. ECO 2 loads the
+carry output of the adder ``_24933_`` with the new gate ``eco2_3``, which made
+the path through that arc the slowest, while in A0 the direct arc from ``A``
+to ``SN`` was nearly as slow. Hold arcs and outputs are not affected.
+
+H2 compares each input arc of the slice's view at zero slews with the margin
+that a session on the same database, SPEF and constraints gives, and fails
+beyond 5 ps. The table gives the largest errors, taken edge by edge, as setup
+margin that the view leaves out.
+
+   ========  ======  =============================  ========  ========
+   Revision  Corner  Worst arc                      Error     Verdict
+   ========  ======  =============================  ========  ========
+   A0        SS      se_exp0_valid fall, setup      3.10 ps   pass
+   A0        FF      se_exp0_valid fall, setup      1.24 ps   pass
+   B0        SS      se_exp1_valid fall, setup      51.12 ps  fail
+   B0        FF      se_exp1_valid fall, setup      21.70 ps  fail
+   ========  ======  =============================  ========  ========
+
+In B0 at SS the four export valid arcs are off by 51.1, 26.5 (``se_exp1_valid``
+fall and rise), 24.4 and 10.4 ps (``se_exp0_valid``). The paths from the
+top's ports to those pins have over 700 ps of slack, and flat timing of B0
+(run C4) times through the slice's netlist, so closure does not rest on the
+error. A reader of the B0 Liberty of either level must add 52 ps at SS and
+22 ps at FF to the setup of ``se_exp*_valid``. A fix, which shifts each arc's
+table by the difference that the session times, was not applied, because it
+would change the views that the frozen A0 top was built on. The 3.1 ps of A0
+account for part of the 5.4 ps that the top's Liberty showed at
+``se_exp0_valid[4]``.
 
 4. Not checked
 ==============

@@ -126,8 +126,13 @@ Known weaknesses:
   integration notes (section 6) is binding, and the slice keeps only 6 ps of
   hold slack at FF on its own (10.0 ps inside the top, run C3).
 - The top's Liberty is within 5.4 ps (setup) and 6.4 ps (hold) of flat timing
-  in A0, but in B0 it reads the export-valid inputs up to 54 ps too well, an
-  error of the B0 slice's Liberty whose cause was not found (run H1).
+  in A0, but in B0 it reads the export-valid inputs up to 54 ps too well
+  (run H1). The B0 slice's view is off there by up to 51.1 ps at SS, because
+  the view writer leaves out paths through an adder's carry-to-sum arc, one of
+  which ECO 2 made the slowest (run H2, `make handoff-view-arcs`, which fails
+  on B0). Flat timing of B0 (run C4) times those paths with over 700 ps of
+  slack. No correction of the views was applied, since it would change the
+  views that the frozen A0 top was built on.
 - The grant loop keeps 262 ps of setup slack in A0 (C3), close to the 235 ps
   kept for ECO 1, after the top's M7 pairs moved for the bump feed.
 - Two top mutants have no test (runs F1 and F2): the export queue's count bit
