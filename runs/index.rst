@@ -74,7 +74,7 @@ run" for P5 and S2, and "S5 to S8: both levels signed off, flat timing and
 balance" for S5 to S8, C1, P6 and C2, "G1: top IR drop with the chip's
 bumps" for the grid trials G1a to G1d (the table gives G1d's build),
 "E1: ECO 1 and ECO 2 on the A0 layouts" for the B0 stages, and "S9 to S12:
-A0 and B0 signed off" for S9 to S12, C3 and C4, and "H1: hand-off views"
+A0 and B0 signed off" for S9 to S12, C3 and C4, and "H1: hand-off views of A0 and B0"
 for the comparison of the top's Liberty with flat timing (H1) and of the
 slice's views with their own timing (H2). S9 ran at commit ``2775642``,
 whose slice inputs are those of ``820d806``. The C rows are flat timing across
