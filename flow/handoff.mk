@@ -26,8 +26,11 @@ HANDOFF_TOP_B0         := $(B0_TOP)
 # ------------------------------------------------------------------------------
 HANDOFF_SLICE_VIEWS := export_slice.lef $(foreach corner,$(HANDOFF_CORNERS),export_slice_$(corner).lib \
                        export_slice_$(corner).clock)
-HANDOFF_SLICE_FILES := export_slice.gds export_slice.v export_slice.spef $(HANDOFF_SLICE_VIEWS) \
+HANDOFF_SLICE_LIBS  := $(foreach corner,$(HANDOFF_CORNERS),export_slice_$(corner).lib)
+HANDOFF_SLICE_COPY  := export_slice.gds export_slice.v export_slice.spef \
+                       $(filter-out $(HANDOFF_SLICE_LIBS),$(HANDOFF_SLICE_VIEWS)) \
                        export_slice_func.sdc export_slice_shift.sdc export_slice_pins.csv
+HANDOFF_SLICE_FILES := $(HANDOFF_SLICE_COPY) $(HANDOFF_SLICE_LIBS)
 HANDOFF_UNIT_VIEWS  := export_unit.spef export_unit.lef $(foreach corner,$(HANDOFF_CORNERS),export_unit_$(corner).lib)
 HANDOFF_UNIT_FILES  := export_unit.gds export_unit.v $(HANDOFF_UNIT_VIEWS) export_unit_func.sdc export_unit_shift.sdc
 
@@ -74,16 +77,33 @@ define handoff_revision
 $(HANDOFF)/$(1)/work/stamps/slice: flow/handoff/pin_order.py FORCE
 	$$(call not_older,$(2)/6_final.gds,$(2)/6_final.def)
 	$$(call not_older,$(addprefix $(3)/,$(HANDOFF_SLICE_VIEWS)),$(2)/6_final.odb)
-	$$(call input_stamp,$(2)/6_final.gds $(2)/6_final.v $(2)/6_final.spef $(2)/6_final.def \
-	  $(addprefix $(3)/,$(HANDOFF_SLICE_VIEWS)) $(SLICE_SDC) $(SLICE_SHIFT))
+	$$(call input_stamp,$(2)/6_final.gds $(2)/6_final.v $(2)/6_final.spef $(2)/6_final.def $(2)/6_final.odb \
+	  $(addprefix $(3)/,$(HANDOFF_SLICE_VIEWS) export_slice_views.sdc) $(SLICE_SDC) $(SLICE_SHIFT))
 
-$(addprefix $(HANDOFF)/$(1)/export_slice/,$(HANDOFF_SLICE_FILES)) &: $(HANDOFF)/$(1)/work/stamps/slice
+$(addprefix $(HANDOFF)/$(1)/export_slice/,$(HANDOFF_SLICE_COPY)) &: $(HANDOFF)/$(1)/work/stamps/slice
 	@mkdir -p $(HANDOFF)/$(1)/export_slice
 	cp $(2)/6_final.gds $(HANDOFF)/$(1)/export_slice/export_slice.gds
 	cp $(2)/6_final.v $(HANDOFF)/$(1)/export_slice/export_slice.v
 	cp $(2)/6_final.spef $(HANDOFF)/$(1)/export_slice/export_slice.spef
-	cp $(addprefix $(3)/,$(HANDOFF_SLICE_VIEWS)) $(SLICE_SDC) $(SLICE_SHIFT) $(HANDOFF)/$(1)/export_slice/
+	cp $(addprefix $(3)/,$(filter-out $(HANDOFF_SLICE_LIBS),$(HANDOFF_SLICE_VIEWS))) $(SLICE_SDC) $(SLICE_SHIFT) \
+	  $(HANDOFF)/$(1)/export_slice/
 	python3 flow/handoff/pin_order.py --def $(2)/6_final.def --out $(HANDOFF)/$(1)/export_slice/export_slice_pins.csv
+
+# Slice Liberty: the view writer leaves out paths through an adder's CON to SN
+# arc, so each input arc is moved to the margin that a session on the same
+# database times, and the written file is judged again.
+$(foreach corner,$(HANDOFF_CORNERS),
+$(HANDOFF)/$(1)/export_slice/export_slice_$(corner).lib: $(HANDOFF)/$(1)/work/stamps/slice \
+  flow/handoff/view_arcs.tcl flow/handoff/view_arcs.py
+	@mkdir -p $(HANDOFF)/$(1)/export_slice
+	$$(call run_stage,$(HANDOFF)/$(1)/work,slice_margins_$(corner),env $(SLICE_ENV) BUILD_DIR=$(2) CORNER=$(corner) \
+	  VIEW_SDC=$(3)/export_slice_views.sdc MARGINS_FILE=$(HANDOFF)/$(1)/work/slice_margins_$(corner).txt \
+	  $(PNR) flow/handoff/view_arcs.tcl)
+	python3 flow/handoff/view_arcs.py --lib $(3)/export_slice_$(corner).lib \
+	  --margins $(HANDOFF)/$(1)/work/slice_margins_$(corner).txt --tolerance 0.05 --correct $$@.new \
+	  --out $(HANDOFF)/$(1)/work/slice_arcs_$(corner).rpt
+	mv -f $$@.new $$@
+)
 
 # Top: GDS with the slices merged, netlist and constraints as built
 $(HANDOFF)/$(1)/work/stamps/unit: FORCE
@@ -99,20 +119,20 @@ $(addprefix $(HANDOFF)/$(1)/export_unit/,export_unit.gds export_unit.v export_un
 
 # Top: parasitics of the final database, then its abstract and timing views,
 # one corner a session, on the revision's slice views
-$(HANDOFF)/$(1)/work/stamps/unit_views: $(HANDOFF_UNIT_SCRIPTS) FORCE
+$(HANDOFF)/$(1)/work/stamps/unit_views: $(HANDOFF_UNIT_SCRIPTS) \
+  $(addprefix $(HANDOFF)/$(1)/export_slice/,$(HANDOFF_SLICE_LIBS)) FORCE
 	$$(call not_older,$(4)/6_final.odb,$(foreach corner,$(HANDOFF_CORNERS),$(3)/export_slice_$(corner).lib))
-	$$(call input_stamp,$(4)/6_final.odb $(foreach corner,$(HANDOFF_CORNERS),$(3)/export_slice_$(corner).lib) \
-	  $(HANDOFF_UNIT_INPUTS))
+	$$(call input_stamp,$(4)/6_final.odb $(HANDOFF_UNIT_INPUTS))
 
 $(addprefix $(HANDOFF)/$(1)/export_unit/,$(HANDOFF_UNIT_VIEWS)) &: $(HANDOFF)/$(1)/work/stamps/unit_views
 	@mkdir -p $(HANDOFF)/$(1)/export_unit
 	sed '/set_driving_cell/d' $(TOP_SDC) > $(HANDOFF)/$(1)/work/export_unit_views.sdc
 	$$(call run_stage,$(HANDOFF)/$(1)/work,parasitics,env -u CORNERS CORNER=SS FLOW_DIR=$(TOP_FLOW) \
-	  SLICE_LIB_SS=$(3)/export_slice_SS.lib TOP_DB=$(4)/6_final.odb \
+	  SLICE_LIB_SS=$(HANDOFF)/$(1)/export_slice/export_slice_SS.lib TOP_DB=$(4)/6_final.odb \
 	  SPEF_FILE=$(HANDOFF)/$(1)/export_unit/export_unit.spef $(PNR) flow/handoff/parasitics.tcl)
 	$(foreach corner,$(HANDOFF_CORNERS),
 	$$(call run_stage,$(HANDOFF)/$(1)/work,views_$(corner),env -u CORNERS CORNER=$(corner) FLOW_DIR=$(TOP_FLOW) \
-	  SLICE_LIB_$(corner)=$(3)/export_slice_$(corner).lib TOP_DB=$(4)/6_final.odb \
+	  SLICE_LIB_$(corner)=$(HANDOFF)/$(1)/export_slice/export_slice_$(corner).lib TOP_DB=$(4)/6_final.odb \
 	  SPEF_FILE=$(HANDOFF)/$(1)/export_unit/export_unit.spef VIEWS_SDC=$(HANDOFF)/$(1)/work/export_unit_views.sdc \
 	  VIEW_DIR=$(HANDOFF)/$(1)/export_unit $(PNR) flow/handoff/views.tcl))
 
@@ -145,8 +165,8 @@ $(HANDOFF)/$(1)/work/port_paths_SS.txt $(HANDOFF)/$(1)/work/port_paths_FF.txt &:
 handoff-compare-$(1): $(HANDOFF)/$(1)/work/port_paths_SS.txt $(HANDOFF)/$(1)/work/port_paths_FF.txt
 	@cat $$^
 
-# Slice view's input arcs against a session on its database, one corner each.
-# The view writer leaves paths through an adder's CON to SN arc out.
+# The flow's slice views, as the top was built and signed off on them, against
+# a session on the same database, one corner each
 $(foreach corner,SS FF,
 .PHONY: handoff-view-arcs-$(1)-$(corner)
 handoff-view-arcs-$(1)-$(corner):
