@@ -81,6 +81,8 @@ parser.add_argument('--margins', required=True)
 parser.add_argument('--tolerance', type=float, required=True, help='ps')
 parser.add_argument('--out', required=True)
 parser.add_argument('--correct', help='write the Liberty with every arc moved to the session\'s margin')
+parser.add_argument('--max-moved', type=int, default=16,
+                    help='most arcs that a correction may move by more than 1 ps')
 args = parser.parse_args()
 
 arcs = view_arcs(args.lib)
@@ -93,6 +95,12 @@ source = args.lib
 if args.correct:
     shifts = {key: margin - arcs[key] for key, (margin, _) in margins.items()
               if key in arcs and abs(margin - arcs[key]) > 0.01}
+    # Many large moves mean a view and a session that do not belong together,
+    # such as two corners, rather than the writer's known gap.
+    large = sorted(key for key, shift in shifts.items() if abs(shift) > 1.0)
+    if len(large) > args.max_moved:
+        sys.exit(f'view_arcs: {len(large)} arcs of {args.lib} are off by more than 1 ps '
+                 f'(at most {args.max_moved} may be moved), first {" ".join(large[0])}')
     with open(args.correct, 'w') as liberty:
         liberty.write(corrected(args.lib, shifts))
     print(f'view_arcs: {len(shifts)} arcs of {args.lib} moved, written to {args.correct}')
