@@ -21,6 +21,7 @@ views below into ``build/handoff/A0`` and ``build/handoff/B0``.
                               top's M8 and M9 supply straps as its pins
    Liberty, SS, TT and FF     routed layout with its parasitics, one corner a   slice, top
                               session, from constraints without drivers; the
+                              slice's input arcs moved to its own timing; the
                               top's reads the slices as their Liberty
    register clock mean        the slice's view sessions, at each corner         slice
    netlist                    final database                                    slice, top
@@ -42,11 +43,13 @@ the slice's supply pins are its M6 straps. The top's constraints source the
 sign-off command's SDC helper (``at_mean_arrival``), which a receiver needs.
 
 The top's Liberty was compared with flat timing on the port paths of every
-interface (run H1). In A0 it shows at most 5.4 ps of setup slack and 6.5 ps
-of hold slack that flat timing does not. It must be read with the
+interface (run H1). In both steppings it shows at most 2.8 ps of setup slack
+and 6.4 ps of hold slack that flat timing does not. It must be read with the
 constraints' ``-cell_delay`` derates, because its clock-to-output arcs do
-not carry them. In B0 it reads the shader engines' export-valid inputs up to
-54 ps too well at setup, an error of the B0 slice's Liberty (section 9).
+not carry them. The slice's Liberty in the hand-off is not the flow's view
+as written: the view writer leaves out paths through an adder's carry-to-sum
+arc, so each input arc is moved to the margin that a session on the slice's
+database times (run H2, section 9).
 
 2. Ports and budgets
 ====================
@@ -259,16 +262,14 @@ which follows that power.
   that margin in mind.
 - The top's drop on VSS is close to its 2% share (section 6), so the bump
   plan is binding.
-- The B0 Liberty of both levels reads the export-valid inputs too well at
-  setup. At the slice, ``se_exp1_valid`` is off by 51.1 ps and
-  ``se_exp0_valid`` by 24.4 ps at SS (21.7 and 11.8 ps at FF), and the top's
-  Liberty carries the error (up to 53.6 ps against flat timing, run H1). The
-  view writer leaves out paths through an adder's ``CON`` to ``SN`` arc, and
-  ECO 2 made such a path the slowest (run H2). Add 52 ps at SS and 22 ps at
-  FF to those setup arcs. The ports have over 700 ps of slack, and flat timing
-  of B0 (run C4) is the figure to trust. ``make handoff-view-arcs`` checks
-  every input arc of the slice's views against its own timing and fails on
-  B0.
+- The flow's B0 slice view, on which the B0 top was built and signed off,
+  reads the export-valid inputs too well at setup: ``se_exp1_valid`` by
+  51.1 ps and ``se_exp0_valid`` by 24.4 ps at SS (21.7 and 11.8 ps at FF).
+  The view writer leaves out paths through an adder's ``CON`` to ``SN`` arc,
+  and ECO 2 made such a path the slowest (run H2). The hand-off's Liberty of
+  both levels is corrected, but the sign-off command's timing of the B0 top
+  is up to 51 ps too kind on those paths. They have over 700 ps of slack, and
+  flat timing of B0 (run C4) times them through the slice's netlist.
 - The top's LEF obstructions reach 27 nm past the die outline, where the M9
   straps overshoot it.
 - An export sent against the permission rule can be lost with the exports

@@ -51,16 +51,18 @@ and the same at FF:
        $(PNR) flow/handoff/port_paths.tcl
 
 Folders are under ``build/handoff``. The figures are from the build of
-commit ``820d806``, the layouts of runs S9 to S12. The table gives the worst
-port of each interface and direction in flat timing, in ps. A positive
-difference is slack that the Liberty shows and flat timing does not.
+commit ``820d806``, the layouts of runs S9 to S12, with the hand-off scripts
+of commit ``8f25ed1``, whose slice Liberty is corrected as section 3 says. The
+table gives the worst port of each interface and direction in flat timing, in
+ps. A positive difference is slack that the Liberty shows and flat timing does
+not.
 
 .. table::
 
    ======================  =========  ========  ========  ==========
    Path                    Check      Liberty   Flat      Difference
    ======================  =========  ========  ========  ==========
-   se_exp1_valid[0] in     setup SS   686.1     682.9     +3.3
+   se_exp1_valid[0] in     setup SS   685.2     682.9     +2.4
    se_exp1_ready[1] out    setup SS   -285.7    -280.5    -5.1
    pa_attr_sel[5] in       setup SS   785.1     783.2     +1.9
    pa_pos_rdata[187] out   setup SS   -387.1    -382.1    -5.0
@@ -79,7 +81,7 @@ difference is slack that the Liberty shows and flat timing does not.
    ======================  =========  ========  ========  ==========
 
 Over all timed ports of the four interfaces, the Liberty shows at most
-5.4 ps of setup slack (``se_exp0_valid[4]``) and 6.4 ps of hold slack
+2.8 ps of setup slack (``se_exp0_data[450]``) and 6.4 ps of hold slack
 (``pa_pos_slot[38]``) that flat timing does not, and the top's routed hold
 margin of 8 ps covers the latter. Its largest error is 13.8 ps pessimistic,
 at setup on ``pa_pos_slot[38]``. Its checks carry the derates and its
@@ -88,30 +90,30 @@ clock-to-output arcs do not, so it must be read with the constraints'
 showed 38.7 to 42.1 ps too much setup slack at SS (on the build before the
 grid change of run G1).
 
-3. B0
-=====
+3. B0, and the slice's Liberty
+==============================
 
-On B0 the other rows give A0's differences within 0.6 ps. At the shader
-engines' export valid inputs, however, the Liberty shows up to 53.6 ps more
-setup slack than flat timing (``se_exp1_valid[3]``: 790.8 against 737.2 ps).
-The error lies in the B0 slice's Liberty at ``se_exp1_valid``, since the
-top's paths to those pins are A0's.
+With the slice views as the flow writes them, B0's Liberty showed up to
+53.6 ps more setup slack than flat timing at the shader engines' export valid
+inputs (``se_exp1_valid[3]``: 790.8 against 737.2 ps), and A0's 5.4 ps at
+``se_exp0_valid[4]``. Run H2 (``make handoff-view-arcs``) found the cause in
+the slice's view. The view writer does not time through the ``CON`` to ``SN``
+arc of the full and half adders (``FAx1``, ``HAxp5``), whose sum output is
+built from their own carry output, so every path through one is left out of
+the model. With those arcs disabled in the session (``set_disable_timing
+-from CON -to SN`` on all 29 adders of the slice), the session's margins
+equal the written view's to 0.01 ps on all 718 setup and 718 hold arcs of
+both revisions. ECO 2 loads the carry output of the adder ``_24933_`` with
+the new gate ``eco2_3``, which made the path through that arc the slowest,
+while in A0 the direct arc from ``A`` to ``SN`` was nearly as slow. Hold arcs
+and outputs are not affected.
 
-Run H2 (``make handoff-view-arcs``, on the same build) found the cause. The
-view writer does not time through the ``CON`` to ``SN`` arc of the full and
-half adders (``FAx1``, ``HAxp5``), whose sum output is built from their own
-carry output, so every path through one is left out of the model. With those
-arcs disabled in the session (``set_disable_timing -from CON -to SN`` on all
-29 adders of the slice), the session's margins equal the written view's to
-0.01 ps on all 718 setup and 718 hold arcs of both revisions. ECO 2 loads the
-carry output of the adder ``_24933_`` with the new gate ``eco2_3``, which made
-the path through that arc the slowest, while in A0 the direct arc from ``A``
-to ``SN`` was nearly as slow. Hold arcs and outputs are not affected.
-
-H2 compares each input arc of the slice's view at zero slews with the margin
-that a session on the same database, SPEF and constraints gives, and fails
-beyond 5 ps. The table gives the largest errors, taken edge by edge, as setup
+H2 compares each input arc of the flow's slice views at zero slews with the
+margin that a session on the same database, SPEF and constraints gives, and
+fails beyond 5 ps. The table gives the largest error of each view as setup
 margin that the view leaves out.
+
+.. table::
 
    ========  ======  =============================  ========  ========
    Revision  Corner  Worst arc                      Error     Verdict
@@ -123,15 +125,21 @@ margin that the view leaves out.
    ========  ======  =============================  ========  ========
 
 In B0 at SS the four export valid arcs are off by 51.1, 26.5 (``se_exp1_valid``
-fall and rise), 24.4 and 10.4 ps (``se_exp0_valid``). The paths from the
-top's ports to those pins have over 700 ps of slack, and flat timing of B0
-(run C4) times through the slice's netlist, so closure does not rest on the
-error. A reader of the B0 Liberty of either level must add 52 ps at SS and
-22 ps at FF to the setup of ``se_exp*_valid``. A fix, which shifts each arc's
-table by the difference that the session times, was not applied, because it
-would change the views that the frozen A0 top was built on. The 3.1 ps of A0
-account for part of the 5.4 ps that the top's Liberty showed at
-``se_exp0_valid[4]``.
+fall and rise), 24.4 and 10.4 ps (``se_exp0_valid``). The hand-off therefore
+does not copy the slice's Liberty. For each corner it times the same margins
+in a session, moves each input arc's table by its difference (4 arcs at SS and
+3 or 4 at TT and FF), reads the file back and judges it to 0.05 ps, and writes
+the top's views from the corrected files. The correction stops if more than
+16 arcs would move by over 1 ps, as it did on A0's SS view against FF margins
+(1,393 arcs). The table above was taken with the corrected files, and B0 now
+gives A0's differences within 0.1 ps on every row.
+
+The flow's own views are left as they are, since the frozen A0 top was built
+on them and both tops were signed off with them. The sign-off command's
+timing of the B0 top is therefore up to 51 ps too kind on the paths into
+``se_exp*_valid``. Those paths have over 700 ps of slack, and flat timing of
+B0 (run C4) times through the slice's netlist, so closure does not rest on
+the error.
 
 4. Not checked
 ==============

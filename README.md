@@ -125,14 +125,14 @@ Known weaknesses:
 - The top's VSS drop is 1.98% against its 2% share, so the bump plan of the
   integration notes (section 6) is binding, and the slice keeps only 6 ps of
   hold slack at FF on its own (10.0 ps inside the top, run C3).
-- The top's Liberty is within 5.4 ps (setup) and 6.4 ps (hold) of flat timing
-  in A0, but in B0 it reads the export-valid inputs up to 54 ps too well
-  (run H1). The B0 slice's view is off there by up to 51.1 ps at SS, because
-  the view writer leaves out paths through an adder's carry-to-sum arc, one of
-  which ECO 2 made the slowest (run H2, `make handoff-view-arcs`, which fails
-  on B0). Flat timing of B0 (run C4) times those paths with over 700 ps of
-  slack. No correction of the views was applied, since it would change the
-  views that the frozen A0 top was built on.
+- The flow's slice views leave out paths through an adder's carry-to-sum
+  arc, which in the B0 slice reads `se_exp1_valid` 51.1 ps too well at setup
+  (run H2, `make handoff-view-arcs` fails on B0). The B0 top was signed off
+  on that view, so sign-off's timing of those paths is too kind by as much;
+  they have over 700 ps of slack, and flat timing (run C4) times them through
+  the slice's netlist. The hand-off corrects the slice's Liberty before the
+  top's views are written, and the top's Liberty of both steppings is then
+  within 2.8 ps (setup) and 6.4 ps (hold) of flat timing (run H1).
 - The grant loop keeps 262 ps of setup slack in A0 (C3), close to the 235 ps
   kept for ECO 1, after the top's M7 pairs moved for the bump feed.
 - Two top mutants have no test (runs F1 and F2): the export queue's count bit
