@@ -152,4 +152,5 @@ SRAMs rest on their typical view and are estimates. Each new script stopped
 with an error on one faulty input: a missing slice Liberty, two corners in one
 session, rules with two models, the slice's Liberty given as the top's, a
 missing slice SPEF, a slice GDS older than its DEF, and a netlist edited
-during the run.
+during the run. The view check failed on an unparsed line of margins and on
+A0's SS view against FF margins, and its correction stopped on the latter.
