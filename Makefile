@@ -122,6 +122,7 @@ ci: tools-check
 	$(MAKE) slice-equiv slice-equiv-bad
 	$(MAKE) top-place flow-check-faults
 	$(MAKE) early
+	$(MAKE) view-arcs-cases
 	@echo "ci: every check passed"
 
 # ---------------------------------------------------------------------------

@@ -211,3 +211,23 @@ handoff-view-arcs:
 	status=0; \
 	$(foreach revision,A0 B0,$(foreach corner,SS FF,$(MAKE) handoff-view-arcs-$(revision)-$(corner) || status=1; )) \
 	exit $$status
+
+# The view check on cut-down cases: a matching view passes, the adder gap
+# fails, its correction passes, and a correction of too many arcs stops.
+VIEW_ARCS_CASES := build/view_arcs_cases
+VIEW_ARCS       := python3 flow/handoff/view_arcs.py --lib tests/cases/view_arcs_slice.lib
+.PHONY: view-arcs-cases
+view-arcs-cases:
+	@mkdir -p $(VIEW_ARCS_CASES)
+	$(VIEW_ARCS) --margins tests/cases/view_arcs_match.txt --tolerance 5 --out $(VIEW_ARCS_CASES)/match.rpt
+	if $(VIEW_ARCS) --margins tests/cases/view_arcs_adder_gap.txt --tolerance 5 \
+	  --out $(VIEW_ARCS_CASES)/gap.rpt > $(VIEW_ARCS_CASES)/gap.log; then \
+	  echo "view-arcs-cases: the adder gap passed"; exit 1; fi
+	grep -q 'FAIL, 2 arcs beyond 5.00 ps' $(VIEW_ARCS_CASES)/gap.log
+	$(VIEW_ARCS) --margins tests/cases/view_arcs_adder_gap.txt --tolerance 0.05 \
+	  --correct $(VIEW_ARCS_CASES)/corrected.lib --out $(VIEW_ARCS_CASES)/corrected.rpt
+	grep -q '"87.33,89.05"' $(VIEW_ARCS_CASES)/corrected.lib
+	if $(VIEW_ARCS) --margins tests/cases/view_arcs_adder_gap.txt --tolerance 0.05 --max-moved 1 \
+	  --correct $(VIEW_ARCS_CASES)/refused.lib --out $(VIEW_ARCS_CASES)/refused.rpt; then \
+	  echo "view-arcs-cases: a correction of too many arcs was written"; exit 1; fi
+	@echo "view-arcs-cases: pass"
