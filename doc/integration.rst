@@ -206,13 +206,13 @@ power at the workload and the static drop of each level are as follows.
    power at the workload, TT       43.9 mW       360.0 mW
    static drop, VDD, A0            0.51%         1.55%         2.06%
    static drop, VSS, A0            0.30%         1.98%         2.28%
-   static drop, VDD, B0            0.51%         S12           S12
-   static drop, VSS, B0            0.30%         S12           S12
+   static drop, VDD, B0            0.51%         1.55%         2.06%
+   static drop, VSS, B0            0.30%         1.98%         2.28%
    limit                           1%            2%            3%
    ==============================  ============  ============  ============
 
-The figures of A0 are from runs S9, S10 and C3, and those of B0 from runs
-S11, S12 and C4. The top's power includes the eight slices, each at its own
+The figures of A0 are from runs R1a, R1b and C5, and those of B0 from runs
+R1c, R1d and C6, all of release 1.0. The top's power includes the eight slices, each at its own
 run's figure, and the SRAMs' power comes from their typical view (section 8).
 
 7. B0 stepping
@@ -279,14 +279,16 @@ which follows that power.
 10. What was run
 ================
 
-Both steppings were built from a clean checkout and passed a whole run of the
-sign-off command at both levels, and the own checks on the same layouts: flat
-timing across the hierarchy with all eight slices at SS and FF, the summed IR
-drop, scan shift through every chain, four-state outputs after reset and the
-targets (the README names the runs and their commit). The hand-off views were
-compared with flat timing on port paths in A0 and B0 (run H1).
+Release 1.0 was built from a clean checkout into an empty build. Every level
+of both steppings passed a whole run of the sign-off command with its release
+bars, and the own checks passed on the same layouts: flat timing across the
+hierarchy with all eight slices at SS and FF, the summed IR drop, scan shift
+through every chain, four-state outputs after reset and the targets (run R1;
+the README names the commit). The hand-off views were compared with flat
+timing on port paths in A0 and B0 (run H1), and the slice's views with a
+session on its own database (run H2).
 
-Not run: the release bars of the sign-off command, any tool outside the flow
-reading the views, timing at TT against the TT Liberty, the shift mode
-through the top's Liberty, current density, and gate-level simulation of the
-B0 layouts beyond the sign-off command's own.
+Not run: any tool outside the flow reading the views, DRC outside the windows
+that the sign-off command samples, timing at TT against the TT Liberty, the
+shift mode through the top's Liberty, current density, and gate-level
+simulation of the B0 layouts beyond the sign-off command's own.

@@ -50,9 +50,11 @@ and the same at FF:
        WORK_DIR=A0/work FIGURES_FILE=A0/work/flat_SS.txt TABLE_FILE=A0/work/port_paths_SS.txt \
        $(PNR) flow/handoff/port_paths.tcl
 
-Folders are under ``build/handoff``. The figures are from the build of
-commit ``820d806``, the layouts of runs S9 to S12, with the hand-off scripts
-of commit ``8f25ed1``, whose slice Liberty is corrected as section 3 says. The
+Folders are under ``build/handoff``. The figures are from the release build
+of commit ``8d894a4`` (run R1) with the hand-off scripts of commit
+``686eb58``, whose slice Liberty is corrected as section 3 says. The build of
+``820d806``, whose layouts are the same, gave the same tables and the same
+H2 figures. The
 table gives the worst port of each interface and direction in flat timing, in
 ps. A positive difference is slack that the Liberty shows and flat timing does
 not.

@@ -63,6 +63,13 @@ area.
    S11   slice B0    820d806                 sign-off   +0.138     0           +0.006  -         0    12,263       23,174
    S12a  top B0      820d806, partial        sign-off   +0.010     0           +0.007  -         -    221,252      23,191
    C4    flat B0     820d806, S11, S12a      flat       +0.020     0           +0.010  -         -    -            -
+   R1a   slice       8d894a4, release        sign-off   +0.138     0           +0.006  -         0    12,264       23,180
+   R1b   top         8d894a4, release        sign-off   +0.010     0           +0.007  -         0    221,239      23,091
+   R1c   slice B0    8d894a4, release        sign-off   +0.138     0           +0.006  -         0    12,263       23,174
+   R1d   top B0      8d894a4, recorded       sign-off   +0.010     0           +0.007  -         0    221,252      23,191
+   C5    flat        8d894a4, R1a and R1b    flat       +0.017     0           +0.010  -         -    -            -
+   C6    flat B0     8d894a4, R1c and R1d    flat       +0.020     0           +0.010  -         -    -            -
+   R1e   top B0      8d894a4, release        sign-off   +0.010     0           +0.007  -         0    221,252      23,191
    ====  ==========  ======================  =========  =========  ==========  ======  ========  ===  ===========  ======
 
 Each group of runs has a record of its cause and fix: "P1: write-buffer depth
@@ -76,7 +83,8 @@ bumps" for the grid trials G1a to G1d (the table gives G1d's build),
 "E1: ECO 1 and ECO 2 on the A0 layouts" for the B0 stages, and "S9 to S12:
 A0 and B0 signed off" for S9 to S12, C3 and C4, and "H1: hand-off views of A0 and B0"
 for the comparison of the top's Liberty with flat timing (H1) and of the
-slice's views with their own timing (H2). S9 ran at commit ``2775642``,
+slice's views with their own timing (H2), and "R1: release 1.0" for R1a to
+R1e, C5 and C6. S9 ran at commit ``2775642``,
 whose slice inputs are those of ``820d806``. The C rows are flat timing across
 the hierarchy, with all eight slices, on the sign-off runs' netlists and
 parasitics; C1's hold is -0.3 ps.

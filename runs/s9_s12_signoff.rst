@@ -33,7 +33,7 @@ early.
    S11  SIGNOFF PASS export_slice_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    S12a SIGNOFF PARTIAL export_unit_b0 (not signed off): 24 passed; not run: mutants, antenna, power,
         ir, drc, rebuilt, levels, goals, faults, record
-   S12  not ended at this commit
+   S12  stopped in DRC; the whole run was made in the release as R1d
 
 The first whole run of the B0 slice failed one item, which the ECO's patch
 finder caused (run E1), and was stopped:
@@ -102,7 +102,8 @@ The release bars (``signoff run --release``) were not run. The B0 top's whole
 run S12 was started after S11 and stopped in its DRC (46 of 516 windows done),
 with every check before it passed, so the DRC, IR drop, mutants, levels and
 ECO goals of the B0 top, and the IR drop summed over both B0 levels, are not
-yet judged in a whole run. At ``-j 4`` a top's whole run took 2 hours 43
-minutes (S10, beside other runs), most of it in DRC, whose 516 windows ran
-four at a time on a machine of 15 cores. A later run of a top should be given
-more jobs.
+yet judged in a whole run here. They were judged in the release run, where
+R1d gave SIGNOFF PASS and C6 the summed drop ("R1: release 1.0"). At
+``-j 4`` a top's whole run took 2 hours 43 minutes (S10, beside other runs),
+most of it in DRC, whose 516 windows ran four at a time on a machine of 15
+cores. At ``-j 12`` it took 62 to 70 minutes (R1b, R1d).

@@ -52,3 +52,22 @@ export_unit,setup_slack_ns,0.010323
 export_unit,synth_cells,12921
 export_unit,timed_endpoints,25442
 export_unit,wire_length_um,397733
+export_unit_b0,bench_cycles,3518
+export_unit_b0,bench_export_rate,2
+export_unit_b0,bench_grant_rate,1
+export_unit_b0,bench_kind_by_kind_rate,1.342
+export_unit_b0,bench_read_latency,5
+export_unit_b0,cell_area_um2,3245.01
+export_unit_b0,core_area_um2,255395
+export_unit_b0,die_area_um2,255395
+export_unit_b0,eco_cells,104
+export_unit_b0,excepted_endpoints,256
+export_unit_b0,exceptions,14
+export_unit_b0,hold_slack_ns,0.006961
+export_unit_b0,max_delays_ns,1.764
+export_unit_b0,period_ns,1.176
+export_unit_b0,power_mw,360.032
+export_unit_b0,setup_slack_ns,0.010443
+export_unit_b0,synth_cells,13001
+export_unit_b0,timed_endpoints,25442
+export_unit_b0,wire_length_um,398669

@@ -16,25 +16,26 @@ The top level after placement (left) and one slice (right).
 
 ## Status
 
-Both steppings are built from a clean checkout by `make signoff`, and every
-level of each was judged on one build of commit `820d806`.
+**Release 1.0 is commit `8d894a4`.** Both steppings were built from a clean
+checkout of it into an empty build by `make signoff`, which ended with status
+0 (run R1).
 
-- **A0 is signed off.** The slice passed a whole run of the sign-off command
-  in run S9 and the top in run S10 (SIGNOFF PASS at each), and the project's
-  own checks passed on the same layouts in run C3: flat timing across the
-  hierarchy with all eight slices, the IR drop summed over both levels, scan
-  shift through every chain, four-state outputs after reset and the targets
-  that the command does not measure. The top's grid was changed since the
-  first sign-off (runs S7 and S8 at `eeb0521`): the IR drop is now judged at
-  the chip's bumps, which the old grid missed by far (run G1).
-- **B0**: the slice passed its whole run (S11, SIGNOFF PASS). The top passed
-  every check of a partial run (S12a) except those it left out: DRC, power,
-  IR, mutants, levels, goals and record. Its whole run, S12, had not ended at
-  this commit, so the B0 top is not yet signed off. The own checks on the B0
-  layouts (C4) passed for scan shift, four-state, targets and flat timing; the
-  summed IR drop waits for S12.
-- Release 1.0 is not named yet: the release run (`make signoff` on an empty
-  build, then `signoff run --release` at all four levels) has not been run.
+- **A0 is signed off.** The slice and the top passed their whole runs with
+  the release bars (R1a, R1b: SIGNOFF PASS), and the project's own checks
+  passed on the same layouts (C5): flat timing across the hierarchy with all
+  eight slices, the IR drop summed over both levels, scan shift through every
+  chain, four-state outputs after reset and the targets that the command does
+  not measure.
+- **B0 is signed off.** The slice passed its whole run with the release bars
+  (R1c), the top its whole run (R1d, which recorded its figures) and then its
+  release run (R1e), each with SIGNOFF PASS, and the own checks passed on the
+  B0 layouts (C6).
+- Every figure of the earlier runs S9 to S12a and C3 and C4, on a build of
+  `820d806` with the same layouts, came out unchanged in the release.
+
+Commits after `8d894a4` change no layout or sign-off input. They add the
+hand-off's correction of the slice Liberty and its check (runs H1 and H2),
+the check's cases in CI, and the documents.
 
 RTL freeze: commit `2f5d471`, with `WB_DEPTH` 4 and the slice outline frozen at
 257.472 by 105.84 um (27,251 um2). The top's die is 278.208 by 918.0 um. B0 is
@@ -47,38 +48,37 @@ integration notes (`doc/integration.rst`) describe the hand-off of both
 steppings, and the tool notes (`tools/README.rst`) which tool runs each step.
 
 The table gives each target of the specification against what was measured.
-Run names refer to the run log in `runs/`. Sign-off figures are from the
-whole runs S9 to S11, the partial run S12a of the B0 top and the own checks
-C3 (A0) and C4 (B0), all on one build of commit `820d806` from a clean
-checkout. Testbench figures are the sign-off command's bench runs in the same
-runs.
+Run names refer to the run log in `runs/`. Every figure is from release 1.0
+(run R1 at commit `8d894a4`): the whole runs R1a and R1b (A0) and R1c and R1d
+(B0), and the own checks C5 (A0) and C6 (B0). Testbench figures are the
+sign-off command's bench runs in the same runs.
 
 | Target | Specification | A0 | B0 | Source |
 |---|---|---|---|---|
-| Setup at SS, both modes | slack at least 0 | slice +0.138 ns, top +0.010 ns | slice +0.138 ns, top +0.010 ns | S9, S10; S11, S12a |
-| Hold at FF, both modes | slack at least 0 | slice +0.006 ns, top +0.007 ns | slice +0.006 ns, top +0.007 ns | S9, S10; S11, S12a |
-| Flat timing, eight slices | setup and hold at least 0 | setup +16.6 ps, hold +10.0 ps | setup +20.3 ps, hold +10.0 ps | C3, C4 |
-| Slice clock against the band | register means within 30 ps | -9.7 to +10.9 ps at SS, +7.6 to +13.1 ps at FF | -9.8 to +10.9 ps at SS, +7.6 to +13.0 ps at FF | C3, C4 |
-| Grant-loop setup slack | A0 at least 0.235 ns, B0 at least 0 | 0.262 ns | 0.257 ns | C3, C4 |
-| Uncertainty, OCV | 35 ps setup, 8 ps hold, 5% | in the constraints, judged | the same | S9 to S12a |
-| Port budgets | west 470 ps, east 590 ps, AHB 45% | in the constraints, judged | the same | S10, S12a |
-| Slice utilization | 46% | 46.9% | 46.9% | S9, S11 |
-| Channels between partitions | at most 12 um | 6.43 to 6.48 um | the same | C3, C4 |
-| SLVT share | at most 25% of cells | 0% at both levels | 0% at both levels | C3, C4 |
-| Static IR drop, bump feed | within 3% per rail, summed | VDD 2.06%, VSS 2.28% (slice 0.51% and 0.30%, top 1.55% and 1.98%) | slice 0.51% and 0.30%, top and sum with S12 | S9, S10, C3; S11 |
-| Export rate | 2.0 per slice per cycle | 2.000 | 2.000 | bench of S10, S12a |
-| Kind-by-kind export rate | at least 1.25 | 1.342 | 1.342 | bench of S10, S12a |
-| Grant rate | 1.0 per cycle | 1.000 | 1.000 | bench of S10, S12a |
-| Read latency | at most 7 cycles | 5 | 5 | bench of S10, S12a |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% at both levels | S9, S10; S11, S12a |
-| Mutants caught | 85% of all, 70% of control | slice 100% and 100%, top 93% and 100% | slice 100% and 100% | S9, S10; S11 |
-| Cells, slice | about 26,000 placed | 23,180 | 23,174 | S9, S11 |
-| Cells, top's own | about 14,000 placed | 23,091 | 23,191 | S10, S12a |
-| Cells, whole unit | about 222,000 placed | 208,531 | 208,583 | C3, C4 |
-| SRAM macros | 48 | 48 | 48 | C3, C4 |
-| ECO cells added or resized | at most 300 per level | - | slice 4, top 104 | S11, S12a |
-| ECO cells moved | at most 1% (231 slice, 227 top) | - | 0 at both levels | S11, S12a |
-| Sign-off | SIGNOFF PASS at every level | PASS at both levels | slice PASS, top not yet judged whole | S9, S10; S11, S12 |
+| Setup at SS, both modes | slack at least 0 | slice +0.138 ns, top +0.010 ns | slice +0.138 ns, top +0.010 ns | R1a, R1b; R1c, R1d |
+| Hold at FF, both modes | slack at least 0 | slice +0.006 ns, top +0.007 ns | slice +0.006 ns, top +0.007 ns | R1a, R1b; R1c, R1d |
+| Flat timing, eight slices | setup and hold at least 0 | setup +16.6 ps, hold +10.0 ps | setup +20.3 ps, hold +10.0 ps | C5, C6 |
+| Slice clock against the band | register means within 30 ps | -9.7 to +10.9 ps at SS, +7.6 to +13.1 ps at FF | -9.8 to +10.9 ps at SS, +7.6 to +13.0 ps at FF | C5, C6 |
+| Grant-loop setup slack | A0 at least 0.235 ns, B0 at least 0 | 0.262 ns | 0.257 ns | C5, C6 |
+| Uncertainty, OCV | 35 ps setup, 8 ps hold, 5% | in the constraints, judged | the same | R1a to R1d |
+| Port budgets | west 470 ps, east 590 ps, AHB 45% | in the constraints, judged | the same | R1b, R1d |
+| Slice utilization | 46% | 46.9% | 46.9% | R1a, R1c |
+| Channels between partitions | at most 12 um | 6.43 to 6.48 um | the same | C5, C6 |
+| SLVT share | at most 25% of cells | 0% at both levels | 0% at both levels | C5, C6 |
+| Static IR drop, bump feed | within 3% per rail, summed | VDD 2.06%, VSS 2.28% (slice 0.51% and 0.30%, top 1.55% and 1.98%) | the same | R1a, R1b, C5; R1c, R1d, C6 |
+| Export rate | 2.0 per slice per cycle | 2.000 | 2.000 | bench of R1b, R1d |
+| Kind-by-kind export rate | at least 1.25 | 1.342 | 1.342 | bench of R1b, R1d |
+| Grant rate | 1.0 per cycle | 1.000 | 1.000 | bench of R1b, R1d |
+| Read latency | at most 7 cycles | 5 | 5 | bench of R1b, R1d |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% at both levels | R1a, R1b; R1c, R1d |
+| Mutants caught | 85% of all, 70% of control | slice 100% and 100%, top 93% and 100% | slice 100% and 100%, top 93% and 100% | R1a, R1b; R1c, R1d |
+| Cells, slice | about 26,000 placed | 23,180 | 23,174 | R1a, R1c |
+| Cells, top's own | about 14,000 placed | 23,091 | 23,191 | R1b, R1d |
+| Cells, whole unit | about 222,000 placed | 208,531 | 208,583 | C5, C6 |
+| SRAM macros | 48 | 48 | 48 | C5, C6 |
+| ECO cells added or resized | at most 300 per level | - | slice 4, top 104 | R1c, R1d |
+| ECO cells moved | at most 1% (231 slice, 227 top) | - | 0 at both levels | R1c, R1d |
+| Sign-off | SIGNOFF PASS at every level | PASS at both levels, with the release bars | PASS at both levels, with the release bars | R1a, R1b; R1c, R1d, R1e |
 
 The top's own cells include a buffer for each of its 5,093 ports and the hold
 buffers of its port paths. No logic is added to reach a size.
@@ -99,41 +99,41 @@ Closed:
   Every run checks the engines' request order, the export permission and the
   reads of primitive assembly as a protocol monitor would. Top mutant 9 is
   now caught (run F2).
-- A0 at both levels: GDS, whole sign-off runs S9 and S10, and the own checks
-  C3, each own check with a bad case that it fails (`make checks-bad`). The
-  top's grid feeds the chip's bumps within the drop limits (run G1).
+- A0 at both levels: GDS, whole sign-off runs with the release bars (R1a,
+  R1b) and the own checks (C5), each own check with a bad case that it fails
+  (`make checks-bad`). The top's grid feeds the chip's bumps within the drop
+  limits (run G1).
 - B0 by ECO on the routed A0 layouts (`make b0-gds`, run E1): 4 cells added
   in the slice and 104 in the top, none resized or moved, every B0 netlist
-  proved equal to the resynthesized B0 RTL by the sign-off command. The B0
-  slice's whole run S11 passed. CI runs lock, design and bench of both B0
+  proved equal to the resynthesized B0 RTL by the sign-off command. Whole
+  runs with the release bars at both levels (R1c, R1e) and the own checks on
+  the B0 layouts (C6). CI runs lock, design and bench of both B0
   configurations.
+- Release 1.0 at commit `8d894a4` (run R1): `make signoff` from an empty
+  build, then the release bars of the B0 top (`make release-export_unit_b0`).
 - Hand-off views of both steppings (`make handoff`): GDS, LEF and Liberty at
-  three corners of both levels, netlists, SPEF and constraints, and the top's
-  Liberty compared with flat timing on port paths (run H1).
+  three corners of both levels, netlists, SPEF and constraints. The slice's
+  Liberty is corrected to its own timing before the top's views are written
+  from it (run H2), and the top's Liberty was compared with flat timing on
+  port paths (run H1).
 
-Open:
-
-- The B0 top's whole run (S12): every check of the partial run S12a passed,
-  but DRC, power, IR drop, mutants, levels and the ECO goals of the B0 top
-  have not yet been judged in a whole run, nor the IR drop summed over both
-  B0 levels.
-- Release 1.0: the release run (`make signoff` from an empty build, then
-  `signoff run --release` on all four configurations) has not been run.
+Open: nothing of the specification's targets. The sign-off configurations'
+pending list is empty.
 
 Known weaknesses:
 
 - The top's VSS drop is 1.98% against its 2% share, so the bump plan of the
   integration notes (section 6) is binding, and the slice keeps only 6 ps of
-  hold slack at FF on its own (10.0 ps inside the top, run C3).
+  hold slack at FF on its own (10.0 ps inside the top, run C5).
 - The flow's slice views leave out paths through an adder's carry-to-sum
   arc, which in the B0 slice reads `se_exp1_valid` 51.1 ps too well at setup
   (run H2, `make handoff-view-arcs` fails on B0). The B0 top was signed off
   on that view, so sign-off's timing of those paths is too kind by as much;
-  they have over 700 ps of slack, and flat timing (run C4) times them through
+  they have over 700 ps of slack, and flat timing (run C6) times them through
   the slice's netlist. The hand-off corrects the slice's Liberty before the
   top's views are written, and the top's Liberty of both steppings is then
   within 2.8 ps (setup) and 6.4 ps (hold) of flat timing (run H1).
-- The grant loop keeps 262 ps of setup slack in A0 (C3), close to the 235 ps
+- The grant loop keeps 262 ps of setup slack in A0 (C5), close to the 235 ps
   kept for ECO 1, after the top's M7 pairs moved for the bump feed.
 - Two top mutants have no test (runs F1 and F2): the export queue's count bit
   2, reached only by an export against the permission rule, on which the RTL
@@ -157,9 +157,15 @@ plan:
 
 The CI entry point is `bash .ci/run`, which runs the test command `make ci`.
 `make signoff` builds A0 and B0 at both levels to GDS and runs the sign-off
-command on each and the own checks on each stepping, and `make handoff`
-builds the hand-off views of both steppings. Other targets are listed by
-`make help`.
+command on each and the own checks on each stepping. `RELEASE` and `RECORD`
+name the configurations whose whole run applies the release bars or writes
+the record, and `SIGNOFF_JOBS` gives the sign-off command more cores while
+the flow keeps its pinned `THREADS`. Release 1.0 was made with
+`make signoff SIGNOFF_JOBS=12 RELEASE="export_slice export_unit export_slice_b0" RECORD=export_unit_b0`
+and then `make release-export_unit_b0 SIGNOFF_JOBS=12`. `make handoff`
+builds the hand-off views of both steppings, and `make handoff-view-arcs`
+compares the flow's slice views with the slice's own timing. Other targets
+are listed by `make help`.
 
 The project needs:
 
