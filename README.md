@@ -33,9 +33,10 @@ checkout of it into an empty build by `make signoff`, which ended with status
 - Every figure of the earlier runs S9 to S12a and C3 and C4, on a build of
   `820d806` with the same layouts, came out unchanged in the release.
 
-Commits after `8d894a4` change no layout or sign-off input. They add the
-hand-off's correction of the slice Liberty and its check (runs H1 and H2),
-the check's cases in CI, and the documents.
+Commits after `8d894a4` change no layout or sign-off input other than the
+record, to which run R1d added the B0 top's figures. They add the hand-off's
+correction of the slice Liberty and its check (runs H1 and H2), the check's
+cases in CI, and the documents.
 
 RTL freeze: commit `2f5d471`, with `WB_DEPTH` 4 and the slice outline frozen at
 257.472 by 105.84 um (27,251 um2). The top's die is 278.208 by 918.0 um. B0 is
