@@ -59,7 +59,7 @@ LOOP_SLACK := 235
 
 CHECKS     := check-scan-slice check-scan-top check-reset-unit check-reset-slice check-targets \
               check-ir check-flat
-CHECKS_BAD := check-scan-bad check-reset-bad check-targets-bad check-ir-bad check-flat-bad
+CHECKS_BAD := check-scan-bad check-reset-bad check-targets-bad check-ir-bad check-flat-bad check-supply-wiring-bad
 
 # Every check runs even after one fails.
 checks:
@@ -205,3 +205,40 @@ check-flat-bad: $(CHECK_TOP_NETLIST)
 	  cat $(CHECKS_DIR)/flat_bad/check.log; \
 	  test $$status -eq 1 && grep -q "^FAIL clock offset SS u_slice3" $(CHECKS_DIR)/flat_bad/check.log \
 	  && grep -q "^FAIL grant loop SS" $(CHECKS_DIR)/flat_bad/check.log
+
+# ------------------------------------------------------------------------------
+# Supply wiring of the B0 slice against A0's
+# ------------------------------------------------------------------------------
+# The slice's grid shares M1 to M6 with signal wires, where the sign-off
+# command's frozen layers cannot hold it, so its special wiring is compared
+# here. Both DEFs are read where they lie.
+SUPPLY_START ?= $(SLICE)/6_final.def
+SUPPLY_FINAL ?= $(B0_SLICE)/6_final.def
+SUPPLY_WIRING := python3 checks/supply_wiring.py
+
+.PHONY: check-supply-wiring check-supply-wiring-bad supply-wiring-cases
+check-supply-wiring:
+	$(CHECKS_RUN) $(SUPPLY_WIRING) --start $(SUPPLY_START) --final $(SUPPLY_FINAL) \
+	  | tee $(CHECKS_DIR)/logs/supply_wiring.log
+
+# The B0 slice with one VDD strap on M6 moved by a track must fail.
+check-supply-wiring-bad:
+	@mkdir -p $(CHECKS_DIR)/supply_bad
+	sed -f tests/cases/supply_wiring_moved_strap.sed $(SUPPLY_FINAL) > $(CHECKS_DIR)/supply_bad/export_slice.def
+	if $(SUPPLY_WIRING) --start $(SUPPLY_START) --final $(CHECKS_DIR)/supply_bad/export_slice.def \
+	  > $(CHECKS_DIR)/supply_bad/check.log; then status=0; else status=$$?; fi; \
+	  cat $(CHECKS_DIR)/supply_bad/check.log; \
+	  test $$status -eq 1 && grep -q "^FAIL supply wiring VDD: 1 of" $(CHECKS_DIR)/supply_bad/check.log
+
+# The same on a cut-down grid, for CI: equal files pass, the moved strap fails.
+SUPPLY_CASES := build/supply_wiring_cases
+supply-wiring-cases:
+	@mkdir -p $(SUPPLY_CASES)
+	$(SUPPLY_WIRING) --start tests/cases/supply_wiring_slice.def --final tests/cases/supply_wiring_slice.def
+	sed -f tests/cases/supply_wiring_moved_strap.sed tests/cases/supply_wiring_slice.def > $(SUPPLY_CASES)/moved.def
+	cmp -s tests/cases/supply_wiring_slice.def $(SUPPLY_CASES)/moved.def && { echo "the case changed nothing"; exit 1; } || true
+	if $(SUPPLY_WIRING) --start tests/cases/supply_wiring_slice.def --final $(SUPPLY_CASES)/moved.def \
+	  > $(SUPPLY_CASES)/moved.log; then echo "supply-wiring-cases: the moved strap passed"; exit 1; fi
+	cat $(SUPPLY_CASES)/moved.log
+	grep -q "^FAIL supply wiring VDD: 1 of 6 elements" $(SUPPLY_CASES)/moved.log
+	@echo "supply-wiring-cases: pass"

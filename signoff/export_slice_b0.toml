@@ -9,8 +9,14 @@ gds = "build/b0/export_slice/6_final.gds"
 # ECO 2 on the routed A0 slice
 [frozen]
 start = "build/export_slice/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "B0 is the A0 layout with the export-ready patch, placed and routed incrementally"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+# The patch takes out the old ready logic: the cone of the two export-ready
+# registers' data inputs and the buffers that drove it (ECO patch report of
+# the slice, section removed). Its power grid shares M1 to M6 with signal
+# wires, so the own supply-wiring check compares the grid.
+except = ["hold5382", "_24938_", "_24937_", "_24936_", "hold5135", "remap4273", "_24931_", "_24930_",
+          "rebuffer3986", "_24929_"]
+reason = "B0 is the A0 layout with the export-ready patch, placed and routed incrementally; the cells under except are the old ready logic that the patch removes"
 
 [[goal]]
 figure = "eco_cells"

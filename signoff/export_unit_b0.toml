@@ -8,8 +8,13 @@ patience = 3
 # ECO 1 on the routed A0 top, which then takes the B0 slice's views
 [frozen]
 start = "build/export_unit/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "B0 is the A0 layout with the room-check patch, placed and routed incrementally"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+# M8, V8 and M9 carry only the power grid at the top.
+layers = ["M8", "V8", "M9"]
+# The patch replaces the four OR gates of the old room test with the room
+# check (ECO patch report of the top, section removed).
+except = ["_14182_", "_14144_", "_14160_", "_14155_"]
+reason = "B0 is the A0 layout with the room-check patch, placed and routed incrementally; the cells under except are the old room test that the patch replaces"
 
 [[goal]]
 figure = "eco_cells"
@@ -33,7 +38,7 @@ name = "export_slice"
 lef = "build/b0/export_slice/views/export_slice.lef"
 gds = "build/b0/export_slice/6_final.gds"
 report = "build/signoff/export_slice_b0/report.json"
-lib = { slow = "build/b0/export_slice/views/export_slice_SS.lib", typical = "build/b0/export_slice/views/export_slice_TT.lib", fast = "build/b0/export_slice/views/export_slice_FF.lib" }
+lib = { slow = "build/handoff/B0/export_slice/export_slice_SS.lib", typical = "build/handoff/B0/export_slice/export_slice_TT.lib", fast = "build/handoff/B0/export_slice/export_slice_FF.lib" }
 
 [[mode]]
 name = "func"
