@@ -17,7 +17,7 @@ name = "fakeram_256x128"
 name = "export_slice"
 lef = "build/export_slice/views/export_slice.lef"
 gds = "build/export_slice/6_final.gds"
-lib = { slow = "build/export_slice/views/export_slice_SS.lib", typical = "build/export_slice/views/export_slice_TT.lib", fast = "build/export_slice/views/export_slice_FF.lib" }
+lib = { slow = "build/handoff/A0/export_slice/export_slice_SS.lib", typical = "build/handoff/A0/export_slice/export_slice_TT.lib", fast = "build/handoff/A0/export_slice/export_slice_FF.lib" }
 
 [[mode]]
 name = "func"
