@@ -10,6 +10,7 @@ THREADS     ?= 4
 
 include flow/flow.mk
 include flow/b0.mk
+include flow/grade.mk
 include flow/handoff.mk
 include tools/sim.mk
 include models/model.mk
@@ -29,8 +30,10 @@ help:
 	@echo "make slice-place    slice flow through placement"
 	@echo "make top-place      top flow through placement"
 	@echo "make early          early sign-off of both placed levels"
-	@echo "make signoff        A0 and B0, both levels to GDS, a whole sign-off run of each, and the own checks"
+	@echo "make signoff        A0, B0 and the 1 GHz grade, both levels to GDS, a whole sign-off run of each, and the own checks"
 	@echo "make b0-gds         B0 layouts of both levels by ECO on the A0 layouts"
+	@echo "make grade-gds      layouts of both levels of the 1 GHz grade (make grade-TARGET: any flow target of it)"
+	@echo "make grade-checks   own checks of the 1 GHz grade, after make signoff"
 	@echo "make checks         own checks: scan shift, four-state, targets, IR sum, flat timing"
 	@echo "make checks-bad     each own check on its bad case, which it must fail"
 	@echo "make model          protocol models, outside CI"
@@ -82,19 +85,27 @@ B0_CHECK_INPUTS := CHECKS_DIR=$(CURDIR)/build/checks_b0 \
 # to the record. A release compares with the record, so a level is recorded in
 # a run before its first release.
 SIGNOFF_JOBS ?= $(THREADS)
-SIGNOFF_CONFIGS := export_slice export_unit export_slice_b0 export_unit_b0
+SIGNOFF_CONFIGS := export_slice export_unit export_slice_b0 export_unit_b0 export_slice_1ghz export_unit_1ghz
 RELEASE ?=
 RECORD  ?=
 signoff_flags = $(if $(filter $(1),$(RELEASE)),--release) $(if $(filter $(1),$(RECORD)),--record)
 
-signoff: slice-gds top-gds b0-gds
+signoff: slice-gds top-gds b0-gds grade-gds
 	status=0; \
+	$(MAKE) signoff-views || status=1; \
 	$(MAKE) top-bumps-check || status=1; \
+	$(MAKE) top-bumps-check $(GRADE_VARS) || status=1; \
 	$(foreach config,$(SIGNOFF_CONFIGS),signoff run signoff/$(config).toml -j $(SIGNOFF_JOBS) \
 	  $(call signoff_flags,$(config)) || status=1; ) \
 	$(MAKE) checks $(FINAL_CHECK_INPUTS) || status=1; \
 	$(MAKE) checks $(B0_CHECK_INPUTS) || status=1; \
+	$(MAKE) check-supply-wiring CHECKS_DIR=$(CURDIR)/build/checks_b0 || status=1; \
+	$(MAKE) grade-checks || status=1; \
 	exit $$status
+
+# The tops' sign-off reads each slice's Liberty as the hand-off corrects it.
+.PHONY: signoff-views
+signoff-views: $(foreach revision,A0 B0 $(GRADE),$(addprefix $(HANDOFF)/$(revision)/export_slice/,$(HANDOFF_SLICE_LIBS)))
 
 # The release bars on each configuration, on the layouts that make signoff
 # built and judged
@@ -116,13 +127,15 @@ b0-slice-function b0-top-function: b0-%-function: b0-rtl
 # ---------------------------------------------------------------------------
 ci: tools-check
 	$(MAKE) function
-	$(MAKE) -j 2 b0-function
+	$(MAKE) -j 2 b0-function grade-function
 	$(MAKE) -j $(THREADS) sim-b0 sim-b0-bad
 	$(MAKE) slice-place slice-check slice-check-bad
 	$(MAKE) slice-equiv slice-equiv-bad
 	$(MAKE) top-place flow-check-faults
 	$(MAKE) early
+	$(MAKE) grade-early
 	$(MAKE) view-arcs-cases
+	$(MAKE) supply-wiring-cases
 	@echo "ci: every check passed"
 
 # ---------------------------------------------------------------------------

@@ -38,7 +38,7 @@ HANDOFF_UNIT_FILES  := export_unit.gds export_unit.v $(HANDOFF_UNIT_VIEWS) expor
 HANDOFF_SDC_SOURCES := $(shell sed -n 's/^source //p' $(TOP_SDC))
 
 HANDOFF_UNIT_SCRIPTS := flow/handoff/parasitics.tcl flow/handoff/views.tcl $(TOP_COMMON)
-HANDOFF_UNIT_INPUTS  := $(sort $(LIB_SS) $(LIB_TT) $(LIB_FF)) $(TOP_SDC) $(HANDOFF_SDC_SOURCES) \
+handoff_unit_inputs   = $(sort $(LIB_SS) $(LIB_TT) $(LIB_FF)) $(1) $(HANDOFF_SDC_SOURCES) \
                         $(PLATFORM_DIR)/rcx_patterns.rules $(PLATFORM_DIR)/setRC.tcl
 
 # ------------------------------------------------------------------------------
@@ -70,7 +70,7 @@ endef
 # ------------------------------------------------------------------------------
 # Rules of one revision
 # ------------------------------------------------------------------------------
-# $(call handoff_revision,REVISION,SLICE_DIR,SLICE_VIEWS_DIR,TOP_DIR)
+# $(call handoff_revision,REVISION,SLICE_DIR,SLICE_VIEWS_DIR,TOP_DIR,SLICE_SDC,SLICE_SHIFT_SDC,TOP_SDC,TOP_SHIFT_SDC)
 define handoff_revision
 
 # Slice: its views as built, and the pin order from its DEF
@@ -78,15 +78,16 @@ $(HANDOFF)/$(1)/work/stamps/slice: flow/handoff/pin_order.py FORCE
 	$$(call not_older,$(2)/6_final.gds,$(2)/6_final.def)
 	$$(call not_older,$(addprefix $(3)/,$(HANDOFF_SLICE_VIEWS)),$(2)/6_final.odb)
 	$$(call input_stamp,$(2)/6_final.gds $(2)/6_final.v $(2)/6_final.spef $(2)/6_final.def $(2)/6_final.odb \
-	  $(addprefix $(3)/,$(HANDOFF_SLICE_VIEWS) export_slice_views.sdc) $(SLICE_SDC) $(SLICE_SHIFT))
+	  $(addprefix $(3)/,$(HANDOFF_SLICE_VIEWS) export_slice_views.sdc) $(5) $(6))
 
 $(addprefix $(HANDOFF)/$(1)/export_slice/,$(HANDOFF_SLICE_COPY)) &: $(HANDOFF)/$(1)/work/stamps/slice
 	@mkdir -p $(HANDOFF)/$(1)/export_slice
 	cp $(2)/6_final.gds $(HANDOFF)/$(1)/export_slice/export_slice.gds
 	cp $(2)/6_final.v $(HANDOFF)/$(1)/export_slice/export_slice.v
 	cp $(2)/6_final.spef $(HANDOFF)/$(1)/export_slice/export_slice.spef
-	cp $(addprefix $(3)/,$(filter-out $(HANDOFF_SLICE_LIBS),$(HANDOFF_SLICE_VIEWS))) $(SLICE_SDC) $(SLICE_SHIFT) \
-	  $(HANDOFF)/$(1)/export_slice/
+	cp $(addprefix $(3)/,$(filter-out $(HANDOFF_SLICE_LIBS),$(HANDOFF_SLICE_VIEWS))) $(HANDOFF)/$(1)/export_slice/
+	cp $(5) $(HANDOFF)/$(1)/export_slice/export_slice_func.sdc
+	cp $(6) $(HANDOFF)/$(1)/export_slice/export_slice_shift.sdc
 	python3 flow/handoff/pin_order.py --def $(2)/6_final.def --out $(HANDOFF)/$(1)/export_slice/export_slice_pins.csv
 
 # Slice Liberty: the view writer leaves out paths through an adder's CON to SN
@@ -108,25 +109,26 @@ $(HANDOFF)/$(1)/export_slice/export_slice_$(corner).lib: $(HANDOFF)/$(1)/work/st
 # Top: GDS with the slices merged, netlist and constraints as built
 $(HANDOFF)/$(1)/work/stamps/unit: FORCE
 	$$(call not_older,$(4)/6_final.gds,$(4)/6_final.def $(2)/6_final.gds $(3)/export_slice.lef)
-	$$(call input_stamp,$(4)/6_final.gds $(4)/6_final.v $(TOP_SDC) $(TOP_SHIFT))
+	$$(call input_stamp,$(4)/6_final.gds $(4)/6_final.v $(7) $(8))
 
 $(addprefix $(HANDOFF)/$(1)/export_unit/,export_unit.gds export_unit.v export_unit_func.sdc export_unit_shift.sdc) &: \
   $(HANDOFF)/$(1)/work/stamps/unit
 	@mkdir -p $(HANDOFF)/$(1)/export_unit
 	cp $(4)/6_final.gds $(HANDOFF)/$(1)/export_unit/export_unit.gds
 	cp $(4)/6_final.v $(HANDOFF)/$(1)/export_unit/export_unit.v
-	cp $(TOP_SDC) $(TOP_SHIFT) $(HANDOFF)/$(1)/export_unit/
+	cp $(7) $(HANDOFF)/$(1)/export_unit/export_unit_func.sdc
+	cp $(8) $(HANDOFF)/$(1)/export_unit/export_unit_shift.sdc
 
 # Top: parasitics of the final database, then its abstract and timing views,
 # one corner a session, on the revision's slice views
 $(HANDOFF)/$(1)/work/stamps/unit_views: $(HANDOFF_UNIT_SCRIPTS) \
   $(addprefix $(HANDOFF)/$(1)/export_slice/,$(HANDOFF_SLICE_LIBS)) FORCE
 	$$(call not_older,$(4)/6_final.odb,$(foreach corner,$(HANDOFF_CORNERS),$(3)/export_slice_$(corner).lib))
-	$$(call input_stamp,$(4)/6_final.odb $(HANDOFF_UNIT_INPUTS))
+	$$(call input_stamp,$(4)/6_final.odb $(call handoff_unit_inputs,$(7)))
 
 $(addprefix $(HANDOFF)/$(1)/export_unit/,$(HANDOFF_UNIT_VIEWS)) &: $(HANDOFF)/$(1)/work/stamps/unit_views
 	@mkdir -p $(HANDOFF)/$(1)/export_unit
-	sed '/set_driving_cell/d' $(TOP_SDC) > $(HANDOFF)/$(1)/work/export_unit_views.sdc
+	sed '/set_driving_cell/d' $(7) > $(HANDOFF)/$(1)/work/export_unit_views.sdc
 	$$(call run_stage,$(HANDOFF)/$(1)/work,parasitics,env -u CORNERS CORNER=SS FLOW_DIR=$(TOP_FLOW) \
 	  SLICE_LIB_SS=$(HANDOFF)/$(1)/export_slice/export_slice_SS.lib TOP_DB=$(4)/6_final.odb \
 	  SPEF_FILE=$(HANDOFF)/$(1)/export_unit/export_unit.spef $(PNR) flow/handoff/parasitics.tcl)
@@ -147,7 +149,7 @@ handoff-$(1): $(addprefix $(HANDOFF)/$(1)/export_slice/,$(HANDOFF_SLICE_FILES)) 
 # Port slack of the top's views against flat timing, setup at SS and hold at FF
 $(HANDOFF)/$(1)/work/stamps/compare: $(addprefix $(HANDOFF)/$(1)/export_slice/,export_slice.v export_slice.spef) \
   $(addprefix $(HANDOFF)/$(1)/export_unit/,export_unit.v export_unit.spef export_unit_SS.lib export_unit_FF.lib) \
-  $(TOP_SDC) $(HANDOFF_SDC_SOURCES) flow/handoff/port_paths.tcl flow/common.tcl FORCE
+  $(7) $(HANDOFF_SDC_SOURCES) flow/handoff/port_paths.tcl flow/common.tcl FORCE
 	$$(call stamp,$(LIB_SS) $(LIB_FF))
 
 $(HANDOFF)/$(1)/work/port_paths_SS.txt $(HANDOFF)/$(1)/work/port_paths_FF.txt &: $(HANDOFF)/$(1)/work/stamps/compare
@@ -155,10 +157,10 @@ $(HANDOFF)/$(1)/work/port_paths_SS.txt $(HANDOFF)/$(1)/work/port_paths_FF.txt &:
 	$$(call run_stage,$(HANDOFF)/$(1)/work,flat_$(corner),env CORNER=$(corner) LEVEL=flat \
 	  SLICE_NETLIST=$(HANDOFF)/$(1)/export_slice/export_slice.v SLICE_SPEF=$(HANDOFF)/$(1)/export_slice/export_slice.spef \
 	  TOP_NETLIST=$(HANDOFF)/$(1)/export_unit/export_unit.v TOP_SPEF=$(HANDOFF)/$(1)/export_unit/export_unit.spef \
-	  SDC_FILE=$(TOP_SDC) FIGURES_FILE=$(HANDOFF)/$(1)/work/flat_$(corner).txt $(PNR) flow/handoff/port_paths.tcl)
+	  SDC_FILE=$(7) FIGURES_FILE=$(HANDOFF)/$(1)/work/flat_$(corner).txt $(PNR) flow/handoff/port_paths.tcl)
 	$$(call run_stage,$(HANDOFF)/$(1)/work,view_$(corner),env CORNER=$(corner) LEVEL=view \
 	  TOP_LIB=$(HANDOFF)/$(1)/export_unit/export_unit_$(corner).lib TOP_NETLIST=$(HANDOFF)/$(1)/export_unit/export_unit.v \
-	  SDC_FILE=$(TOP_SDC) WORK_DIR=$(HANDOFF)/$(1)/work FIGURES_FILE=$(HANDOFF)/$(1)/work/flat_$(corner).txt \
+	  SDC_FILE=$(7) WORK_DIR=$(HANDOFF)/$(1)/work FIGURES_FILE=$(HANDOFF)/$(1)/work/flat_$(corner).txt \
 	  TABLE_FILE=$(HANDOFF)/$(1)/work/port_paths_$(corner).txt $(PNR) flow/handoff/port_paths.tcl))
 
 .PHONY: handoff-compare-$(1)
@@ -181,8 +183,9 @@ handoff-view-arcs-$(1)-$(corner):
 
 endef
 
-$(eval $(call handoff_revision,A0,$(HANDOFF_SLICE_A0),$(HANDOFF_SLICE_VIEWS_A0),$(HANDOFF_TOP_A0)))
-$(eval $(call handoff_revision,B0,$(HANDOFF_SLICE_B0),$(HANDOFF_SLICE_VIEWS_B0),$(HANDOFF_TOP_B0)))
+$(eval $(call handoff_revision,A0,$(HANDOFF_SLICE_A0),$(HANDOFF_SLICE_VIEWS_A0),$(HANDOFF_TOP_A0),$(SLICE_SDC),$(SLICE_SHIFT),$(TOP_SDC),$(TOP_SHIFT)))
+$(eval $(call handoff_revision,B0,$(HANDOFF_SLICE_B0),$(HANDOFF_SLICE_VIEWS_B0),$(HANDOFF_TOP_B0),$(SLICE_SDC),$(SLICE_SHIFT),$(TOP_SDC),$(TOP_SHIFT)))
+$(eval $(call handoff_revision,$(GRADE),$(GRADE_SLICE),$(GRADE_SLICE)/views,$(GRADE_TOP),$(GRADE_SLICE_SDC),$(GRADE_SLICE_SHIFT),$(GRADE_TOP_SDC),$(GRADE_TOP_SHIFT)))
 
 # ------------------------------------------------------------------------------
 # Entry points
