@@ -1,5 +1,5 @@
 # ==============================================================================
-# handoff.mk: hand-off views of the A0 and B0 revisions
+# handoff.mk: hand-off views of the A0 and B0 revisions and the 1 GHz grade
 # ==============================================================================
 
 $(if $(B0_SLICE_VIEWS),,$(error handoff.mk must be included after flow/flow.mk and flow/b0.mk))
@@ -13,9 +13,13 @@ VIEW_ARC_TOLERANCE ?= 5.0
 # ------------------------------------------------------------------------------
 # Build folders of each revision
 # ------------------------------------------------------------------------------
-HANDOFF_SLICE_A0       := $(SLICE)
-HANDOFF_SLICE_VIEWS_A0 := $(SLICE_VIEWS)
-HANDOFF_TOP_A0         := $(TOP)
+# A0's folders and constraints are named here, not taken from SLICE and TOP,
+# which a make of the 1 GHz grade sets to the grade's.
+HANDOFF_SLICE_A0       := build/export_slice
+HANDOFF_SLICE_VIEWS_A0 := build/export_slice/views
+HANDOFF_TOP_A0         := build/export_unit
+HANDOFF_SDC_A0         := constraints/export_slice_func.sdc constraints/export_slice_shift.sdc \
+                          constraints/export_unit_func.sdc constraints/export_unit_shift.sdc
 
 HANDOFF_SLICE_B0       := $(B0_SLICE)
 HANDOFF_SLICE_VIEWS_B0 := $(B0_SLICE_VIEWS)
@@ -32,7 +36,8 @@ HANDOFF_SLICE_COPY  := export_slice.gds export_slice.v export_slice.spef \
                        export_slice_func.sdc export_slice_shift.sdc export_slice_pins.csv
 HANDOFF_SLICE_FILES := $(HANDOFF_SLICE_COPY) $(HANDOFF_SLICE_LIBS)
 HANDOFF_UNIT_VIEWS  := export_unit.spef export_unit.lef $(foreach corner,$(HANDOFF_CORNERS),export_unit_$(corner).lib)
-HANDOFF_UNIT_FILES  := export_unit.gds export_unit.v $(HANDOFF_UNIT_VIEWS) export_unit_func.sdc export_unit_shift.sdc
+HANDOFF_UNIT_FILES  := export_unit.gds export_unit.v $(HANDOFF_UNIT_VIEWS) export_unit_func.sdc export_unit_shift.sdc \
+                       export_unit_pins.csv
 
 # Files that the top's constraints source
 HANDOFF_SDC_SOURCES := $(shell sed -n 's/^source //p' $(TOP_SDC))
@@ -109,15 +114,17 @@ $(HANDOFF)/$(1)/export_slice/export_slice_$(corner).lib: $(HANDOFF)/$(1)/work/st
 # Top: GDS with the slices merged, netlist and constraints as built
 $(HANDOFF)/$(1)/work/stamps/unit: FORCE
 	$$(call not_older,$(4)/6_final.gds,$(4)/6_final.def $(2)/6_final.gds $(3)/export_slice.lef)
-	$$(call input_stamp,$(4)/6_final.gds $(4)/6_final.v $(7) $(8))
+	$$(call input_stamp,$(4)/6_final.gds $(4)/6_final.v $(4)/6_final.def $(7) $(8))
 
-$(addprefix $(HANDOFF)/$(1)/export_unit/,export_unit.gds export_unit.v export_unit_func.sdc export_unit_shift.sdc) &: \
-  $(HANDOFF)/$(1)/work/stamps/unit
+$(addprefix $(HANDOFF)/$(1)/export_unit/,export_unit.gds export_unit.v export_unit_func.sdc export_unit_shift.sdc \
+  export_unit_pins.csv) &: $(HANDOFF)/$(1)/work/stamps/unit flow/handoff/pin_order.py
 	@mkdir -p $(HANDOFF)/$(1)/export_unit
 	cp $(4)/6_final.gds $(HANDOFF)/$(1)/export_unit/export_unit.gds
 	cp $(4)/6_final.v $(HANDOFF)/$(1)/export_unit/export_unit.v
 	cp $(7) $(HANDOFF)/$(1)/export_unit/export_unit_func.sdc
 	cp $(8) $(HANDOFF)/$(1)/export_unit/export_unit_shift.sdc
+	python3 flow/handoff/pin_order.py --def $(4)/6_final.def --level top \
+	  --out $(HANDOFF)/$(1)/export_unit/export_unit_pins.csv
 
 # Top: parasitics of the final database, then its abstract and timing views,
 # one corner a session, on the revision's slice views
@@ -183,8 +190,8 @@ handoff-view-arcs-$(1)-$(corner):
 
 endef
 
-$(eval $(call handoff_revision,A0,$(HANDOFF_SLICE_A0),$(HANDOFF_SLICE_VIEWS_A0),$(HANDOFF_TOP_A0),$(SLICE_SDC),$(SLICE_SHIFT),$(TOP_SDC),$(TOP_SHIFT)))
-$(eval $(call handoff_revision,B0,$(HANDOFF_SLICE_B0),$(HANDOFF_SLICE_VIEWS_B0),$(HANDOFF_TOP_B0),$(SLICE_SDC),$(SLICE_SHIFT),$(TOP_SDC),$(TOP_SHIFT)))
+$(eval $(call handoff_revision,A0,$(HANDOFF_SLICE_A0),$(HANDOFF_SLICE_VIEWS_A0),$(HANDOFF_TOP_A0),$(word 1,$(HANDOFF_SDC_A0)),$(word 2,$(HANDOFF_SDC_A0)),$(word 3,$(HANDOFF_SDC_A0)),$(word 4,$(HANDOFF_SDC_A0))))
+$(eval $(call handoff_revision,B0,$(HANDOFF_SLICE_B0),$(HANDOFF_SLICE_VIEWS_B0),$(HANDOFF_TOP_B0),$(word 1,$(HANDOFF_SDC_A0)),$(word 2,$(HANDOFF_SDC_A0)),$(word 3,$(HANDOFF_SDC_A0)),$(word 4,$(HANDOFF_SDC_A0))))
 $(eval $(call handoff_revision,$(GRADE),$(GRADE_SLICE),$(GRADE_SLICE)/views,$(GRADE_TOP),$(GRADE_SLICE_SDC),$(GRADE_SLICE_SHIFT),$(GRADE_TOP_SDC),$(GRADE_TOP_SHIFT)))
 
 # ------------------------------------------------------------------------------
@@ -198,13 +205,20 @@ $(eval $(call handoff_revision,$(GRADE),$(GRADE_SLICE),$(GRADE_SLICE)/views,$(GR
 # The layouts of both revisions are brought up to date first, in a make of
 # their own, and the views are then taken from them as they lie.
 handoff:
-	$(MAKE) slice-gds top-gds b0-gds
+	$(MAKE) slice-gds top-gds b0-gds grade-gds
 	$(MAKE) handoff-views
 
-handoff-views: handoff-A0 handoff-B0 doc/export_slice_pins.csv
+# The pin orders in the documents are A0's, which the 1 GHz grade's floorplans
+# read, and the grade must give the same.
+handoff-views: handoff-A0 handoff-B0 handoff-$(GRADE)
+	$(MAKE) pin-order-docs
+	cmp $(HANDOFF)/A0/export_slice/export_slice_pins.csv $(HANDOFF)/$(GRADE)/export_slice/export_slice_pins.csv
+	cmp $(HANDOFF)/A0/export_unit/export_unit_pins.csv $(HANDOFF)/$(GRADE)/export_unit/export_unit_pins.csv
 
-doc/export_slice_pins.csv: $(HANDOFF)/A0/export_slice/export_slice_pins.csv FORCE
-	@cmp -s $< $@ || { cp $< $@; echo "pin order: $@ written"; }
+.PHONY: pin-order-docs
+pin-order-docs: $(HANDOFF)/A0/export_slice/export_slice_pins.csv $(HANDOFF)/A0/export_unit/export_unit_pins.csv
+	@cmp -s $(word 1,$^) doc/export_slice_pins.csv || { cp $(word 1,$^) doc/export_slice_pins.csv; echo "pin order: doc/export_slice_pins.csv written"; }
+	@cmp -s $(word 2,$^) doc/export_unit_pins.csv || { cp $(word 2,$^) doc/export_unit_pins.csv; echo "pin order: doc/export_unit_pins.csv written"; }
 
 handoff-compare: handoff-compare-A0
 

@@ -11,6 +11,14 @@ synth = "build/1ghz/export_unit/1_synth.v"
 def = "build/1ghz/export_unit/6_final.def"
 gds = "build/1ghz/export_unit/6_final.gds"
 
+# The grade drops into the chip's floorplan in place of A0 or B0, so its
+# outline, ports, pin shapes and pin order are A0's; everything inside is its
+# own.
+[frozen]
+start = "build/export_unit/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the 1 GHz grade keeps A0's outline, ports and pins, and is placed and routed afresh inside them"
+
 [[macro]]
 name = "fakeram_256x128"
 
