@@ -94,7 +94,7 @@ signoff: slice-gds top-gds b0-gds grade-gds
 	status=0; \
 	$(MAKE) signoff-views || status=1; \
 	$(MAKE) top-bumps-check || status=1; \
-	$(MAKE) top-bumps-check $(GRADE_VARS) || status=1; \
+	$(MAKE) grade-top-bumps-check || status=1; \
 	$(foreach config,$(SIGNOFF_CONFIGS),signoff run signoff/$(config).toml -j $(SIGNOFF_JOBS) \
 	  $(call signoff_flags,$(config)) || status=1; ) \
 	$(MAKE) checks $(FINAL_CHECK_INPUTS) || status=1; \

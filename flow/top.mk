@@ -7,6 +7,8 @@ TOP        := build/export_unit
 TOP_FLOW   := flow/export_unit
 TOP_RTL    := $(call design_files,design.json)
 TOP_SDC    := constraints/export_unit_func.sdc
+# Synthesis may read constraints of its own, which source the functional ones.
+TOP_SYNTH_SDC ?= $(TOP_SDC)
 TOP_SHIFT  := constraints/export_unit_shift.sdc
 TOP_COMMON := $(TOP_FLOW)/setup.tcl flow/common.tcl
 
@@ -85,12 +87,13 @@ top-gds:       $(TOP)/6_final.gds
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
-$(TOP)/stamps/synth: $(SYNTH_SCRIPT) tools/tools.mk $(TOP_RTL) $(TOP_SDC) design.json $(SLICE_LIB_SS) FORCE
+$(TOP)/stamps/synth: $(SYNTH_SCRIPT) tools/tools.mk $(TOP_RTL) $(sort $(TOP_SDC) $(TOP_SYNTH_SDC)) design.json \
+                     $(SLICE_LIB_SS) FORCE
 	$(call stamp,$(DONT_USE) $(VT_TAGS))
 
 $(TOP)/1_synth.v: $(TOP)/stamps/synth
 	$(call run_stage,$(TOP),1_synth,env LIB_SLOW="$(LIB_SS) $(SLICE_LIB_SS)" \
-	  $(SYNTH) $(SYNTH_SCRIPT) export_unit $@ $(TOP_SDC) $(TOP_RTL))
+	  $(SYNTH) $(SYNTH_SCRIPT) export_unit $@ $(TOP_SYNTH_SDC) $(TOP_RTL))
 
 # ------------------------------------------------------------------------------
 # Floorplan: die, slices, taps, scan flops, pins, port buffers and grid

@@ -42,7 +42,7 @@ proc scan_chain_last {block port_name} {
         if {[string match SDFH* $master]} {
             return $inst
         }
-        if {![regexp {^(BUF|INV)} $master]} {
+        if {![regexp {^(BUF|INV|HB[1-4]xp67)} $master]} {
             error "scan_leaves: $port_name is driven through $master"
         }
         set net [[$inst findITerm A] getNet]
