@@ -333,3 +333,141 @@ on A0 before the ECOs were run.
      - Every row's status names the run that covers it.
      - this table
      - passes
+
+5. Review of release 1.0
+========================
+
+A review of release 1.0 gave the findings below. A0 and B0 keep their
+layouts; B1 and B2 change what their sign-off reads, and B3 and B4 are
+answered in the 1 GHz grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 19 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - B1
+     - The B0 ``[frozen]`` tables leave out the power grid, which the
+       specification freezes with the floorplan, macros, pins and clock
+       tree, and they do not prove that no start cell moved.
+     - serious
+     - Both B0 tables keep ``placement``, with the cells that each patch
+       removes under ``except`` and the reason. The top keeps its grid
+       layers M8, V8 and M9. In the slice the grid shares M1 to M6 with
+       signal wires, so an own check compares the supply nets' special
+       wiring of the A0 and B0 slice DEFs (``make check-supply-wiring``),
+       and fails on a strap moved by one track, on the slice
+       (``make check-supply-wiring-bad``) and on a cut-down case in CI.
+     - frozen check of the B0 whole runs, own check on the B0 slice
+     - passes: frozen with placement in W1a (slice) and with placement and M8, V8 and M9 in W1c (top, stopped in DRC with no failure); supply wiring equal in B0, and fails on the moved strap
+   * - B2
+     - The B0 top is signed off on the flow's slice view, which reads
+       ``se_exp*_valid`` up to 51 ps too well (run H2).
+     - serious
+     - Both tops' sign-off configurations read the slice Liberty that the
+       hand-off corrects to the slice's own timing. The layouts do not
+       change.
+     - whole runs of the A0 and B0 tops
+     - passes: W1b (A0 top) with setup +10.3 ps and hold +7.3 ps; W1c passed slack and every check before DRC, whose whole run is part of release 1.1
+   * - B3
+     - The top's margin at 850 MHz is set by feed-through port paths: the
+       A0 top's worst setup path, ``se_req_valid[2]`` into slice 2, spends
+       120 ps at SS in its port buffer and two hold buffers where the slice
+       budgets allow 45 ps. At 1.0 ns such paths would miss.
+     - serious
+     - No change to A0 or B0. The grade's slice pads hold with delay cells,
+       and its top needs 366 hold buffers on slice input pins where its first
+       build needed 754. Synthesis of the grade's top reads the
+       distributor's ready 100 ps late, for the clock that the layout loses
+       on port paths.
+     - run record K1 and K2, sign-off of the grade's top
+     - open for the grade's top: in builds K2 to K7 the port paths into
+       the slices no longer set its margin, but in K8 they do again
+       (``se_exp0_kind[6]`` into slice 3 through a hold buffer, -23.5 ps in
+       the flow); the derate on the top's 800 ps of clock insertion costs
+       about 80 ps on every port path (run record K1 to K8, section 9)
+   * - B4
+     - Hold buffers are a fifth of the slice: 4,605 of 23,186 cells, 2,001
+       of them at the scan input of the next chain flop, and 3,413 at the
+       top, most on port paths into the slices.
+     - minor
+     - No change to A0 or B0. The grade stitches its slice's chains again
+       by clock leaf after the tree and frees the kit's delay cells for hold
+       repair: 2,370 hold cells in the slice (114 at scan inputs) and 738 at
+       the top.
+     - run record K1 and K2, hold-buffer counts of each level
+     - slice: 2,370 hold cells of 21,565 in K8 (114 at scan inputs), against
+       4,605 of 23,186; top: 447 and 738 in K6 and K7, but 6,534 in K8, which
+       was not traced, so open for the grade's top (run record K1 to K8)
+
+6. Review of the 1 GHz grade's plan
+===================================
+
+The plan and limits of the 1 GHz grade were reviewed before the limits were
+locked, against the budgets and limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 19 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - D1
+     - With the IR shares of 1% in the slice and 2% in the top, the top's
+       VSS drop of 1.98% at 850 MHz scales to about 2.33% at 1.0 ns, and a
+       grade within the summed 3% fails its own top limit.
+     - serious
+     - The grade's limits share the 3% as 0.8% in the slice and 2.2% in the
+       top.
+     - IR check of each grade level's whole run, the summed drop of the own
+       checks
+     - slice: 0.30% on VDD and 0.29% on VSS against 0.8% (S13b, S13c); the
+       top's drop and the sum wait for the top's whole run
+   * - D2
+     - The cell ceilings of 52,000 and 28,000 are twice the estimates.
+     - minor
+     - None, as R8: the ceiling only catches a run-away synthesis, and the
+       placed counts are held against the estimates in the README.
+     - placed counts of the grade in the README
+     - slice: 21,565 placed cells against about 26,000 (K8); the top's and the
+       whole unit's wait for the top
+   * - D3
+     - A maximum on die area alone lets a grade of another shape pass,
+       though it must drop into the same chip floorplan.
+     - minor
+     - The grade's limits set goals on die width and height, each with a
+       minimum and a maximum at the released figures.
+     - goals check of each grade level's whole run
+     - slice: the die width and height goals pass in S13b and S13c; the top's
+       outline, ports and pins equal A0's in a partial run (frozen), and
+       its goals wait for its whole run
+   * - D4
+     - The ``seq_`` link and reset budgets cannot be derived as at 850 MHz:
+       keeping the slice's 560 ps leaves it 405 ps where its reset fan-out
+       needed 581 ps.
+     - minor
+     - Split afresh from what each side needs: the top 330 ps (it used about
+       305 ps at 850 MHz) and the offset 30 ps, so the slice keeps 605 ps
+       (Integration notes, section 11).
+     - the slice's and the top's timing at 1.0 ns, flat timing of the grade
+     - slice: setup and hold pass on its budgets (S13c); the top's timing and
+       flat timing are open (run record K1 to K8, section 9)
+   * - D5
+     - CI was allowed 25 minutes where the specification aims at 20, and the
+       early check covered only the grade's slice.
+     - minor
+     - CI keeps the 20-minute aim, and the early run covers both grade
+       levels (``make grade-early``).
+     - CI on each landing
+     - the early run covers both grade levels in CI; CI took 33 minutes on a
+       clean clone of ``06f85a6`` with a sign-off run sharing the machine,
+       over the 20-minute aim (README)

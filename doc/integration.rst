@@ -6,10 +6,12 @@ Ordered-append export unit: integration notes
 =================
 
 The unit is delivered as the top level ``export_unit`` with eight placed
-copies of the hardened slice ``export_slice``, in two steppings. A0 is the
-frozen design, and B0 is A0 with ECO 1 and ECO 2 made on its routed layouts
-(section 7). ``make handoff`` builds both steppings to GDS and collects the
-views below into ``build/handoff/A0`` and ``build/handoff/B0``.
+copies of the hardened slice ``export_slice``, in two steppings at 850 MHz
+and a 1 GHz grade. A0 is the frozen design, and B0 is A0 with ECO 1 and ECO 2
+made on its routed layouts (section 7). The 1 GHz grade has B0's function and
+A0's outlines and pins, and is laid out afresh (section 11). ``make handoff``
+builds all three to GDS and collects the views below into
+``build/handoff/A0``, ``build/handoff/B0`` and ``build/handoff/1ghz``.
 
 .. table::
 
@@ -28,14 +30,16 @@ views below into ``build/handoff/A0`` and ``build/handoff/B0``.
    parasitics (SPEF)          the flow's extraction of the final database, one  slice, top
                               model for all three corners
    constraints                by level and mode                                 slice, top
-   pin order                  the slice's final DEF, by edge                    slice
+   pin order                  the final DEF, by edge                            slice, top
    =========================  ================================================  =======================
 
 The slice's pins are ordered west (337, north to south), north (63, west to
 east) and east (281, north to south). Slices 4 to 7 are mirrored about the
 horizontal axis at the top, which reverses the order along their west and
 east edges. The list is kept as a table beside this document and is written
-from the final DEF. B0 keeps every pin of A0 in place.
+from the final DEF, and so is the top's port order. B0 and the 1 GHz grade
+keep every pin of A0 in place; the grade's floorplans place their pins from
+those tables, and its sign-off proves them unchanged.
 
 The die of the top is 278.208 by 918.0 um, and the slice's is 257.472 by
 105.84 um. Signal routing stops at M6 in the slice and at M7 at the top, and
@@ -262,14 +266,14 @@ which follows that power.
   that margin in mind.
 - The top's drop on VSS is close to its 2% share (section 6), so the bump
   plan is binding.
-- The flow's B0 slice view, on which the B0 top was built and signed off,
-  reads the export-valid inputs too well at setup: ``se_exp1_valid`` by
-  51.1 ps and ``se_exp0_valid`` by 24.4 ps at SS (21.7 and 11.8 ps at FF).
-  The view writer leaves out paths through an adder's ``CON`` to ``SN`` arc,
-  and ECO 2 made such a path the slowest (run H2). The hand-off's Liberty of
-  both levels is corrected, but the sign-off command's timing of the B0 top
-  is up to 51 ps too kind on those paths. They have over 700 ps of slack, and
-  flat timing of B0 (run C4) times them through the slice's netlist.
+- The flow's B0 slice view, on which the B0 top was built, reads the
+  export-valid inputs too well at setup: ``se_exp1_valid`` by 51.1 ps and
+  ``se_exp0_valid`` by 24.4 ps at SS (21.7 and 11.8 ps at FF). The view
+  writer leaves out paths through an adder's ``CON`` to ``SN`` arc, and ECO 2
+  made such a path the slowest (run H2). The hand-off's Liberty of all levels
+  is corrected, and the tops' sign-off reads the corrected slice Liberty
+  (run W1); those paths have over 700 ps of slack in B0. The 1 GHz grade's
+  top is built on the corrected Liberty too.
 - The top's LEF obstructions reach 27 nm past the die outline, where the M9
   straps overshoot it.
 - An export sent against the permission rule can be lost with the exports
@@ -286,9 +290,94 @@ hierarchy with all eight slices at SS and FF, the summed IR drop, scan shift
 through every chain, four-state outputs after reset and the targets (run R1;
 the README names the commit). The hand-off views were compared with flat
 timing on port paths in A0 and B0 (run H1), and the slice's views with a
-session on its own database (run H2).
+session on its own database (run H2). After release 1.0 the B0 slice and the
+A0 top passed whole runs on their new sign-off configurations, and the B0
+top's was stopped in DRC with every earlier check passed (run W1). The 1 GHz
+grade's slice passed a whole run without the release bars (run S13c), and
+scan shift, four-state outputs and the targets ran on its layouts; its top had
+no whole run.
 
-Not run: any tool outside the flow reading the views, DRC outside the windows
-that the sign-off command samples, timing at TT against the TT Liberty, the
-shift mode through the top's Liberty, current density, and gate-level
-simulation of the B0 layouts beyond the sign-off command's own.
+Not run: release 1.1, which builds all three from a clean checkout and
+applies the release bars to every level; any tool outside the flow reading
+the views; DRC outside the windows that the sign-off command samples; timing
+at TT against the TT Liberty; the shift mode through the top's Liberty;
+current density; gate-level simulation of the B0 layouts beyond the sign-off
+command's own; the grade's top, its flat timing and its summed drop; and the
+comparison of the grade's top Liberty with flat timing (run H1 covers A0 and
+B0 only).
+
+11. The 1 GHz grade
+===================
+
+The 1 GHz grade is a third implementation of the unit, with B0's function
+(A0's RTL with both patches of B0), built afresh through the whole flow at a
+1.0 ns core clock at SS. It keeps the outlines, the slice's pin order and the
+unit's port order of A0 and B0, so the chip's floorplan takes either grade,
+and its power grid is A0's, so the bump plan of section 6 serves it too
+(``make grade-top-bumps-check``). Its placement, clock trees, scan stitching
+and repair are its own. ``make grade-gds`` builds it into ``build/1ghz``, and
+``make handoff`` collects its views into ``build/handoff/1ghz`` as for A0 and
+B0 (section 1).
+
+The top's budgets keep the 850 MHz grade's share of the period, and the slice
+budgets follow from them as in section 2, with the same 45 ps for the top's
+port buffer and wire and 30 ps of clock offset. The ``seq_`` link and
+``core_rst_n`` are split afresh: at 850 MHz the top used about 305 ps of its
+530 ps, and the slice's reset fan-out needed 581 ps, which no longer fit one
+1.0 ns cycle less 35 ps of uncertainty with the old split. The top keeps 330 ps
+and the offset 30 ps, so the slice keeps 1000 - 35 - 360 = 605 ps.
+
+.. table::
+
+   ==============================  ============  ============  ==========================
+   Ports                           Top (ps)      Slice, max    Derivation of the slice's
+                                                 and min (ps)  maximum
+   ==============================  ============  ============  ==========================
+   ``se_*`` in and out             400           475, -15      400 + 45 + 30
+   ``pa_*`` in and out             502           577, -15      502 + 45 + 30
+   ``pd_*`` in and out             502           -             -
+   ``seq_*`` in and out            flop to flop  360, -30      330 + 30
+   ``core_rst_n``, ``scan_*``      500 (top)     360, -30      330 + 30
+   AHB-Lite, ``fab_rst_n``         900           -             45% of 2.0 ns
+   ==============================  ============  ============  ==========================
+
+The minimums are those of A0. The AHB-Lite slave keeps ``fab_clk`` at
+500 MHz, and shift is timed at 100 MHz on both clocks.
+
+**Status.** The grade's slice is signed off (run S13c); its top is not. The
+top met timing in the flow in three builds and missed it by 23.5 ps in the
+last, and no whole run of it was made (run record K1 to K8, section 9). The
+figures below are the slice's; the top's, the flat timing and the summed drop
+of the grade are open.
+
+The mean clock arrival at the slice's registers, from an ideal edge at its
+clock port, is 254.2 ps at SS, 188.9 ps at TT and 151.2 ps at FF (its view
+sessions, K8).
+
+.. table::
+
+   ==============================  ============  ============  ============
+   Figure                          Slice         Top           Summed
+   ==============================  ============  ============  ============
+   power at the workload, TT       51.5 mW          open
+   static drop, VDD                0.30%         open          open
+   static drop, VSS                0.29%         open          open
+   limit                           0.8%          2.2%          3%
+   ==============================  ============  ============  ============
+
+The slice's figures are from run S13c. Each SRAM counts with 3.53 mW, its
+3 mW at 850 MHz scaled with the clock, and is an estimate (section 8).
+
+What differs from B0:
+
+- Function and ports are B0's, and so are the rules of section 7 for the
+  shader engine. The layouts are not B0's: no ECO was made, and every cell
+  was placed afresh.
+- The slice's scan chains hold the same flops per chain (2,765), but are
+  stitched again by clock leaf after the tree, so their order differs from
+  B0's; a shift pattern must be taken from the grade's own netlist.
+- Hold repair uses the kit's delay cells (HB1xp67 to HB4xp67). The slice has
+  2,370 hold cells among 21,565, against 4,605 in A0 (run record K1 to K8).
+- After routing, the slice's slew is repaired on extracted wires with the
+  scan enable's case analysis lifted.
+- No SLVT cell is used in the slice.

@@ -70,6 +70,22 @@ area.
    C5    flat        8d894a4, R1a and R1b    flat       +0.017     0           +0.010  -         -    -            -
    C6    flat B0     8d894a4, R1c and R1d    flat       +0.020     0           +0.010  -         -    -            -
    R1e   top B0      8d894a4, release        sign-off   +0.010     0           +0.007  -         0    221,252      23,191
+   W1a   slice B0    07b50ae, frozen grid    sign-off   +0.138     0           +0.006  -         0    12,263       23,174
+   W1b   top         1ff6cb3, fixed views    sign-off   +0.010     0           +0.007  -         0    221,239      23,091
+   W1c   top B0      1ff6cb3, stopped        sign-off   pass       -           pass    -         -    -            -
+   K1    slice 1G    141806e, 850 scripts    routed     +0.099     0           +0.008  -         0    12,421       23,181
+   K1    top 1G      141806e, 850 scripts    routed     +0.002     0           +0.007  -         0    221,696      22,968
+   K2    slice 1G    141806e, leaf chains    routed     +0.086     0           +0.013  -         0    12,204       20,691
+   K2    top 1G      141806e                 routed     +0.050     0           +0.010  -         0    221,477      20,246
+   K3    slice 1G    2ba1131, A0's pins      routed     +0.102     0           +0.010  -         0    -            20,846
+   K6    top 1G      06f85a6                 routed     +0.028     0           +0.008  -         0    -            20,273
+   K7    slice 1G    eafc511, slew 290 ps    routed     +0.064     0           +0.010  -         0    12,254       21,564
+   K7    top 1G      eafc511                 routed     +0.015     0           +0.008  -         0    221,501      20,512
+   S13a  slice 1G    06f85a6, K6 slice       sign-off   +0.106     0           +0.012  -         0    -            20,846
+   S13b  slice 1G    eafc511, K7 slice       sign-off   +0.072     0           +0.011  -         0    -            21,558
+   K8    slice 1G    453561f, slew ECO       routed     +0.064     0           +0.010  -         0    12,254       21,565
+   K8    top 1G      453561f                 routed     -0.024     -0.254      +0.001  -         0    221,981      26,339
+   S13c  slice 1G    453561f, K8 slice       sign-off   +0.072     0           +0.012  -         0    -            21,559
    ====  ==========  ======================  =========  =========  ==========  ======  ========  ===  ===========  ======
 
 Each group of runs has a record of its cause and fix: "P1: write-buffer depth
@@ -84,7 +100,14 @@ bumps" for the grid trials G1a to G1d (the table gives G1d's build),
 A0 and B0 signed off" for S9 to S12, C3 and C4, and "H1: hand-off views of A0 and B0"
 for the comparison of the top's Liberty with flat timing (H1) and of the
 slice's views with their own timing (H2), and "R1: release 1.0" for R1a to
-R1e, C5 and C6. S9 ran at commit ``2775642``,
+R1e, C5 and C6, "W1: B0's frozen grid and placement, and both tops on
+corrected views" for W1a to W1c, "K1 to K8: the 1 GHz grade from RTL to GDS"
+for the grade's builds (the table gives K1, K2, the K3 slice, the K6 top, K7
+and K8; the record has K3a to K5), and "S13: the 1 GHz grade's slice signed off"
+for S13a to S13c and the grade's own checks that were run. W1c was stopped in
+its DRC check and has no verdict; S13a and S13b failed their electrical
+check (slew), which K7 and K8 answer. The K8 top misses setup and had no
+sign-off run. S9 ran at commit ``2775642``,
 whose slice inputs are those of ``820d806``. The C rows are flat timing across
 the hierarchy, with all eight slices, on the sign-off runs' netlists and
 parasitics; C1's hold is -0.3 ps.

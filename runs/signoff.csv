@@ -16,6 +16,23 @@ export_slice,setup_slack_ns,0.137604
 export_slice,synth_cells,15022
 export_slice,timed_endpoints,24502
 export_slice,wire_length_um,407956
+export_slice_1ghz,bench_cycles,3531
+export_slice_1ghz,bench_export_rate,2
+export_slice_1ghz,bench_grant_rate,1
+export_slice_1ghz,bench_kind_by_kind_rate,1.342
+export_slice_1ghz,bench_read_latency,5
+export_slice_1ghz,cell_area_um2,3681.65
+export_slice_1ghz,core_area_um2,26470.7
+export_slice_1ghz,die_area_um2,27250.8
+export_slice_1ghz,excepted_endpoints,0
+export_slice_1ghz,exceptions,2
+export_slice_1ghz,hold_slack_ns,0.011807
+export_slice_1ghz,period_ns,1
+export_slice_1ghz,power_mw,51.4682
+export_slice_1ghz,setup_slack_ns,0.071907
+export_slice_1ghz,synth_cells,15016
+export_slice_1ghz,timed_endpoints,24502
+export_slice_1ghz,wire_length_um,437435
 export_slice_b0,bench_cycles,3518
 export_slice_b0,bench_export_rate,2
 export_slice_b0,bench_grant_rate,1
