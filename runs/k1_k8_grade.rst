@@ -20,7 +20,7 @@ worst paths and hold-buffer counts of each. The grade keeps K8.
 
 All runs used the grade's constraints (the grade's budgets, Integration notes,
 section 11) and B0's RTL, with the flow at 4 threads. K1 and K2 are builds of
-commit ``141806e``, K3 to K8 the steps of sections 5 to 7. K1
+commit ``141806e``, K3 to K8 the steps of sections 5 to 9. K1
 ran the 850 MHz slice and top stages unchanged; it was built again at that
 commit into a separate folder with ``make grade-top-def GRADE_SLICE=... 
 GRADE_TOP=... GRADE_SETTINGS=`` and gave the same slack to 0.1 ps as its first
@@ -61,6 +61,8 @@ layouts.
    K7    top     repair     -0.015      +0.002      -         -       -
    K7    top     glob. rt.  +0.005      +0.002      -         -       -
    K7    top     routed     +0.015      +0.008      20,512    738     3.6%
+   K8    slice   routed     +0.064      +0.010      21,565    2,370   11.0%
+   K8    top     routed     -0.024      +0.001      26,339    6,534   24.8%
    ====  ======  =========  ==========  ==========  ========  ======  ============
 
 Cells are placed standard cells without fill and taps, from
@@ -150,9 +152,9 @@ take 120 ps at SS.
 - **K1, slice:** ``se_req_valid`` through three full adders' carry chain to
   ``req_ready``, +99.2 ps. **K2, slice, sign-off:** +89.8 ps.
 
-So at 1 GHz the feed-through port paths no longer set the top's margin: with
-the padding inside the slice, each port path keeps its budget's 45 ps for the
-port buffer and wire.
+So in K2 the feed-through port paths no longer set the top's margin. K2's
+pins were not A0's, though (section 5), and in K8 such paths set the margin
+again (section 9), so B3 stays open for the grade's top.
 
 5. Pins (K3)
 ============
