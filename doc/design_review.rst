@@ -430,8 +430,9 @@ locked, against the budgets and limits.
        top.
      - IR check of each grade level's whole run, the summed drop of the own
        checks
-     - slice: 0.30% on VDD and 0.29% on VSS against 0.8% (S13b, S13c); the
-       top's drop and the sum wait for the top's whole run
+     - slice: 0.30% on VDD and 0.29% on VSS against 0.8% (S13b, S13c); a
+       partial run of the open K8 top read 1.81% and 1.88% against 2.2%,
+       2.12% and 2.17% summed; the top's whole run is open
    * - D2
      - The cell ceilings of 52,000 and 28,000 are twice the estimates.
      - minor

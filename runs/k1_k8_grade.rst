@@ -311,6 +311,14 @@ the slice's own tree brings back about 254 ps. The top's tree has about
 every port path, whose budget counts from the band's mean. How far the hold
 padding swings between builds (447 to 6,534 buffers) was not traced.
 
+A partial sign-off run of the K8 top (``--only slack,electrical,power,ir``,
+on S13c's slice report) read setup -26.2 ps at SS (67 endpoints, -305.8 ps
+in all) and hold +2.5 ps, and failed one electrical item: ``pd_gol_ready``
+meets logic with no port buffer, which repair had taken out on that path.
+Power at the workload was 422.0 mW, and the static drop 1.81% on VDD and
+1.88% on VSS against the grade's 2.2% (summed with the slice, 2.12% and
+2.17% against 3%).
+
 The grade's top is therefore not closed: three of its builds met timing in
 the flow (K5, K6, K7; K6 read +32.5 ps in a partial sign-off run), and the
 last did not. A top that holds its margin needs less insertion delay or a

@@ -155,7 +155,10 @@ Open:
   the flow, on port paths into the slices and the scan outputs, and its hold
   padding swung from 447 buffers (K6) to 6,534 (K8) when only the slice's
   views changed. The derate on its 800 ps of clock insertion at SS costs about
-  80 ps on every port path. Findings B3 and B4 stay open for the grade's top,
+  80 ps on every port path. A partial sign-off run of K8 read -26.2 ps of
+  setup, found `pd_gol_ready` without its port buffer, and read a drop of
+  1.81% and 1.88% against 2.2% (2.12% and 2.17% summed with the slice).
+  Findings B3 and B4 stay open for the grade's top,
   and D1 to D4 are covered for the slice only (design review, section 6).
   The grade's own checks that need the top's whole run wait for it: flat
   timing with eight grade slices, the grant loop at 1.0 ns, the register
