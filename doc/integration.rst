@@ -359,13 +359,15 @@ sessions, K8).
    ==============================  ============  ============  ============
    Figure                          Slice         Top           Summed
    ==============================  ============  ============  ============
-   power at the workload, TT       51.5 mW          open
-   static drop, VDD                0.30%         open          open
-   static drop, VSS                0.29%         open          open
+   power at the workload, TT       51.5 mW       422.0 mW
+   static drop, VDD                0.30%         1.81%         2.12%
+   static drop, VSS                0.29%         1.88%         2.17%
    limit                           0.8%          2.2%          3%
    ==============================  ============  ============  ============
 
-The slice's figures are from run S13c. Each SRAM counts with 3.53 mW, its
+The slice's figures are from run S13c, the top's from a partial run on its
+open K8 build (run record K1 to K8, section 9), which a closed top will
+change. Each SRAM counts with 3.53 mW, its
 3 mW at 850 MHz scaled with the clock, and is an estimate (section 8).
 
 What differs from B0:

@@ -16,7 +16,7 @@ S13b and S13c), one at a time, on the slice of the build named.
    ======  ====================  ===========  ===========================================
    S13a    K6, at ``06f85a6``    27 min       FAIL, electrical only
    S13b    K7, at ``eafc511``    21 min       FAIL, electrical only
-   S13c    K8, at ``453561f``    22 min      PASS, 29 checks
+   S13c    K8, at ``453561f``    22 min       PASS, 29 checks
    ======  ====================  ===========  ===========================================
 
 .. code-block:: text
