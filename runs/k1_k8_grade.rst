@@ -195,7 +195,7 @@ on extracted wires.
           (an RTL patch)                                                                AND chain before the select
    K5     K4 with synthesis reading ``pd_gol_ready`` 100 ps     +0.036      +0.008      ``pd_rel_*`` to release
           late                                                                          counters
-   K6     K5 without the RTL patch, and a balance by corner    +0.028      +0.008      ``pd_rel_engine[0]`` to
+   K6     K5 without the RTL patch, and a balance by corner     +0.028      +0.008      ``pd_rel_engine[0]`` to
           before the route stage's check                                                ``release_hit[0]``
    =====  ====================================================  ==========  ==========  =============================
 
