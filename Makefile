@@ -84,7 +84,14 @@ B0_CHECK_INPUTS := CHECKS_DIR=$(CURDIR)/build/checks_b0 \
 # configurations whose whole run applies the release bars or writes its figures
 # to the record. A release compares with the record, so a level is recorded in
 # a run before its first release.
-SIGNOFF_JOBS ?= $(THREADS)
+#
+# A whole run is a make target of its own, and each top's follows its slice's,
+# since a top's levels check reads its slice's whole run. SIGNOFF_STREAMS sets
+# how many whole runs go side by side, each with SIGNOFF_JOBS cores: 1 runs them
+# one after the other, 3 runs A0, B0 and the grade side by side. A run that
+# fails is written to build/signoff/failed and the next one starts all the same.
+SIGNOFF_JOBS    ?= $(THREADS)
+SIGNOFF_STREAMS ?= 1
 SIGNOFF_CONFIGS := export_slice export_unit export_slice_b0 export_unit_b0 export_slice_1ghz export_unit_1ghz
 RELEASE ?=
 RECORD  ?=
@@ -95,13 +102,23 @@ signoff: slice-gds top-gds b0-gds grade-gds
 	$(MAKE) signoff-views || status=1; \
 	$(MAKE) top-bumps-check || status=1; \
 	$(MAKE) grade-top-bumps-check || status=1; \
-	$(foreach config,$(SIGNOFF_CONFIGS),signoff run signoff/$(config).toml -j $(SIGNOFF_JOBS) \
-	  $(call signoff_flags,$(config)) || status=1; ) \
+	rm -rf build/signoff/failed; mkdir -p build/signoff/failed; \
+	$(MAKE) -j $(SIGNOFF_STREAMS) $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)) || status=1; \
+	if [ -n "$$(ls build/signoff/failed)" ]; then echo "whole runs failed: $$(ls build/signoff/failed)"; status=1; fi; \
 	$(MAKE) checks $(FINAL_CHECK_INPUTS) || status=1; \
 	$(MAKE) checks $(B0_CHECK_INPUTS) || status=1; \
 	$(MAKE) check-supply-wiring CHECKS_DIR=$(CURDIR)/build/checks_b0 || status=1; \
 	$(MAKE) grade-checks || status=1; \
 	exit $$status
+
+# The whole runs, on layouts that are already built
+.PHONY: $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
+$(addprefix signoff-run-,$(SIGNOFF_CONFIGS)): signoff-run-%:
+	mkdir -p build/signoff/failed
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(call signoff_flags,$*) || touch build/signoff/failed/$*
+signoff-run-export_unit: signoff-run-export_slice
+signoff-run-export_unit_b0: signoff-run-export_slice_b0
+signoff-run-export_unit_1ghz: signoff-run-export_slice_1ghz
 
 # The tops' sign-off reads each slice's Liberty as the hand-off corrects it.
 .PHONY: signoff-views
