@@ -227,3 +227,24 @@ top-check-faults: $(TOP)/2_floorplan.odb
 	  || { tail -n 5 $(TOP_FAULTS)/slice_overlap/fault.log; exit 1; }
 	$(call expect_failure,$(TOP_FAULTS)/slice_overlap,env $(TOP_ENV) BUILD_DIR=$(TOP_FAULTS)/slice_overlap \
 	  $(PNR) $(TOP_FLOW)/place.tcl,overlaps u_slice)
+
+# ------------------------------------------------------------------------------
+# Clock tree trials on the committed placement (run record K9)
+# ------------------------------------------------------------------------------
+# Each trial builds the tree with one set of options and prints the tree's
+# size and the band's register arrivals at each corner; nothing is written
+# back. The summary is $(TOP)/cts_trials/summary.txt.
+TOP_CTS_TRIALS := "timing:-max_skew 25" "wide_skew:-max_skew 160" "no_timing:-max_skew 25 -no_timing" \
+                  "full_load:-max_skew 25 -no_timing -load_ratio 1.0"
+
+.PHONY: top-cts-trials
+top-cts-trials: $(TOP)/3_place.odb
+	rm -rf $(TOP)/cts_trials
+	mkdir -p $(TOP)/cts_trials
+	for trial in $(TOP_CTS_TRIALS); do \
+	  name=$${trial%%:*}; options=$${trial#*:}; \
+	  env $(TOP_LATE_ENV) CTS_OPTIONS="$$options" $(PNR) flow/trials/cts_options.tcl \
+	    > $(TOP)/cts_trials/$$name.log 2>&1 || { echo "trial $$name failed"; exit 1; }; \
+	  grep "^trial" $(TOP)/cts_trials/$$name.log | sed "s/^/$$name /" >> $(TOP)/cts_trials/summary.txt; \
+	done
+	cat $(TOP)/cts_trials/summary.txt

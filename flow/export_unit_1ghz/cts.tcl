@@ -1,2 +1,64 @@
-# cts.tcl of the 1 GHz grade's top: the 850 MHz top's stage as it stands
-source flow/export_unit/cts.tcl
+# ==============================================================================
+# cts.tcl of the 1 GHz grade's top: the 850 MHz top's stage with a tree built
+# for insertion delay rather than for timing
+# ==============================================================================
+
+read_db $::env(BUILD_DIR)/3_place.odb
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(LAYOUT_HOOK)
+source $::env(FLOW_DIR)/balance.tcl
+source $::env(FLOW_DIR)/timing.tcl
+read_checked_sdc $::env(SDC_FILE)
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+# Skew is bounded, because the builder otherwise spends it on data paths, and
+# sign-off holds port registers within 30 ps of the mean.
+#
+# Every port path's budget counts from the band's register mean, and the 5%
+# derate on the divergent part of the tree costs each of them about a tenth of
+# the insertion delay. The timing-driven tree of run K8 ended at 817 ps before
+# the band's registers at SS. On the grade's placement (make
+# grade-top-cts-trials, run record K9) the timing-driven tree puts 761 ps at
+# SS and 440 ps at FF before them with 403 cells; built without timing, 706
+# and 399 ps with 327 cells; without timing and with each buffer loaded to its
+# full rating, 759 and 439 ps with 223 cells. Whole top builds with the last
+# two (K9f, K9d) ended at +4.9 and +10.9 ps of setup in the flow's report, so
+# the grade takes the smallest tree.
+clock_tree_synthesis -max_skew 25 -no_timing -load_ratio 1.0
+
+# ------------------------------------------------------------------------------
+# Slice balance
+# ------------------------------------------------------------------------------
+# Each slice's register mean, its pin's arrival plus its own tree from the
+# view, must lie within 30 ps of the band's register mean at every corner. The
+# estimates of the tree's wires run high, so the limit is checked only on
+# extracted wires after routing.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+for {set round 0} {$round < 24} {incr round} {
+    estimate_parasitics -placement
+    if {![balance_round $corners 15 25]} break
+}
+detailed_placement
+estimate_parasitics -placement
+foreach scene $corners {
+    report_slice_offsets $scene $::env(SLICE_LIB_$scene)
+}
+
+# Port budgets count from the tree's register mean once it is built, so the
+# constraints are read again.
+read_checked_sdc $::env(SDC_FILE)
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+report_cts
+report_clock_latency -include_internal_latency -digits 1
+report_stage 4_cts
+
+global_connect
+check_supplies
+
+write_db $::env(BUILD_DIR)/4_cts.odb
