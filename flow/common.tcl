@@ -2,6 +2,9 @@
 # common.tcl: procedures shared by the slice and top flows
 # ==============================================================================
 
+# Procs behind the place-and-route tool's own options
+source tools/layout_procs.tcl
+
 # ------------------------------------------------------------------------------
 # Taps in every row segment
 # ------------------------------------------------------------------------------
@@ -393,16 +396,16 @@ proc write_stage_reports {stage} {
     set report $::env(BUILD_DIR)/reports/${stage}_timing.rpt
     file mkdir [file dirname $report]
 
-    report_checks -path_delay max -corner $slow -group_path_count 10 -format end > $report
-    report_checks -path_delay max -corner $slow -fields {slew cap fanout} -digits 1 >> $report
-    report_checks -path_delay min -corner $fast -group_path_count 10 -format end >> $report
-    report_checks -path_delay min -corner $fast -fields {slew cap fanout} -digits 1 >> $report
+    report_checks_at $slow -path_delay max -group_path_count 10 -format end > $report
+    report_checks_at $slow -path_delay max -fields {slew cap fanout} -digits 1 >> $report
+    report_checks_at $fast -path_delay min -group_path_count 10 -format end >> $report
+    report_checks_at $fast -path_delay min -fields {slew cap fanout} -digits 1 >> $report
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
-    puts "$stage setup $slow: wns [format %.1f [sta::worst_slack -max -corner $slow]] \
-          tns [format %.1f [sta::total_negative_slack -max -corner $slow]]"
-    puts "$stage hold $fast: wns [format %.1f [sta::worst_slack -min -corner $fast]] \
-          tns [format %.1f [sta::total_negative_slack -min -corner $fast]]"
+    lassign [slack_at -max $slow] wns tns
+    puts "$stage setup $slow: wns [format %.1f $wns] tns [format %.1f $tns]"
+    lassign [slack_at -min $fast] wns tns
+    puts "$stage hold $fast: wns [format %.1f $wns] tns [format %.1f $tns]"
     report_clock_skew
     report_check_types -max_slew -max_capacitance -max_fanout -violators
     report_design_area

@@ -156,7 +156,7 @@ handoff-$(1): $(addprefix $(HANDOFF)/$(1)/export_slice/,$(HANDOFF_SLICE_FILES)) 
 # Port slack of the top's views against flat timing, setup at SS and hold at FF
 $(HANDOFF)/$(1)/work/stamps/compare: $(addprefix $(HANDOFF)/$(1)/export_slice/,export_slice.v export_slice.spef) \
   $(addprefix $(HANDOFF)/$(1)/export_unit/,export_unit.v export_unit.spef export_unit_SS.lib export_unit_FF.lib) \
-  $(7) $(HANDOFF_SDC_SOURCES) flow/handoff/port_paths.tcl flow/common.tcl FORCE
+  $(7) $(HANDOFF_SDC_SOURCES) flow/handoff/port_paths.tcl flow/common.tcl tools/layout_procs.tcl FORCE
 	$$(call stamp,$(LIB_SS) $(LIB_FF))
 
 $(HANDOFF)/$(1)/work/port_paths_SS.txt $(HANDOFF)/$(1)/work/port_paths_FF.txt &: $(HANDOFF)/$(1)/work/stamps/compare

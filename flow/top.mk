@@ -10,7 +10,7 @@ TOP_SDC    := constraints/export_unit_func.sdc
 # Synthesis may read constraints of its own, which source the functional ones.
 TOP_SYNTH_SDC ?= $(TOP_SDC)
 TOP_SHIFT  := constraints/export_unit_shift.sdc
-TOP_COMMON := $(TOP_FLOW)/setup.tcl flow/common.tcl
+TOP_COMMON := $(TOP_FLOW)/setup.tcl flow/common.tcl tools/layout_procs.tcl
 
 # ------------------------------------------------------------------------------
 # Slice views
@@ -231,19 +231,17 @@ top-check-faults: $(TOP)/2_floorplan.odb
 # ------------------------------------------------------------------------------
 # Clock tree trials on the committed placement (run record K9)
 # ------------------------------------------------------------------------------
-# Each trial builds the tree with one set of options and prints the tree's
-# size and the band's register arrivals at each corner; nothing is written
-# back. The summary is $(TOP)/cts_trials/summary.txt.
-TOP_CTS_TRIALS := "timing:-max_skew 25" "wide_skew:-max_skew 160" "no_timing:-max_skew 25 -no_timing" \
-                  "full_load:-max_skew 25 -no_timing -load_ratio 1.0"
+# Each trial builds the tree with one named set of options and prints the
+# tree's size and the band's register arrivals at each corner; nothing is
+# written back. The summary is $(TOP)/cts_trials/summary.txt.
+TOP_CTS_TRIALS := timing wide_skew no_timing full_load
 
 .PHONY: top-cts-trials
 top-cts-trials: $(TOP)/3_place.odb
 	rm -rf $(TOP)/cts_trials
 	mkdir -p $(TOP)/cts_trials
-	for trial in $(TOP_CTS_TRIALS); do \
-	  name=$${trial%%:*}; options=$${trial#*:}; \
-	  env $(TOP_LATE_ENV) CTS_OPTIONS="$$options" $(PNR) flow/trials/cts_options.tcl \
+	for name in $(TOP_CTS_TRIALS); do \
+	  env $(TOP_LATE_ENV) CTS_TRIAL=$$name $(PNR) flow/trials/cts_options.tcl \
 	    > $(TOP)/cts_trials/$$name.log 2>&1 || { echo "trial $$name failed"; exit 1; }; \
 	  grep "^trial" $(TOP)/cts_trials/$$name.log | sed "s/^/$$name /" >> $(TOP)/cts_trials/summary.txt; \
 	done

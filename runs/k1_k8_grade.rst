@@ -266,8 +266,9 @@ analysis, and on a constant net the flow's timer gives the driver no output
 slew, so no repair of the flow ever saw the scan-enable tree; a session that
 lifts the case analysis reads 360 ps. K8 adds a stage after detailed routing
 in the grade's slice (``flow/export_slice_1ghz/route.tcl``): the routed slice
-is extracted, the case analysis on ``scan_en`` is lifted, ``repair_design
--case_ports`` works on the real wires, the cells it adds or resizes are
+is extracted, the case analysis on ``scan_en`` is lifted, design repair,
+taking the nets of ports held by case analysis too, works on the real wires,
+the cells it adds or resizes are
 legalized with every other cell held in place, and only their nets are
 routed again. In K8 it found 16 pins over 290 ps, resized one cell, added one
 buffer and routed 3 nets again, with no router or antenna violation and no

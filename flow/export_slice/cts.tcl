@@ -30,8 +30,8 @@ foreach iterm $sram_clocks {
 # paths, and the port budgets count from the registers' mean arrival. LVT
 # buffers keep the latency near 300 ps at SS, which also keeps down the derated
 # skew that hold repair pays for.
-clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -root_buf BUFx12_ASAP7_75t_L -max_skew 25 -max_slew 60
+clock_tree_bounded_slew 25 60 -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -root_buf BUFx12_ASAP7_75t_L
 
 clock_macros_from_leaves $sram_clocks
 

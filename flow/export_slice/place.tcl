@@ -23,7 +23,7 @@ buffer_ports
 # ------------------------------------------------------------------------------
 # First global placement
 # ------------------------------------------------------------------------------
-global_placement -timing_driven -density $density -random_seed $seed
+global_placement_seeded $seed -timing_driven -density $density
 
 # ------------------------------------------------------------------------------
 # Scan chains
@@ -32,7 +32,7 @@ global_placement -timing_driven -density $density -random_seed $seed
 stitch_scan_chains scan_in scan_out $::env(SLICE_CHAINS) 10
 check_endpoints $::env(SDC_FILE)
 
-global_placement -incremental -timing_driven -density $density -random_seed $seed
+global_placement_seeded $seed -incremental -timing_driven -density $density
 
 # ------------------------------------------------------------------------------
 # Repair and legalization

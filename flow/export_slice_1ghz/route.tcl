@@ -39,7 +39,7 @@ global_route -start_incremental
 read_extracted $rules
 unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -violators
-repair_design -case_ports
+repair_held_port_nets
 
 # Cells that repair added or resized, and the nets on them
 set changed {}

@@ -64,7 +64,7 @@ proc interpolate {index table value} {
 
 # Register mean of each slice less that of the band, in ps, as a dict by slice.
 proc slice_offsets {scene liberty} {
-    set band [mean_clock_arrival core_clk $scene]
+    set band [band_mean_arrival core_clk $scene]
     set offsets {}
     foreach inst [get_cells -filter "ref_name == export_slice" *] {
         set name [get_full_name $inst]
@@ -90,7 +90,7 @@ proc clock_slew {pin scene} {
 }
 
 proc report_slice_offsets {scene liberty} {
-    puts [format "balance %s: band mean %.1f ps" $scene [mean_clock_arrival core_clk $scene]]
+    puts [format "balance %s: band mean %.1f ps" $scene [band_mean_arrival core_clk $scene]]
     dict for {name offset} [slice_offsets $scene $liberty] {
         puts [format "balance %s: %-10s %+6.1f ps, own tree %.1f ps" $scene $name $offset \
                   [slice_register_latency $scene [clock_slew $name/core_clk $scene]]]

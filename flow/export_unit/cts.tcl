@@ -14,7 +14,7 @@ read_checked_sdc $::env(SDC_FILE)
 # ------------------------------------------------------------------------------
 # Skew is bounded, because the builder otherwise spends it on data paths, and
 # sign-off holds port registers within 30 ps of the mean.
-clock_tree_synthesis -max_skew 25
+clock_tree_bounded 25
 
 # ------------------------------------------------------------------------------
 # Slice balance

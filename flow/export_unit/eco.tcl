@@ -21,7 +21,7 @@ file mkdir $::env(BUILD_DIR)/reports
 # ------------------------------------------------------------------------------
 # Start: A0 layout with the B0 slice views
 # ------------------------------------------------------------------------------
-extract_parasitics -for_timing -ext_model_file $rules
+extract_routed_wires $rules
 report_stage eco_start
 
 # ------------------------------------------------------------------------------
@@ -42,7 +42,7 @@ puts "eco: [llength $patch_insts] cells placed, [llength $nets] nets to route"
 detailed_route -bottom_routing_layer $::env(TOP_BOTTOM_LAYER) -top_routing_layer $::env(TOP_TOP_LAYER) \
     -output_drc $::env(BUILD_DIR)/reports/eco_route_drc.rpt -verbose 1
 check_antennas
-extract_parasitics -for_timing -ext_model_file $rules
+extract_routed_wires $rules
 check_slice_offsets $corners 30.0
 
 # ------------------------------------------------------------------------------
@@ -57,7 +57,7 @@ write_db $::env(BUILD_DIR)/6_final.odb
 write_def $::env(BUILD_DIR)/6_final.def
 write_verilog $::env(BUILD_DIR)/6_final.v
 
-extract_parasitics -for_timing -ext_model_file $rules
+extract_routed_wires $rules
 foreach scene $corners {
     report_slice_offsets $scene $::env(SLICE_LIB_$scene)
 }

@@ -23,7 +23,7 @@ write_verilog $::env(BUILD_DIR)/6_final.v
 # ------------------------------------------------------------------------------
 # Timing on extracted wires
 # ------------------------------------------------------------------------------
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_routed_wires $::env(PLATFORM_DIR)/rcx_patterns.rules
 foreach scene $corners {
     report_slice_offsets $scene $::env(SLICE_LIB_$scene)
 }

@@ -13,7 +13,7 @@ set density 0.60
 # ------------------------------------------------------------------------------
 # First global placement
 # ------------------------------------------------------------------------------
-global_placement -timing_driven -density $density -random_seed $seed
+global_placement_seeded $seed -timing_driven -density $density
 
 # ------------------------------------------------------------------------------
 # Scan chains
@@ -21,7 +21,7 @@ global_placement -timing_driven -density $density -random_seed $seed
 source $::env(FLOW_DIR)/scan.tcl
 check_endpoints $::env(SDC_FILE)
 
-global_placement -incremental -timing_driven -density $density -random_seed $seed
+global_placement_seeded $seed -incremental -timing_driven -density $density
 
 # ------------------------------------------------------------------------------
 # Repair and legalization

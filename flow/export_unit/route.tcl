@@ -38,7 +38,7 @@ route_details
 # more on the band's branches than on the long ones to the slices. The balance
 # is made again on extracted wires, and each round's cells are routed.
 for {set round 0} {$round < 8} {incr round} {
-    extract_parasitics -for_timing -ext_model_file $rules
+    extract_routed_wires $rules
     if {![balance_round $corners 15 25]} break
     detailed_placement
     global_route
@@ -48,7 +48,7 @@ for {set round 0} {$round < 8} {incr round} {
 # ------------------------------------------------------------------------------
 # Hold on extracted wires, then setup on the wires of the hold buffers
 # ------------------------------------------------------------------------------
-extract_parasitics -for_timing -ext_model_file $rules
+extract_routed_wires $rules
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -setup_margin $::env(TOP_ROUTE_SETUP_MARGIN)
 hold_buffers_to_strips
 detailed_placement
@@ -57,7 +57,7 @@ route_details
 
 # Routing the hold buffers can take the last picoseconds of setup on a port
 # path into a slice, which the estimate before it did not see.
-extract_parasitics -for_timing -ext_model_file $rules
+extract_routed_wires $rules
 if {[sta::worst_slack -max] < 0} {
     repair_timing -setup -setup_margin $::env(TOP_ROUTE_SETUP_MARGIN)
     detailed_placement
@@ -69,7 +69,7 @@ check_antennas
 # ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
-extract_parasitics -for_timing -ext_model_file $rules
+extract_routed_wires $rules
 check_slice_offsets $corners 30.0
 report_stage 5_route
 

@@ -37,13 +37,13 @@ proc check_slice_offsets {scenes limit} {
             detailed_placement
             global_route
             route_details
-            extract_parasitics -for_timing -ext_model_file $rules
+            extract_routed_wires $rules
             repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -setup_margin $::env(TOP_ROUTE_SETUP_MARGIN)
             hold_buffers_to_strips
             detailed_placement
             global_route
             route_details
-            extract_parasitics -for_timing -ext_model_file $rules
+            extract_routed_wires $rules
         }
     }
     check_slice_offsets_850 $scenes $limit

@@ -22,10 +22,10 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-extract_parasitics -for_timing -ext_model_file $rules
+extract_routed_wires $rules
 unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -violators
-repair_design -case_ports
+repair_held_port_nets
 
 # Cells that repair added or resized, and the nets on them
 set changed {}
@@ -68,12 +68,12 @@ check_placement -verbose
 # balance are read again on extracted wires.
 read_checked_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $rules
+extract_routed_wires $rules
 unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -violators
 read_checked_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $rules
+extract_routed_wires $rules
 check_slice_offsets $corners 30.0
 report_stage 5_route
 

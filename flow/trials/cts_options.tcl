@@ -1,6 +1,6 @@
 # ==============================================================================
 # cts_options.tcl: a clock tree of the top built on its committed placement
-# with the options in CTS_OPTIONS, for the trials of run record K9
+# as the trial named in CTS_TRIAL, for the trials of run record K9
 # ==============================================================================
 # Nothing is written: the trial prints the tree's size and the arrival of
 # core_clk at the band's registers at each corner, before the slice balance.
@@ -18,7 +18,7 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
 }
 
-clock_tree_synthesis {*}$::env(CTS_OPTIONS)
+clock_tree_trial $::env(CTS_TRIAL)
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -37,7 +37,6 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
         lappend pins [get_full_name $pin]
     }
 }
-puts [format "trial: options %s" $::env(CTS_OPTIONS)]
 puts [format "trial: %d cells added, %d band register clock pins" $added [llength $pins]]
 foreach scene $corners {
     set lowest 1e9
@@ -48,5 +47,5 @@ foreach scene $corners {
         set highest [expr {max($highest, $arrival)}]
     }
     puts [format "trial %s: band mean %.1f ps, band registers %.1f to %.1f ps" \
-        $scene [mean_clock_arrival core_clk $scene] $lowest $highest]
+        $scene [band_mean_arrival core_clk $scene] $lowest $highest]
 }
