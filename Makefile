@@ -88,11 +88,14 @@ B0_CHECK_INPUTS := CHECKS_DIR=$(CURDIR)/build/checks_b0 \
 # A whole run is a make target of its own, and each top's follows its slice's,
 # since a top's levels check reads its slice's whole run. SIGNOFF_STREAMS sets
 # how many whole runs go side by side, each with SIGNOFF_JOBS cores: 1 runs them
-# one after the other, 3 runs A0, B0 and the grade side by side. A run that
-# fails is written to build/signoff/failed and the next one starts all the same.
+# one after the other. A top's run takes 10 to 13 GB, and three tops side by
+# side did not fit in 47 GB, so 2 streams is the most for such a machine. The
+# grade comes first in the list, since its top has the longest way to a
+# release: a record, then the release bars. A run that fails is written to
+# build/signoff/failed and the next one starts all the same.
 SIGNOFF_JOBS    ?= $(THREADS)
 SIGNOFF_STREAMS ?= 1
-SIGNOFF_CONFIGS := export_slice export_unit export_slice_b0 export_unit_b0 export_slice_1ghz export_unit_1ghz
+SIGNOFF_CONFIGS := export_slice_1ghz export_slice export_unit_1ghz export_slice_b0 export_unit export_unit_b0
 RELEASE ?=
 RECORD  ?=
 signoff_flags = $(if $(filter $(1),$(RELEASE)),--release) $(if $(filter $(1),$(RECORD)),--record)
