@@ -276,6 +276,11 @@ which follows that power.
   top is built on the corrected Liberty too.
 - The top's LEF obstructions reach 27 nm past the die outline, where the M9
   straps overshoot it.
+- The plan puts a buffer for each top port in the edge strips, but 57 output
+  ports of A0 and B0 (18 in the 1 GHz grade) are driven by a buffer in the
+  core: repair took out or replaced their strip buffers, and two AHB outputs
+  keep synthesis's buffer (run record K9, section 4). Each is timed within
+  its budget; its wire to the pin is longer than a strip buffer's.
 - An export sent against the permission rule can be lost with the exports
   waiting on its port (Ports and registers, section 3.3). The RTL flags it by
   an assertion in simulation only.
@@ -381,5 +386,18 @@ What differs from B0:
 - Hold repair uses the kit's delay cells (HB1xp67 to HB4xp67). The slice has
   2,370 hold cells among 21,565, against 4,605 in A0 (run record K1 to K8).
 - After routing, the slice's slew is repaired on extracted wires with the
-  scan enable's case analysis lifted.
+  scan enable's case analysis lifted, and so is the top's.
 - No SLVT cell is used in the slice.
+- The top's clock tree is built without timing, each buffer loaded to its
+  full rating, with skew bounded at 25 ps (run record K9). In the flow's
+  report on extracted wires the band's register mean is 600.7 ps at SS and
+  331.0 ps at FF (K9g), against 622.9 and 348.0 ps in A0 (section 3).
+- Every port buffer of the top is held against repair except those of the
+  scan outputs. 18 output ports are driven from the core rather than from the
+  strips: ``scan_out[0]`` to ``scan_out[15]`` by repair's buffers, and
+  ``ahb_hreadyout`` and ``ahb_hresp`` by buffers of the synthesized netlist.
+  A0 and B0 drive 57 from the core: the same 18, and 39 outputs of the
+  grant-order list's head and ``pd_rel_ready`` (run record K9, section 4).
+- The top has 999 hold buffers among 20,972 cells, 531 of them at the scan
+  inputs of its own chains and none at a slice input pin, against 3,413
+  among 23,099 in A0 (run record K9, section 6).

@@ -86,6 +86,12 @@ area.
    K8    slice 1G    453561f, slew ECO       routed     +0.064     0           +0.010  -         0    12,254       21,565
    K8    top 1G      453561f                 routed     -0.024     -0.254      +0.001  -         0    221,981      26,339
    S13c  slice 1G    453561f, K8 slice       sign-off   +0.072     0           +0.012  -         0    -            21,559
+   K9a   top 1G      d80dcd0, all held       routed     -0.006     -0.006      +0.009  -         0    221,474      20,828
+   K9e   top 1G      d80dcd0, outputs BUFx4  routed     -0.028     -0.168      +0.008  -         0    221,701      22,882
+   K9c   top 1G      d80dcd0, inputs held    routed     +0.011     0           +0.008  -         0    221,432      20,501
+   K9d   top 1G      d80dcd0, slew repair    routed     +0.011     0           +0.008  -         0    221,432      20,502
+   K9f   top 1G      d80dcd0, no full load   routed     +0.005     0           +0.008  -         0    221,496      20,823
+   K9g   top 1G      bcd3a2f                 routed     +0.011     0           +0.008  -         0    221,488      20,972
    ====  ==========  ======================  =========  =========  ==========  ======  ========  ===  ===========  ======
 
 Each group of runs has a record of its cause and fix: "P1: write-buffer depth
@@ -104,7 +110,10 @@ R1e, C5 and C6, "W1: B0's frozen grid and placement, and both tops on
 corrected views" for W1a to W1c, "K1 to K8: the 1 GHz grade from RTL to GDS"
 for the grade's builds (the table gives K1, K2, the K3 slice, the K6 top, K7
 and K8; the record has K3a to K5), and "S13: the 1 GHz grade's slice signed off"
-for S13a to S13c and the grade's own checks that were run. W1c was stopped in
+for S13a to S13c and the grade's own checks that were run, and "K9: the 1 GHz
+grade's top, clock tree and port buffers" for K9a to K9g (the K9 builds are
+worktrees of ``d80dcd0`` with the stages that the record names; K9g's layout
+equals that of a clean build of ``bcd3a2f``). W1c was stopped in
 its DRC check and has no verdict; S13a and S13b failed their electrical
 check (slew), which K7 and K8 answer. The K8 top misses setup and had no
 sign-off run. S9 ran at commit ``2775642``,
