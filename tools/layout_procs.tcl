@@ -40,7 +40,7 @@ proc clock_tree_trial {name} {
     set trials {
         timing    {-max_skew 25}
         wide_skew {-max_skew 160}
-        no_timing {-max_skew 25 -no_timing}
+        untimed   {-max_skew 25 -no_timing}
         full_load {-max_skew 25 -no_timing -load_ratio 1.0}
     }
     if {![dict exists $trials $name]} {
