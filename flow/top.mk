@@ -234,7 +234,7 @@ top-check-faults: $(TOP)/2_floorplan.odb
 # Each trial builds the tree with one named set of options and prints the
 # tree's size and the band's register arrivals at each corner; nothing is
 # written back. The summary is $(TOP)/cts_trials/summary.txt.
-TOP_CTS_TRIALS := timing wide_skew no_timing full_load
+TOP_CTS_TRIALS := timing wide_skew untimed full_load
 
 .PHONY: top-cts-trials
 top-cts-trials: $(TOP)/3_place.odb

@@ -93,8 +93,8 @@ port buffers held) and K9g's (the committed one).
    timing     timing-driven, skew at most 25 ps    403    761, 440     257    762, 435
               (K8's)
    wide_skew  timing-driven, skew at most 160 ps   307    866, 488     293    812, 454
-   no_timing  without timing, skew at most 25 ps   327    706, 399     217    759, 418
-   full_load  as no_timing, each buffer loaded     223    759, 439     208    704, 400
+   untimed    without timing, skew at most 25 ps   327    706, 399     217    759, 418
+   full_load  as untimed, each buffer loaded       223    759, 439     208    704, 400
               to its full rating
    =========  ===================================  =====  ===========  =====  ===========
 
