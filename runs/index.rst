@@ -92,6 +92,16 @@ area.
    K9d   top 1G      d80dcd0, slew repair    routed     +0.011     0           +0.008  -         0    221,432      20,502
    K9f   top 1G      d80dcd0, no full load   routed     +0.005     0           +0.008  -         0    221,496      20,823
    K9g   top 1G      bcd3a2f                 routed     +0.011     0           +0.008  -         0    221,488      20,972
+   R2a   slice       14b4b46, release 1.1    sign-off   +0.138     0           +0.006  -         0    12,264       23,180
+   R2b   top         14b4b46, release 1.1    sign-off   +0.010     0           +0.007  -         0    221,239      23,091
+   R2c   slice B0    14b4b46, release 1.1    sign-off   +0.138     0           +0.006  -         0    12,263       23,174
+   R2d   top B0      14b4b46, release 1.1    sign-off   +0.010     0           +0.007  -         0    221,252      23,191
+   R2e   slice 1G    14b4b46, release 1.1    sign-off   +0.072     0           +0.012  -         0    12,109       21,559
+   R2f   top 1G      14b4b46, record         sign-off   +0.012     0           +0.009  -         0    221,030      20,964
+   R2g   top 1G      14b4b46, release 1.1    sign-off   +0.012     0           +0.009  -         0    221,030      20,964
+   C8    flat        14b4b46, R2a and R2b    flat       +0.017     0           +0.010  -         -    -            -
+   C9    flat B0     14b4b46, R2c and R2d    flat       +0.020     0           +0.010  -         -    -            -
+   C7    flat 1G     14b4b46, R2e and R2f    flat       +0.021     0           +0.009  -         -    -            -
    ====  ==========  ======================  =========  =========  ==========  ======  ========  ===  ===========  ======
 
 Each group of runs has a record of its cause and fix: "P1: write-buffer depth
@@ -113,7 +123,8 @@ and K8; the record has K3a to K5), and "S13: the 1 GHz grade's slice signed off"
 for S13a to S13c and the grade's own checks that were run, and "K9: the 1 GHz
 grade's top, clock tree and port buffers" for K9a to K9g (the K9 builds are
 worktrees of ``d80dcd0`` with the stages that the record names; K9g's layout
-equals that of a clean build of ``bcd3a2f``). W1c was stopped in
+equals that of a clean build of ``bcd3a2f``), and "R2: release 1.1" for
+R2a to R2g and C7 to C9. W1c was stopped in
 its DRC check and has no verdict; S13a and S13b failed their electrical
 check (slew), which K7 and K8 answer. The K8 top misses setup and had no
 sign-off run. S9 ran at commit ``2775642``,

@@ -331,4 +331,4 @@ understood first.
 
 The grade keeps K8's slice, built by ``make grade-gds`` at commit
 ``453561f``, and judged in run S13c. The top is open; no whole run of it was
-made (run record S13, S14 and C7).
+made here (run record S13); it was closed later (run records K9 and R2).

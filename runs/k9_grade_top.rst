@@ -144,7 +144,7 @@ take out or replace a buffer on a critical path, and in K8 it took out
 
 So the grade's top departs from the plan on 18 output ports, each still
 driven by a buffer, which the electrical check requires. The same count on
-the A0 and B0 tops of the release 1.1 build (``6a0270e``) finds 57: the
+the A0 and B0 tops of a clean build of ``6a0270e`` finds 57: the
 same 18, and 39 outputs of the grant-order list's head and ``pd_rel_ready``,
 whose strip buffers repair took out or replaced.
 
@@ -202,5 +202,5 @@ the flow's report, where K8's missed by 23.5 ps.
 8. Decision
 ===========
 
-The grade's top is K9g, at commit ``bcd3a2f``; its whole run is part of
-release 1.1 (run record R2).
+The grade's top is K9g, at commit ``bcd3a2f``; its whole runs are part of
+release 1.1 (run record R2), where its flow figures came out as K9g's.

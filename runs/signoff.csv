@@ -69,6 +69,24 @@ export_unit,setup_slack_ns,0.010323
 export_unit,synth_cells,12921
 export_unit,timed_endpoints,25442
 export_unit,wire_length_um,397733
+export_unit_1ghz,bench_cycles,3531
+export_unit_1ghz,bench_export_rate,2
+export_unit_1ghz,bench_grant_rate,1
+export_unit_1ghz,bench_kind_by_kind_rate,1.342
+export_unit_1ghz,bench_read_latency,5
+export_unit_1ghz,cell_area_um2,3023.45
+export_unit_1ghz,core_area_um2,255395
+export_unit_1ghz,die_area_um2,255395
+export_unit_1ghz,excepted_endpoints,256
+export_unit_1ghz,exceptions,14
+export_unit_1ghz,hold_slack_ns,0.008956
+export_unit_1ghz,max_delays_ns,1.5
+export_unit_1ghz,period_ns,1
+export_unit_1ghz,power_mw,418.215
+export_unit_1ghz,setup_slack_ns,0.011869
+export_unit_1ghz,synth_cells,13005
+export_unit_1ghz,timed_endpoints,25442
+export_unit_1ghz,wire_length_um,260884
 export_unit_b0,bench_cycles,3518
 export_unit_b0,bench_export_rate,2
 export_unit_b0,bench_grant_rate,1
