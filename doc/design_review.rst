@@ -364,7 +364,10 @@ answered in the 1 GHz grade.
        and fails on a strap moved by one track, on the slice
        (``make check-supply-wiring-bad``) and on a cut-down case in CI.
      - frozen check of the B0 whole runs, own check on the B0 slice
-     - passes: frozen with placement in W1a (slice) and with placement and M8, V8 and M9 in W1c (top, stopped in DRC with no failure); supply wiring equal in B0, and fails on the moved strap
+     - passes: frozen with placement in R2c (slice) and with placement and
+       M8, V8 and M9 in R2d (top), whole runs with the release bars, 0
+       changes each; supply wiring equal in B0 in release 1.1 (run R2), and
+       fails on the moved strap
    * - B2
      - The B0 top is signed off on the flow's slice view, which reads
        ``se_exp*_valid`` up to 51 ps too well (run H2).
@@ -373,7 +376,9 @@ answered in the 1 GHz grade.
        hand-off corrects to the slice's own timing. The layouts do not
        change.
      - whole runs of the A0 and B0 tops
-     - passes: W1b (A0 top) with setup +10.3 ps and hold +7.3 ps; W1c passed slack and every check before DRC, whose whole run is part of release 1.1
+     - passes: whole runs with the release bars on the corrected views, R2b
+       (A0 top) with setup +10.3 ps and hold +7.3 ps and R2d (B0 top) with
+       +10.4 ps and +7.0 ps (run R2)
    * - B3
      - The top's margin at 850 MHz is set by feed-through port paths: the
        A0 top's worst setup path, ``se_req_valid[2]`` into slice 2, spends
@@ -381,16 +386,18 @@ answered in the 1 GHz grade.
        budgets allow 45 ps. At 1.0 ns such paths would miss.
      - serious
      - No change to A0 or B0. The grade's slice pads hold with delay cells,
-       and its top needs 366 hold buffers on slice input pins where its first
-       build needed 754. Synthesis of the grade's top reads the
-       distributor's ready 100 ps late, for the clock that the layout loses
-       on port paths.
-     - run record K1 and K2, sign-off of the grade's top
-     - open for the grade's top: in builds K2 to K7 the port paths into
-       the slices no longer set its margin, but in K8 they do again
-       (``se_exp0_kind[6]`` into slice 3 through a hold buffer, -23.5 ps in
-       the flow); the derate on the top's 800 ps of clock insertion costs
-       about 80 ps on every port path (run record K1 to K8, section 9)
+       and synthesis of the grade's top reads the distributor's ready 100 ps
+       late, for the clock that the layout loses on port paths. The grade's
+       top holds every port buffer against repair but the scan outputs',
+       and builds its tree without timing, each buffer at its full load,
+       which cut the band's insertion at SS in the flow's report from about
+       817 ps (K8) to 600.7 ps (K9g); none of its hold buffers is at a slice input pin.
+     - run records K1 to K8 and K9, whole runs of the grade's top
+     - answered in the grade: its top keeps +11.9 ps of setup at SS in R2f
+       and R2g, where K8 missed by 23.5 ps. Its worst path is still a port
+       path into a slice (``se_exp0_kind[6]`` into slice 3), so such paths
+       still set the margin, but they meet it at 1.0 ns (run records K9
+       and R2)
    * - B4
      - Hold buffers are a fifth of the slice: 4,605 of 23,186 cells, 2,001
        of them at the scan input of the next chain flop, and 3,413 at the
@@ -398,12 +405,14 @@ answered in the 1 GHz grade.
      - minor
      - No change to A0 or B0. The grade stitches its slice's chains again
        by clock leaf after the tree and frees the kit's delay cells for hold
-       repair: 2,370 hold cells in the slice (114 at scan inputs) and 738 at
-       the top.
-     - run record K1 and K2, hold-buffer counts of each level
-     - slice: 2,370 hold cells of 21,565 in K8 (114 at scan inputs), against
-       4,605 of 23,186; top: 447 and 738 in K6 and K7, but 6,534 in K8, which
-       was not traced, so open for the grade's top (run record K1 to K8)
+       repair, and its top pads no slice input pin.
+     - run records K1 to K8 and K9, hold-buffer counts of each level
+     - answered in the grade: the slice has 2,370 hold cells of 21,565 (114
+       at scan inputs) against 4,605 of 23,186, and the released top 999 of
+       20,972 (531 at its own chains' scan inputs, none at a slice input
+       pin) against 3,413 of 23,099. The top's count swung from 407 to
+       6,534 between builds that differed in the tree or in the held port
+       buffers, which was not traced to a cause (run record K9, section 3)
 
 6. Review of the 1 GHz grade's plan
 ===================================
@@ -430,17 +439,19 @@ locked, against the budgets and limits.
        top.
      - IR check of each grade level's whole run, the summed drop of the own
        checks
-     - slice: 0.30% on VDD and 0.29% on VSS against 0.8% (S13b, S13c); a
-       partial run of the open K8 top read 1.81% and 1.88% against 2.2%,
-       2.12% and 2.17% summed; the top's whole run is open
+     - passes: slice 0.30% on VDD and 0.29% on VSS against 0.8% (R2e), top
+       1.81% and 1.88% against 2.2% (R2f, R2g), summed 2.11% and 2.17%
+       against 3% (C7)
    * - D2
      - The cell ceilings of 52,000 and 28,000 are twice the estimates.
      - minor
      - None, as R8: the ceiling only catches a run-away synthesis, and the
        placed counts are held against the estimates in the README.
      - placed counts of the grade in the README
-     - slice: 21,565 placed cells against about 26,000 (K8); the top's and the
-       whole unit's wait for the top
+     - placed cells: slice 21,559 against about 26,000 (R2e), top 20,964
+       against about 14,000 (R2f), whole unit 193,436 against about 222,000
+       (C7); the top's count is over its estimate by its port buffers, as
+       in A0
    * - D3
      - A maximum on die area alone lets a grade of another shape pass,
        though it must drop into the same chip floorplan.
@@ -448,9 +459,9 @@ locked, against the budgets and limits.
      - The grade's limits set goals on die width and height, each with a
        minimum and a maximum at the released figures.
      - goals check of each grade level's whole run
-     - slice: the die width and height goals pass in S13b and S13c; the top's
-       outline, ports and pins equal A0's in a partial run (frozen), and
-       its goals wait for its whole run
+     - passes: the die width and height goals at both levels (R2e, R2f,
+       R2g), and the top's outline, ports, pins and pin order equal A0's
+       (frozen check of R2f and R2g)
    * - D4
      - The ``seq_`` link and reset budgets cannot be derived as at 850 MHz:
        keeping the slice's 560 ps leaves it 405 ps where its reset fan-out
@@ -460,8 +471,9 @@ locked, against the budgets and limits.
        305 ps at 850 MHz) and the offset 30 ps, so the slice keeps 605 ps
        (Integration notes, section 11).
      - the slice's and the top's timing at 1.0 ns, flat timing of the grade
-     - slice: setup and hold pass on its budgets (S13c); the top's timing and
-       flat timing are open (run record K1 to K8, section 9)
+     - passes: the slice on its budgets (R2e: +71.9 ps setup, +11.8 ps
+       hold), the top (R2f: +11.9 ps, +9.0 ps) and flat timing of the grade
+       (C7: +20.6 ps, +8.9 ps)
    * - D5
      - CI was allowed 25 minutes where the specification aims at 20, and the
        early check covered only the grade's slice.
@@ -469,6 +481,6 @@ locked, against the budgets and limits.
      - CI keeps the 20-minute aim, and the early run covers both grade
        levels (``make grade-early``).
      - CI on each landing
-     - the early run covers both grade levels in CI; CI took 33 minutes on a
-       clean clone of ``06f85a6`` with a sign-off run sharing the machine,
+     - the early run covers both grade levels in CI; CI took 41 minutes on a
+       clean clone of ``6a0270e`` with the release run sharing the machine,
        over the 20-minute aim (README)

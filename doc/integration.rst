@@ -215,8 +215,8 @@ power at the workload and the static drop of each level are as follows.
    limit                           1%            2%            3%
    ==============================  ============  ============  ============
 
-The figures of A0 are from runs R1a, R1b and C5, and those of B0 from runs
-R1c, R1d and C6, all of release 1.0. The top's power includes the eight slices, each at its own
+The figures of A0 are from runs R2a, R2b and C8, and those of B0 from runs
+R2c, R2d and C9, all of release 1.1, and equal release 1.0's. The top's power includes the eight slices, each at its own
 run's figure, and the SRAMs' power comes from their typical view (section 8).
 
 7. B0 stepping
@@ -272,8 +272,8 @@ which follows that power.
   writer leaves out paths through an adder's ``CON`` to ``SN`` arc, and ECO 2
   made such a path the slowest (run H2). The hand-off's Liberty of all levels
   is corrected, and the tops' sign-off reads the corrected slice Liberty
-  (run W1); those paths have over 700 ps of slack in B0. The 1 GHz grade's
-  top is built on the corrected Liberty too.
+  (runs W1 and R2); those paths have over 700 ps of slack in B0. The 1 GHz
+  grade's top is built on the corrected Liberty too.
 - The top's LEF obstructions reach 27 nm past the die outline, where the M9
   straps overshoot it.
 - The plan puts a buffer for each top port in the edge strips, but 57 output
@@ -281,6 +281,10 @@ which follows that power.
   core: repair took out or replaced their strip buffers, and two AHB outputs
   keep synthesis's buffer (run record K9, section 4). Each is timed within
   its budget; its wire to the pin is longer than a strip buffer's.
+- The 1 GHz grade keeps less margin than A0 and B0 in places: 11.9 ps of
+  setup at SS and 8.9 ps of hold at FF at its top (runs R2f and C7), and
+  its slice 3 is clocked 25.2 ps after the band at FF in flat timing,
+  against the 30 ps bound (run C7).
 - An export sent against the permission rule can be lost with the exports
   waiting on its port (Ports and registers, section 3.3). The RTL flags it by
   an assertion in simulation only.
@@ -288,28 +292,25 @@ which follows that power.
 10. What was run
 ================
 
-Release 1.0 was built from a clean checkout into an empty build. Every level
-of both steppings passed a whole run of the sign-off command with its release
-bars, and the own checks passed on the same layouts: flat timing across the
-hierarchy with all eight slices at SS and FF, the summed IR drop, scan shift
-through every chain, four-state outputs after reset and the targets (run R1;
-the README names the commit). The hand-off views were compared with flat
-timing on port paths in A0 and B0 (run H1), and the slice's views with a
-session on its own database (run H2). After release 1.0 the B0 slice and the
-A0 top passed whole runs on their new sign-off configurations, and the B0
-top's was stopped in DRC with every earlier check passed (run W1). The 1 GHz
-grade's slice passed a whole run without the release bars (run S13c), and
-scan shift, four-state outputs and the targets ran on its layouts; its top had
-no whole run.
+Release 1.1 was built from a clean checkout into an empty build (run R2;
+the README names the commit). Every level of A0, B0 and the 1 GHz grade
+passed a whole run of the sign-off command with its release bars (the
+grade's top after a whole run that recorded its figures), and the own
+checks passed on the same layouts: flat timing across the hierarchy with
+all eight slices at SS and FF, the slices' register means against the
+band's, the grant loop, the summed IR drop, scan shift through every chain,
+four-state outputs after reset, the targets, and the B0 slice's supply
+wiring against A0's. The hand-off views were built from the same build. They
+were compared with flat timing on port paths in A0 and B0 (run H1, release
+1.0's layouts, which release 1.1 keeps), and the slice's views with a
+session on its own database (run H2).
 
-Not run: release 1.1, which builds all three from a clean checkout and
-applies the release bars to every level; any tool outside the flow reading
-the views; DRC outside the windows that the sign-off command samples; timing
-at TT against the TT Liberty; the shift mode through the top's Liberty;
-current density; gate-level simulation of the B0 layouts beyond the sign-off
-command's own; the grade's top, its flat timing and its summed drop; and the
-comparison of the grade's top Liberty with flat timing (run H1 covers A0 and
-B0 only).
+Not run: any tool outside the flow reading the views; DRC outside the
+windows that the sign-off command samples; timing at TT against the TT
+Liberty; the shift mode through the top's Liberty; current density;
+gate-level simulation of the B0 and grade layouts beyond the sign-off
+command's own; and the comparison of the grade's top Liberty with flat
+timing (run H1 covers A0 and B0 only).
 
 11. The 1 GHz grade
 ===================
@@ -349,31 +350,46 @@ and the offset 30 ps, so the slice keeps 1000 - 35 - 360 = 605 ps.
 The minimums are those of A0. The AHB-Lite slave keeps ``fab_clk`` at
 500 MHz, and shift is timed at 100 MHz on both clocks.
 
-**Status.** The grade's slice is signed off (run S13c); its top is not. The
-top met timing in the flow in three builds and missed it by 23.5 ps in the
-last, and no whole run of it was made (run record K1 to K8, section 9). The
-figures below are the slice's; the top's, the flat timing and the summed drop
-of the grade are open.
+**Status.** Both levels of the grade are signed off with the release bars
+(runs R2e and R2g of release 1.1), and its own checks pass (run C7). In
+flat timing with all eight grade slices, setup at SS keeps 20.6 ps and hold
+at FF 8.9 ps, and the grant loop keeps 277.8 ps of setup slack at SS
+against 0 (one cycle, no bubble).
 
-The mean clock arrival at the slice's registers, from an ideal edge at its
-clock port, is 254.2 ps at SS, 188.9 ps at TT and 151.2 ps at FF (its view
-sessions, K8).
+The mean clock arrivals at the registers, from an ideal edge at the clock
+port, are the following. The band's and ``fab_clk``'s are the sign-off
+command's means at the top's port registers (run R2f), the slice's own are
+from its view sessions, and the slices' in the top from flat timing (run
+C7), where they lie from 11.4 ps before to 19.0 ps after the band's at SS
+and from 8.7 to 25.2 ps after it at FF.
+
+.. table::
+
+   ==================================  ============  ============  ============
+   Clock and registers                 SS (ps)       TT (ps)       FF (ps)
+   ==================================  ============  ============  ============
+   ``core_clk``, top band              601.7         430.4         332.6
+   ``core_clk``, inside a slice        258.7         192.3         154.2
+   ``core_clk``, slices in the top     590 to 621    -             341 to 358
+   ``fab_clk``, register file          74.3          52.4          40.4
+   ==================================  ============  ============  ============
 
 .. table::
 
    ==============================  ============  ============  ============
    Figure                          Slice         Top           Summed
    ==============================  ============  ============  ============
-   power at the workload, TT       51.5 mW       422.0 mW
-   static drop, VDD                0.30%         1.81%         2.12%
+   power at the workload, TT       51.5 mW       418.2 mW
+   static drop, VDD                0.30%         1.81%         2.11%
    static drop, VSS                0.29%         1.88%         2.17%
    limit                           0.8%          2.2%          3%
    ==============================  ============  ============  ============
 
-The slice's figures are from run S13c, the top's from a partial run on its
-open K8 build (run record K1 to K8, section 9), which a closed top will
-change. Each SRAM counts with 3.53 mW, its
-3 mW at 850 MHz scaled with the clock, and is an estimate (section 8).
+The figures are from runs R2e, R2f and C7. The top's power includes the
+eight slices, each at its own run's figure. Each SRAM counts with 3.53 mW,
+its 3 mW at 850 MHz scaled with the clock, and is an estimate (section 8).
+The top's worst drop on both rails lies over slice 7, not among the west
+strip's hold buffers as in A0.
 
 What differs from B0:
 

@@ -16,81 +16,62 @@ The top level after placement (left) and one slice (right).
 
 ## Status
 
-**Release 1.0 is commit `8d894a4`** (A0 and B0 at 850 MHz, run R1).
-**Release 1.1 is not made yet:** it needs one `make signoff` of all six levels
-from a clean checkout into an empty build, and waits for the 1 GHz grade's
-top (open items below).
+**Release 1.1 is commit `14b4b46`** (A0, B0 and the 1 GHz grade, run R2).
+Release 1.0 was commit `8d894a4` (A0 and B0, run R1).
 
-- **A0 and B0 are signed off** as in release 1.0, on the same layouts. Since
-  then their sign-off reads more: the B0 frozen tables keep placement and the
-  top's grid layers, an own check compares the B0 slice's supply wiring with
-  A0's, and both tops read the slice Liberty that the hand-off corrects. The
-  whole runs W1a (B0 slice) and W1b (A0 top) gave SIGNOFF PASS on those
-  configurations with release 1.0's figures, and W1c (B0 top) passed 27
-  checks and failed none before it was stopped in its DRC check, which reads
-  nothing that changed (run record W1).
-- **The 1 GHz grade is not signed off.** It implements B0's function afresh
-  at a 1.0 ns core clock, with A0's outlines, pins and grid. Its slice passed
-  its whole run (S13c: SIGNOFF PASS, setup +0.072 ns, hold +0.012 ns, IR drop
-  0.30% and 0.29% against 0.8%), and scan shift, four-state outputs and the
-  targets passed on its layouts. Its top met timing in the flow in three
-  builds (K5 to K7; K6 read +32.5 ps in a partial sign-off run) and missed by
-  23.5 ps in the last (K8), built after the slice's slew repair changed the
-  slice's views; no whole
-  run of the top was made (run record K1 to K8).
-
-RTL freeze: commit `2f5d471`, with `WB_DEPTH` 4 and the slice outline frozen at
-257.472 by 105.84 um (27,251 um2). The top's die is 278.208 by 918.0 um. B0 is
-A0 with two functional ECOs made on the routed A0 layouts (`make b0-gds`): ECO
-1 checks room against each request's vertex count in the top's grant loop,
-and ECO 2 makes the slice's export ready fall one entry earlier for the B0
-shader engine's export-bus register. Their RTL changes stand as
-patches in `eco/b0/`, and the ECO stages are in each level's flow folder. The
-1 GHz grade (`make grade-gds`) takes B0's RTL with no change, its own
-constraints (`constraints/*_1ghz_*`) and its own stages where they differ
-(`flow/export_slice_1ghz`, `flow/export_unit_1ghz`, `flow/grade.mk`). The
-integration notes (`doc/integration.rst`) describe the hand-off of all three,
-and the tool notes (`tools/README.rst`) which tool runs each step.
+- **Every level of A0, B0 and the 1 GHz grade is signed off.** One
+  `make signoff` from a clean checkout of `14b4b46` into an empty build
+  gave SIGNOFF PASS at all six levels, five of them with the release bars
+  (R2a to R2e); the grade's top recorded its figures there (R2f) and then
+  passed with the release bars on the same build (R2g). The own checks
+  passed on all three (C7 to C9).
+- **A0 and B0** keep release 1.0's layouts and figures. Their sign-off now
+  reads more: the B0 frozen tables keep placement and the top's grid layers,
+  an own check compares the B0 slice's supply wiring with A0's, and both
+  tops read the slice Liberty that the hand-off corrects (findings B1 and B2).
+- **The 1 GHz grade** implements B0's function afresh at a 1.0 ns core clock,
+  with A0's outlines, pins and grid and no RTL change. Its top met timing
+  after its clock tree was built without timing and its port buffers were
+  held against repair (run record K9).
 
 The table gives each target of the specification against what was measured.
-Run names refer to the run log in `runs/`. The A0 and B0 figures are release
-1.0's (run R1 at commit `8d894a4`: whole runs R1a to R1d, own checks C5 and
-C6); the whole runs W1a and W1b at `1ff6cb3` repeated every figure they
-measure. The grade's figures are its slice's whole run S13c at commit
-`453561f` and the own checks run on the same layouts; its top's are open.
-Testbench figures are the sign-off command's bench runs in the same runs. The
-grade's targets are the specification's at a 1.0 ns core clock (its locked
-limits).
+Run names refer to the run log in `runs/`. Every figure is from release 1.1,
+run R2 at commit `14b4b46`: the whole runs R2a to R2g and the own checks C7
+to C9 on the same build. A0 and B0 gave release 1.0's figures again (run R1
+at `8d894a4`). Testbench figures are the sign-off command's bench runs in the
+same whole runs. The grade's targets are the specification's at a 1.0 ns
+core clock (its locked limits).
 
 | Target | Specification | A0 | B0 | 1 GHz grade | Source |
 |---|---|---|---|---|---|
 | Core clock at SS | A0 and B0 1.176 ns, the grade 1.0 ns | 850 MHz | 850 MHz | 1 GHz | constraints |
-| Setup at SS, both modes | slack at least 0 | slice +0.138 ns, top +0.010 ns | slice +0.138 ns, top +0.010 ns | slice +0.072 ns; top open (K8 flow -0.024 ns) | R1a, R1b; R1c, R1d; S13c, K8 |
-| Hold at FF, both modes | slack at least 0 | slice +0.006 ns, top +0.007 ns | slice +0.006 ns, top +0.007 ns | slice +0.012 ns; top open | R1a, R1b; R1c, R1d; S13c |
-| Flat timing, eight slices | setup and hold at least 0 | setup +16.6 ps, hold +10.0 ps | setup +20.3 ps, hold +10.0 ps | open | C5, C6 |
-| Slice clock against the band | register means within 30 ps | -9.7 to +10.9 ps at SS, +7.6 to +13.1 ps at FF | -9.8 to +10.9 ps at SS, +7.6 to +13.0 ps at FF | open | C5, C6 |
-| Grant-loop setup slack | A0 at least 0.235 ns, B0 and the grade at least 0 | 0.262 ns | 0.257 ns | open (K8 flow 0.239 ns) | C5, C6, K8 |
-| Uncertainty, OCV | 35 ps setup, 8 ps hold, 5% | in the constraints, judged | the same | slice judged | R1a to R1d, S13c |
-| Port budgets | west 470 ps, east 590 ps (grade 400 and 502 ps), AHB 45% | in the constraints, judged | the same | slice's judged | R1b, R1d, S13c |
-| Slice utilization | 46% | 46.9% | 46.9% | 46.3% | R1a, R1c, S13c |
-| Channels between partitions | at most 12 um | 6.43 to 6.48 um | the same | 6.43 to 6.48 um | C5, C6; targets on K8 |
-| SLVT share | at most 25% of cells | 0% at both levels | 0% at both levels | 0% at both levels | C5, C6; targets on K8 |
-| Static IR drop, bump feed | within 3% per rail, summed (grade: slice 0.8%, top 2.2%) | VDD 2.06%, VSS 2.28% (slice 0.51% and 0.30%, top 1.55% and 1.98%) | the same | slice VDD 0.30%, VSS 0.29%; top and sum open | R1a, R1b, C5; R1c, R1d, C6; S13c |
-| Export rate | 2.0 per slice per cycle | 2.000 | 2.000 | 2.000 | bench of R1b, R1d, S13c |
-| Kind-by-kind export rate | at least 1.25 | 1.342 | 1.342 | 1.342 | bench of R1b, R1d, S13c |
-| Grant rate | 1.0 per cycle | 1.000 | 1.000 | 1.000 | bench of R1b, R1d, S13c |
-| Read latency | at most 7 cycles | 5 | 5 | 5 | bench of R1b, R1d, S13c |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% at both levels | slice 100% and 100% | R1a, R1b; R1c, R1d; S13c |
-| Mutants caught | 85% of all, 70% of control | slice 100% and 100%, top 93% and 100% | slice 100% and 100%, top 93% and 100% | slice 100% and 100% | R1a, R1b; R1c, R1d; S13c |
-| Cells, slice | about 26,000 placed | 23,180 | 23,174 | 21,559 | R1a, R1c, S13c |
-| Cells, top's own | about 14,000 placed | 23,091 | 23,191 | open (K8 26,339) | R1b, R1d, K8 |
-| Cells, whole unit | about 222,000 placed | 208,531 | 208,583 | open | C5, C6 |
-| Hold buffers | none specified (finding B4) | slice 4,605, top 3,413 | slice 4,603, top 3,413 | slice 2,370; top 447 (K6) to 6,534 (K8) | run record K1 to K8 |
-| SRAM macros | 48 | 48 | 48 | 48 | C5, C6; targets on K8 |
-| Die width and height | grade: A0's, 257.472 x 105.84 um and 278.208 x 918.0 um | as frozen | the same | slice 257.472 x 105.84 um; top's outline and pins equal A0's | S13c; partial frozen run |
-| ECO cells added or resized | at most 300 per level | - | slice 4, top 104 | - | R1c, R1d |
-| ECO cells moved | at most 1% (231 slice, 227 top) | - | 0 at both levels | - | R1c, R1d |
-| Sign-off | SIGNOFF PASS at every level | PASS at both levels, with the release bars | PASS at both levels, with the release bars | slice PASS; top open | R1a, R1b; R1c, R1d, R1e; S13c |
+| Setup at SS, both modes | slack at least 0 | slice +0.138 ns, top +0.010 ns | slice +0.138 ns, top +0.010 ns | slice +0.072 ns, top +0.012 ns | R2a, R2b; R2c, R2d; R2e, R2f |
+| Hold at FF, both modes | slack at least 0 | slice +0.006 ns, top +0.007 ns | slice +0.006 ns, top +0.007 ns | slice +0.012 ns, top +0.009 ns | R2a, R2b; R2c, R2d; R2e, R2f |
+| Flat timing, eight slices | setup and hold at least 0 | setup +16.6 ps, hold +10.0 ps | setup +20.3 ps, hold +10.0 ps | setup +20.6 ps, hold +8.9 ps | C8, C9, C7 |
+| Slice clock against the band | register means within 30 ps | -9.7 to +10.9 ps at SS, +7.6 to +13.1 ps at FF | -9.8 to +10.9 ps at SS, +7.6 to +13.0 ps at FF | -11.4 to +19.0 ps at SS, +8.7 to +25.2 ps at FF | C8, C9, C7 |
+| Grant-loop setup slack | A0 at least 0.235 ns, B0 and the grade at least 0 | 0.262 ns | 0.257 ns | 0.278 ns | C8, C9, C7 |
+| Uncertainty, OCV | 35 ps setup, 8 ps hold, 5% | in the constraints, judged | the same | the same | R2a to R2f |
+| Port budgets | west 470 ps, east 590 ps (grade 400 and 502 ps), AHB 45% | in the constraints, judged | the same | the same | R2a to R2f |
+| Slice utilization | 46% | 46.9% | 46.9% | 46.3% | R2a, R2c, R2e |
+| Channels between partitions | at most 12 um | 6.43 to 6.48 um | the same | the same | C8, C9, C7 |
+| SLVT share | at most 25% of cells | 0% at both levels | 0% at both levels | 0% at both levels | C8, C9, C7 |
+| Static IR drop, bump feed | within 3% per rail, summed (grade: slice 0.8%, top 2.2%) | VDD 2.06%, VSS 2.28% (slice 0.51% and 0.30%, top 1.55% and 1.98%) | the same | VDD 2.11%, VSS 2.17% (slice 0.30% and 0.29%, top 1.81% and 1.88%) | R2a to R2f; C8, C9, C7 |
+| Power, workload at TT | none specified | slice 43.9 mW, top 360.0 mW | the same | slice 51.5 mW, top 418.2 mW | R2a to R2f |
+| Export rate | 2.0 per slice per cycle | 2.000 | 2.000 | 2.000 | bench of R2b, R2d, R2f |
+| Kind-by-kind export rate | at least 1.25 | 1.342 | 1.342 | 1.342 | bench of R2b, R2d, R2f |
+| Grant rate | 1.0 per cycle | 1.000 | 1.000 | 1.000 | bench of R2b, R2d, R2f |
+| Read latency | at most 7 cycles | 5 | 5 | 5 | bench of R2b, R2d, R2f |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% at both levels | 100% and 100% at both levels | R2a to R2f |
+| Mutants caught | 85% of all, 70% of control | slice 100% and 100%, top 93% and 100% | the same | the same | R2a to R2f |
+| Cells, slice | about 26,000 placed | 23,180 | 23,174 | 21,559 | R2a, R2c, R2e |
+| Cells, top's own | about 14,000 placed | 23,091 | 23,191 | 20,964 | R2b, R2d, R2f |
+| Cells, whole unit | about 222,000 placed | 208,531 | 208,583 | 193,436 | C8, C9, C7 |
+| Hold buffers | none specified (finding B4) | slice 4,605, top 3,413 | slice 4,603, top 3,413 | slice 2,370, top 999 | run records K1 to K8 and K9 |
+| SRAM macros | 48 | 48 | 48 | 48 | C8, C9, C7 |
+| Die width and height | grade: A0's, 257.472 x 105.84 um and 278.208 x 918.0 um | as frozen | the same | the same, goals judged | R2a to R2f |
+| ECO cells added or resized | at most 300 per level | - | slice 4, top 104 | - | R2c, R2d |
+| ECO cells moved | at most 1% (231 slice, 227 top) | - | 0 at both levels | - | R2c, R2d |
+| Sign-off | SIGNOFF PASS at every level | PASS at both levels, with the release bars | PASS at both levels, with the release bars | PASS at both levels, with the release bars | R2a to R2g |
 
 The top's own cells include a buffer for each of its 5,093 ports and the hold
 buffers of its port paths. No logic is added to reach a size.
@@ -112,71 +93,78 @@ Closed:
   Every run checks the engines' request order, the export permission and the
   reads of primitive assembly as a protocol monitor would. The testbench is
   held by the lock as it stood at release 1.0.
-- A0 at both levels: GDS, whole sign-off runs with the release bars (R1a,
-  R1b) and the own checks (C5), each own check with a bad case that it fails
+- A0 at both levels: GDS, whole sign-off runs with the release bars (R2a,
+  R2b, as R1a and R1b before) and the own checks (C8), each own check with a bad case that it fails
   (`make checks-bad`). The top's grid feeds the chip's bumps within the drop
   limits (run G1).
 - B0 by ECO on the routed A0 layouts (`make b0-gds`, run E1): 4 cells added
   in the slice and 104 in the top, none resized or moved, every B0 netlist
   proved equal to the resynthesized B0 RTL by the sign-off command. Whole
-  runs with the release bars at both levels (R1c, R1e) and the own checks on
-  the B0 layouts (C6). CI runs lock, design and bench of both B0
+  runs with the release bars at both levels (R2c, R2d) and the own checks on
+  the B0 layouts (C9). CI runs lock, design and bench of both B0
   configurations.
 - Findings B1 and B2 of the review of release 1.0: the B0 frozen tables keep
   placement and the top's grid layers, the B0 slice's supply wiring is
   compared with A0's by an own check (`make check-supply-wiring`, with its
   bad case and a CI case), and both tops' sign-off reads the corrected slice
-  Liberty. Whole runs W1a (B0 slice) and W1b (A0 top) passed on them.
-- Finding B4 for the grade's slice (run record K1 to K8): 2,370 hold cells
-  among 21,565, 114 of them at scan inputs, against A0's 4,605 and 2,001.
-- The 1 GHz grade's slice (`make grade-gds`, run S13c): B0's RTL at a
-  1.0 ns core clock, its budgets derived afresh (integration notes, section
-  11), A0's pins and outline proved by the sign-off command, scan chains
-  stitched again by clock leaf, hold padded with delay cells, and slew
-  repaired on the routed slice. CI runs lock, design and bench of both grade
+  Liberty. The whole runs of release 1.1 passed on them with the release
+  bars: R2c and R2d for B0's frozen tables, R2b and R2d for the views.
+- The 1 GHz grade at both levels (`make grade-gds`): B0's RTL at a 1.0 ns
+  core clock with no RTL change, its budgets derived afresh (integration
+  notes, section 11), A0's pins and outline proved by the sign-off command,
+  the slice's scan chains stitched again by clock leaf, hold padded with
+  delay cells, and slew repaired on the routed slice and top. The top's tree
+  is built without timing and every port buffer but the scan outputs' is
+  held against repair (run record K9). Whole runs with the release bars at
+  both levels (R2e, R2g, after R2f recorded the top) and the own checks on
+  its layouts (C7). CI runs lock, design and bench of both grade
   configurations and the early run of both grade levels.
-- Hand-off views of all three (`make handoff`; the grade's top views are of
-  its open top): GDS, LEF and Liberty at three corners of both levels,
-  netlists, SPEF, constraints and pin orders.
+- Findings B3 and B4 are answered in the grade's records (run records K1 to
+  K8 and K9): the grade's top keeps +11.9 ps of setup at SS with a port path
+  into a slice still its worst, and none of its 999 hold buffers pads a
+  slice input pin; its slice has 2,370 hold cells, 114 of them at scan
+  inputs, against A0's 4,605 and 2,001. Findings D1 to D5 of the grade's
+  plan are covered (design review, section 6).
+- Release 1.1 (run R2): one `make signoff` of all six levels from a clean
+  checkout into an empty build, the release bars on every level, and its
+  record in `runs/`.
+- Hand-off views of all three (`make handoff`): GDS, LEF and Liberty at
+  three corners of both levels, netlists, SPEF, constraints and pin orders.
   The slice's Liberty is corrected to its own timing before the top's views
   are written from it (run H2), and the top's Liberty was compared with flat
   timing on port paths (run H1, A0 and B0).
 
 Open:
 
-- **Release 1.1.** `make signoff` of all six levels from a clean checkout into
-  an empty build, the release bars on every level that records in it, and
-  its record in `runs/`. It waits for the grade's top, so that one run
-  judges all six levels.
-- **W1c**, the B0 top's whole run on the new frozen table and the corrected
-  views, was stopped in its DRC check with 27 checks passed and none failed
-  (run record W1); its whole verdict comes with release 1.1.
-- **The 1 GHz grade's top.** Its last build (K8) misses setup by 23.5 ps in
-  the flow, on port paths into the slices and the scan outputs, and its hold
-  padding swung from 447 buffers (K6) to 6,534 (K8) when only the slice's
-  views changed. The derate on its 800 ps of clock insertion at SS costs about
-  80 ps on every port path. A partial sign-off run of K8 read -26.2 ps of
-  setup, found `pd_gol_ready` without its port buffer, and read a drop of
-  1.81% and 1.88% against 2.2% (2.12% and 2.17% summed with the slice).
-  Findings B3 and B4 stay open for the grade's top,
-  and D1 to D4 are covered for the slice only (design review, section 6).
-  The grade's own checks that need the top's whole run wait for it: flat
-  timing with eight grade slices, the grant loop at 1.0 ns, the register
-  means and the summed drop.
-- The sign-off configurations' pending list is empty.
+- The sign-off configurations' pending list is empty, and no target is open.
+- CI took 41 minutes on a clean clone of `6a0270e` with the release run
+  sharing this machine, over the aim of 20; the grade's bench and early runs
+  add to A0's and B0's (see Use).
+- The grade's top Liberty was not compared with flat timing on port paths,
+  as run H1 did for A0 and B0.
 
 Known weaknesses:
 
 - A0's top has 1.98% of VSS drop against its 2% share, so the bump plan of
   the integration notes (section 6) is binding, and the A0 slice keeps only
-  6 ps of hold slack at FF on its own (10.0 ps inside the top, run C5).
-- The grant loop keeps 262 ps of setup slack in A0 (C5), close to the 235 ps
+  6 ps of hold slack at FF on its own (10.0 ps inside the top, run C8).
+- The grant loop keeps 262 ps of setup slack in A0 (C8), close to the 235 ps
   kept for ECO 1, after the top's M7 pairs moved for the bump feed.
 - The top stage's placement stamp does not hash the slice Liberty that it
   times with (run record K1 to K8, section 6). A0 keeps the stamp as it is,
   since its layout is frozen; the grade's stamps hash it.
-- The grade's top is sensitive to small changes: three builds met timing
-  and one did not (see Open).
+- The grade's top is sensitive to small changes. Of the eleven routed
+  builds of it in the run index, eight met timing in the flow and three
+  (K8, K9a, K9e) did not (run records K1 to K8 and K9). Its hold padding swung from 407
+  to 6,534 buffers between builds that differed only in the tree or in which
+  port buffers were held, and this was not traced to a cause.
+- The grade's top keeps 11.9 ps of setup slack at SS and 8.9 ps of hold at
+  FF (R2f, C7), and its slice 3 sits 25.2 ps after the band at FF in flat
+  timing against the 30 ps bound (C7).
+- 57 output ports of A0 and B0 and 18 of the grade are driven by a buffer in
+  the core rather than in the edge strips, as the plan has it (run record
+  K9, section 4); each is timed within its budget, with a longer wire to its
+  pin.
 - Two top mutants have no test (runs F1 and F2): the export queue's count bit
   2, reached only by an export against the permission rule, on which the RTL
   asserts, and an inverted head-buffer clock gate, which changes nothing at
@@ -198,16 +186,25 @@ plan:
 ## Use
 
 The CI entry point is `bash .ci/run`, which runs the test command `make ci`;
-with the grade's bench and early runs it took 33 minutes on a clean clone
-of `06f85a6` while a sign-off run shared this machine, over the aim of 20. `make signoff` builds A0, B0 and the 1 GHz grade at both levels to
+with the grade's bench and early runs it took 41 minutes on a clean clone of `6a0270e` while the release run shared this machine, over the aim of 20.
+`make signoff` builds A0, B0 and the 1 GHz grade at both levels to
 GDS and runs the sign-off command on each and the own checks on each.
 `make grade-TARGET` makes any flow target of the grade (`grade-slice-place`,
 `grade-top-gds`), and `make grade-checks` runs its own checks. `RELEASE` and `RECORD`
 name the configurations whose whole run applies the release bars or writes
 the record, and `SIGNOFF_JOBS` gives the sign-off command more cores while
-the flow keeps its pinned `THREADS`. Release 1.0 was made with
-`make signoff SIGNOFF_JOBS=12 RELEASE="export_slice export_unit export_slice_b0" RECORD=export_unit_b0`
-and then `make release-export_unit_b0 SIGNOFF_JOBS=12`. `make handoff`
+the flow keeps its pinned `THREADS`. Each whole run is a make target of its
+own (`signoff-run-NAME`), a top's after its slice's, and `SIGNOFF_STREAMS`
+runs that many side by side; a run that fails is listed in
+`build/signoff/failed` and the others go on. Three tops side by side did not
+fit in this machine's 47 GB (run record R2), so run at most two tops at
+once. Release 1.1 was made with
+`make -j 2 signoff SIGNOFF_STREAMS=2 SIGNOFF_JOBS=7 RELEASE="export_slice export_unit export_slice_b0 export_unit_b0 export_slice_1ghz" RECORD=export_unit_1ghz`
+and then
+`signoff run signoff/export_unit_1ghz.toml --release -j 7 --out build/signoff/export_unit_1ghz_release`
+(run record R2); a level is recorded in a whole run before its first
+release run. `make grade-top-cts-trials` builds the grade top's clock
+tree with four sets of options on its placement (run record K9). `make handoff`
 builds the hand-off views of all three, and `make handoff-view-arcs`
 compares the flow's slice views with the slice's own timing. Other targets
 are listed by `make help`.
