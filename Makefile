@@ -162,6 +162,8 @@ ci: tools-check
 # Pictures for the documents
 # ---------------------------------------------------------------------------
 # Generated from the placed layouts; the committed copies are scaled down.
-images: $(SLICE)/placed.png $(TOP)/placed.png
+images: $(SLICE)/placed.png $(TOP)/placed.png grade-slice-image grade-top-image
 	convert $(SLICE)/placed.png -resize 900x doc/images/export_slice_placed.png
 	convert $(TOP)/placed.png -resize 260x doc/images/export_unit_placed.png
+	convert $(GRADE_SLICE)/placed.png -resize 900x doc/images/export_slice_1ghz_placed.png
+	convert $(GRADE_TOP)/placed.png -resize 260x doc/images/export_unit_1ghz_placed.png

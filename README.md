@@ -12,7 +12,11 @@ grade with B0's function. The slice is hardened once and placed eight times.
 <img src="doc/images/export_unit_placed.png" alt="Placed top level: eight slices in one column around the top band" width="130">
 <img src="doc/images/export_slice_placed.png" alt="Placed slice: six SRAMs in three mirrored pairs" width="560">
 
-The top level after placement (left) and one slice (right).
+<img src="doc/images/export_unit_1ghz_placed.png" alt="Placed top level of the 1 GHz grade" width="130">
+<img src="doc/images/export_slice_1ghz_placed.png" alt="Placed slice of the 1 GHz grade" width="560">
+
+The top level after placement (left) and one slice (right), A0 above and
+the 1 GHz grade below (`make images`).
 
 ## Status
 
@@ -24,7 +28,9 @@ Release 1.0 was commit `8d894a4` (A0 and B0, run R1).
   gave SIGNOFF PASS at all six levels, five of them with the release bars
   (R2a to R2e); the grade's top recorded its figures there (R2f) and then
   passed with the release bars on the same build (R2g). The own checks
-  passed on all three (C7 to C9).
+  passed on all three (C7 to C9). The grade top's recorded figures, which
+  its release run compares with, were committed with run record R2 after
+  `14b4b46`, as the B0 top's were after release 1.0.
 - **A0 and B0** keep release 1.0's layouts and figures. Their sign-off now
   reads more: the B0 frozen tables keep placement and the top's grid layers,
   an own check compares the B0 slice's supply wiring with A0's, and both
