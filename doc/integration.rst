@@ -302,15 +302,15 @@ band's, the grant loop, the summed IR drop, scan shift through every chain,
 four-state outputs after reset, the targets, and the B0 slice's supply
 wiring against A0's. The hand-off views were built from the same build. They
 were compared with flat timing on port paths in A0 and B0 (run H1, release
-1.0's layouts, which release 1.1 keeps), and the slice's views with a
-session on its own database (run H2).
+1.0's layouts, which release 1.1 keeps) and in the grade (run H3, within
+5.6 ps at setup and 3.2 ps at hold), and the slice's views with a session on
+its own database (run H2).
 
 Not run: any tool outside the flow reading the views; DRC outside the
 windows that the sign-off command samples; timing at TT against the TT
 Liberty; the shift mode through the top's Liberty; current density;
-gate-level simulation of the B0 and grade layouts beyond the sign-off
-command's own; and the comparison of the grade's top Liberty with flat
-timing (run H1 covers A0 and B0 only).
+and gate-level simulation of the B0 and grade layouts beyond the sign-off
+command's own.
 
 11. The 1 GHz grade
 ===================

@@ -124,7 +124,8 @@ for S13a to S13c and the grade's own checks that were run, and "K9: the 1 GHz
 grade's top, clock tree and port buffers" for K9a to K9g (the K9 builds are
 worktrees of ``d80dcd0`` with the stages that the record names; K9g's layout
 equals that of a clean build of ``bcd3a2f``), and "R2: release 1.1" for
-R2a to R2g and C7 to C9. W1c was stopped in
+R2a to R2g, C7 to C9 and the grade's hand-off Liberty against flat timing
+(H3). W1c was stopped in
 its DRC check and has no verdict; S13a and S13b failed their electrical
 check (slew), which K7 and K8 answer. The K8 top misses setup and had no
 sign-off run. S9 ran at commit ``2775642``,

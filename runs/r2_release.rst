@@ -170,15 +170,52 @@ each top's 2,576 and 58 of each slice's 286 (``--seed`` draws others). The
 rules that stock blocks break too were not judged (28,870 markers in the A0
 slice's windows, 29,965 in the grade slice's, 470,105 in the A0 top's and
 470,992 in the grade top's). The grade top's release run R2g was a second
-whole run on the same build after ``make signoff``, not part of it, and the
-hand-off views were not compared with flat timing for the grade (run H1
-covers A0 and B0). The layouts were not compared byte for byte with those of
+whole run on the same build after ``make signoff``, not part of it. The
+layouts were not compared byte for byte with those of
 release 1.0 or of K9g, whose builds this machine no longer held; the runs'
 figures and the flow's reports are the same. The SRAM macro has no layout:
 DRC takes it as its LEF pins, and its delay and power are its typical view's
 (integration notes, section 8).
 
-5. Release
+5. The grade's top Liberty against flat timing (H3)
+===================================================
+
+After the release runs, ``make handoff-compare-1ghz`` on the same build
+compared the grade top's hand-off Liberty with flat timing on every port, as
+run H1 did for A0 and B0 (16:49, under a minute). It is run H3. The table
+gives, for each interface and direction, the port with the largest
+difference, in ps; a positive difference is slack that the Liberty shows and
+flat timing does not.
+
+.. table::
+
+   ==========================  =========  ========  ========  ==========
+   Path                        Check      Liberty   Flat      Difference
+   ==========================  =========  ========  ========  ==========
+   se_exp1_data[707] in        setup SS   797.2     794.6     +2.5
+   se_exp0_ready[5] out        setup SS   -335.9    -330.3    -5.6
+   pa_pos_slot[27] in          setup SS   758.4     763.6     -5.2
+   pa_attr_rdata[767] out      setup SS   -360.6    -355.8    -4.8
+   pd_gol_ready in             setup SS   672.7     671.9     +0.8
+   pd_gol_prim_count[7] out    setup SS   -442.6    -440.3    -2.3
+   ahb_haddr[3] in             setup SS   827.1     826.7     +0.5
+   ahb_hrdata[19] out          setup SS   769.6     770.4     -0.9
+   se_exp1_data[562] in        hold FF    -248.8    -245.9    -2.9
+   se_req_ready[6] out         hold FF    403.6     401.3     +2.3
+   pa_pos_slot[0] in           hold FF    -261.3    -264.5    +3.2
+   pa_attr_rdata[230] out      hold FF    405.0     402.5     +2.5
+   pd_rel_engine[1] in         hold FF    -277.0    -276.0    -1.0
+   pd_gol_prim_count[8] out    hold FF    402.5     401.8     +0.7
+   ahb_hready in               hold FF    -0.9      -0.4      -0.5
+   ahb_hrdata[10] out          hold FF    102.7     102.3     +0.4
+   ==========================  =========  ========  ========  ==========
+
+Over all 5,056 ports, no difference exceeds 5.6 ps at setup or 3.2 ps at
+hold either way. The most that the Liberty overstates hold slack, 3.2 ps at
+``pa_pos_slot[0]``, lies within the top's 8.9 ps of hold at FF. Like A0's,
+the Liberty must be read with the constraints' ``-cell_delay`` derates.
+
+6. Release
 ==========
 
 Release 1.1 is commit ``14b4b46``: A0, B0 and the 1 GHz grade, each level

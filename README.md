@@ -138,7 +138,8 @@ Closed:
   three corners of both levels, netlists, SPEF, constraints and pin orders.
   The slice's Liberty is corrected to its own timing before the top's views
   are written from it (run H2), and the top's Liberty was compared with flat
-  timing on port paths (run H1, A0 and B0).
+  timing on port paths (run H1 for A0 and B0, run H3 in run record R2 for
+  the grade).
 
 Open:
 
@@ -146,8 +147,6 @@ Open:
 - CI took 41 minutes on a clean clone of `6a0270e` with the release run
   sharing this machine, over the aim of 20; the grade's bench and early runs
   add to A0's and B0's (see Use).
-- The grade's top Liberty was not compared with flat timing on port paths,
-  as run H1 did for A0 and B0.
 
 Known weaknesses:
 
