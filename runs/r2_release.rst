@@ -162,19 +162,21 @@ flat timing with all eight slices. In the grade, slice 3 sits 19.0 ps after
 the band at SS and 25.2 ps at FF, the closest to the 30 ps bound of any
 slice in the three implementations.
 
-4. Not checked
-==============
+4. Layouts, and what was not checked
+====================================
 
 DRC ran on a sample of windows, as the sign-off command draws them: 516 of
 each top's 2,576 and 58 of each slice's 286 (``--seed`` draws others). The
 rules that stock blocks break too were not judged (28,870 markers in the A0
 slice's windows, 29,965 in the grade slice's, 470,105 in the A0 top's and
 470,992 in the grade top's). The grade top's release run R2g was a second
-whole run on the same build after ``make signoff``, not part of it. The
-layouts were not compared byte for byte with those of
-release 1.0 or of K9g, whose builds this machine no longer held; the runs'
-figures and the flow's reports are the same. The SRAM macro has no layout:
-DRC takes it as its LEF pins, and its delay and power are its typical view's
+whole run on the same build after ``make signoff``, not part of it. A clean
+build of release 1.0's commit ``8d894a4`` (16:50 to 16:57) gave the same
+bytes as the release 1.1 build for the final GDS, DEF and netlist of all
+four A0 and B0 levels, so A0 and B0 are release 1.0's layouts. K9g's build
+was no longer held, so the grade's layouts were compared with it only by the
+flow's reports, which gave the same figures (section 3). The SRAM macro has
+no layout: DRC takes it as its LEF pins, and its delay and power are its typical view's
 (integration notes, section 8).
 
 5. The grade's top Liberty against flat timing (H3)

@@ -31,7 +31,8 @@ Release 1.0 was commit `8d894a4` (A0 and B0, run R1).
   passed on all three (C7 to C9). The grade top's recorded figures, which
   its release run compares with, were committed with run record R2 after
   `14b4b46`, as the B0 top's were after release 1.0.
-- **A0 and B0** keep release 1.0's layouts and figures. Their sign-off now
+- **A0 and B0** keep release 1.0's layouts, byte for byte in the final GDS,
+  DEF and netlist (run record R2), and its figures. Their sign-off now
   reads more: the B0 frozen tables keep placement and the top's grid layers,
   an own check compares the B0 slice's supply wiring with A0's, and both
   tops read the slice Liberty that the hand-off corrects (findings B1 and B2).
