@@ -481,6 +481,6 @@ locked, against the budgets and limits.
      - CI keeps the 20-minute aim, and the early run covers both grade
        levels (``make grade-early``).
      - CI on each landing
-     - the early run covers both grade levels in CI; CI took 41 minutes on a
-       clean clone of ``6a0270e`` with the release run sharing the machine,
-       over the 20-minute aim (README)
+     - passes: the early run covers both grade levels in CI, and CI took 18
+       minutes on a clean clone of ``46a6947`` on an idle machine (41
+       minutes with the release run sharing it; README)

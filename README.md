@@ -145,9 +145,9 @@ Closed:
 Open:
 
 - The sign-off configurations' pending list is empty, and no target is open.
-- CI took 41 minutes on a clean clone of `6a0270e` with the release run
-  sharing this machine, over the aim of 20; the grade's bench and early runs
-  add to A0's and B0's (see Use).
+- CI keeps to its 20-minute aim only on an idle machine: it took 18 minutes
+  on a clean clone of `46a6947` with nothing else running, and 41 minutes on
+  one of `6a0270e` with the release run sharing the machine (see Use).
 
 Known weaknesses:
 
@@ -192,7 +192,9 @@ plan:
 ## Use
 
 The CI entry point is `bash .ci/run`, which runs the test command `make ci`;
-with the grade's bench and early runs it took 41 minutes on a clean clone of `6a0270e` while the release run shared this machine, over the aim of 20.
+with the grade's bench and early runs it took 18 minutes with an empty
+`HOME` on a clean clone of `46a6947`, with nothing else running on this
+machine (41 minutes on one of `6a0270e` while the release run shared it).
 `make signoff` builds A0, B0 and the 1 GHz grade at both levels to
 GDS and runs the sign-off command on each and the own checks on each.
 `make grade-TARGET` makes any flow target of the grade (`grade-slice-place`,
