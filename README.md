@@ -213,8 +213,10 @@ and then
 (run record R2); a level is recorded in a whole run before its first
 release run. `make grade-top-cts-trials` builds the grade top's clock
 tree with four sets of options on its placement (run record K9). `make handoff`
-builds the hand-off views of all three, and `make handoff-view-arcs`
-compares the flow's slice views with the slice's own timing. Other targets
+builds the hand-off views of all three, `make handoff-compare-A0` (or
+`-B0`, `-1ghz`) compares a top's Liberty with flat timing on its ports, and
+`make handoff-view-arcs` compares the flow's slice views with the slice's
+own timing. Other targets
 are listed by `make help`.
 
 The project needs:
