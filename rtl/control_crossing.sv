@@ -10,13 +10,13 @@ module control_crossing
   input  logic               fab_grant_enable,
   input  logic [ENGINES-1:0] fab_engine_hold,
   input  logic               fab_ctrl_write,
-  output logic               fab_core_active,
 
   // core side
   input  logic               core_clk,
   input  logic               core_rst_n,
   output logic               core_grant_enable,
-  output logic [ENGINES-1:0] core_engine_hold
+  output logic [ENGINES-1:0] core_engine_hold,
+  output logic               core_active
 );
 
   localparam int SETTLE_W = 3;
@@ -32,7 +32,7 @@ module control_crossing
   logic               request_sync;
   logic               ack;
   logic               capture;
-  logic               core_active;
+  logic               fab_core_active;
 
   // ---------------------------------------------------------------------------
   // Fabric side

@@ -20,12 +20,14 @@ module export_ingress
   output logic [1:0][BANKS-1:0]                         source_bank,
   output logic [1:0][DATA_W-1:0]                        source_data,
   input  logic [1:0]                                    take,
+  output logic [1:0][BANKS-1:0]                         older_waits,
 
   output logic [1:0][EXPQ_DEPTH-1:0]                    entry_valid,
   output logic [1:0][EXPQ_DEPTH-1:0][SLOT_W-1:0]        entry_slot,
   output logic [1:0][EXPQ_DEPTH-1:0][KIND_W-1:0]        entry_kind,
   output logic [1:0][EXPQ_DEPTH-1:0][DATA_W-1:0]        entry_data,
-  output logic [1:0][EXPQ_DEPTH-1:0][EXPQ_DEPTH-1:0]    entry_newer
+  output logic [1:0][EXPQ_DEPTH-1:0][EXPQ_DEPTH-1:0]    entry_newer,
+  output logic [EXPQ_DEPTH-1:0][EXPQ_DEPTH-1:0]         cross_older
 );
 
   // Export ready rises while the queue after the edge plus the export now on
@@ -34,22 +36,27 @@ module export_ingress
   // stage on the export bus and so sends one more export after ready falls.
   localparam int EXPORT_READY_LIMIT = 2;
 
-  logic [1:0]                  export_bad;
-  logic [1:0][BANKS-1:0]       export_bank;
-  logic [1:0]                  pin_clk;
-  logic [1:0]                  pin_valid;
-  logic [1:0][SLOT_W-1:0]      pin_slot;
-  logic [1:0][KIND_W-1:0]      pin_kind;
-  logic [1:0][BANKS-1:0]       pin_bank;
-  logic [1:0][DATA_W-1:0]      pin_data;
-  logic [1:0]                  queue_push;
-  logic [1:0]                  queue_pop;
-  logic [1:0]                  queue_empty;
-  logic [1:0][1:0]             queue_count;
-  logic [1:0][2:0]             queue_count_next;
-  logic [1:0][ROW_W-1:0]       head_row;
-  logic [1:0][BANKS-1:0]       head_bank;
-  logic [1:0][DATA_W-1:0]      head_data;
+  logic [1:0]                            export_bad;
+  logic [1:0][BANKS-1:0]                 export_bank;
+  logic [1:0]                            pin_clk;
+  logic [1:0]                            pin_valid;
+  logic [1:0][SLOT_W-1:0]                pin_slot;
+  logic [1:0][KIND_W-1:0]                pin_kind;
+  logic [1:0][BANKS-1:0]                 pin_bank;
+  logic [1:0][DATA_W-1:0]                pin_data;
+  logic [1:0]                            queue_push;
+  logic [1:0]                            queue_pop;
+  logic [1:0]                            queue_empty;
+  logic [1:0][1:0]                       queue_count;
+  logic [1:0][2:0]                       queue_count_next;
+  logic [1:0][ROW_W-1:0]                 head_row;
+  logic [1:0][BANKS-1:0]                 head_bank;
+  logic [1:0][DATA_W-1:0]                head_data;
+  logic [1:0][EXPQ_DEPTH-1:0]            head_select;
+  logic [1:0][EXPQ_DEPTH-1:0]            entry_added;
+  logic [1:0][EXPQ_DEPTH-1:0][BANKS-1:0] entry_bank;
+  logic [EXPQ_DEPTH-1:0]                 ahead_of_source0;
+  logic [EXPQ_DEPTH-1:0]                 ahead_of_source1;
 
   for (genvar p = 0; p < 2; p++) begin : g_port
 
@@ -127,9 +134,12 @@ module export_ingress
       .head_row    (head_row[p]),
       .head_bank   (head_bank[p]),
       .head_data   (head_data[p]),
+      .head_select (head_select[p]),
+      .entry_added (entry_added[p]),
       .entry_valid (entry_valid[p]),
       .entry_slot  (entry_slot[p]),
       .entry_kind  (entry_kind[p]),
+      .entry_bank  (entry_bank[p]),
       .entry_data  (entry_data[p]),
       .entry_newer (entry_newer[p])
     );
@@ -148,6 +158,64 @@ module export_ingress
       end
     end
 
+  end
+
+  // ---------------------------------------------------------------------------
+  // Age between the two queues
+  // ---------------------------------------------------------------------------
+  // Exports to one bank must reach it in the order in which they were taken,
+  // whichever port took them, because a slot can be released and granted
+  // again while an export of its previous grant still waits. Of two exports
+  // taken in one cycle, port 0's counts as the older.
+  for (genvar i = 0; i < EXPQ_DEPTH; i++) begin : g_age_row
+    for (genvar j = 0; j < EXPQ_DEPTH; j++) begin : g_age_column
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          cross_older[i][j] <= 1'b0;
+        end
+        else if (entry_added[0][i]) begin
+          cross_older[i][j] <= entry_added[1][j];
+        end
+        else if (entry_added[1][j]) begin
+          cross_older[i][j] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // queue entries taken before the other port's source
+  always_comb begin
+    for (int j = 0; j < EXPQ_DEPTH; j++) begin
+      ahead_of_source0[j] = queue_empty[0];
+      for (int i = 0; i < EXPQ_DEPTH; i++) begin
+        if (head_select[0][i] && !cross_older[i][j]) begin
+          ahead_of_source0[j] = 1'b1;
+        end
+      end
+    end
+    for (int i = 0; i < EXPQ_DEPTH; i++) begin
+      ahead_of_source1[i] = queue_empty[1];
+      for (int j = 0; j < EXPQ_DEPTH; j++) begin
+        if (head_select[1][j] && cross_older[i][j]) begin
+          ahead_of_source1[i] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // banks that an older export of the other port still has to reach
+  always_comb begin
+    older_waits = '0;
+    for (int j = 0; j < EXPQ_DEPTH; j++) begin
+      if (entry_valid[1][j] && ahead_of_source0[j]) begin
+        older_waits[0] = older_waits[0] | entry_bank[1][j];
+      end
+    end
+    for (int i = 0; i < EXPQ_DEPTH; i++) begin
+      if (entry_valid[0][i] && ahead_of_source1[i]) begin
+        older_waits[1] = older_waits[1] | entry_bank[0][i];
+      end
+    end
   end
 
   // bad kind event

@@ -22,9 +22,12 @@ module export_queue
   output logic [BANKS-1:0]                           head_bank,
   output logic [DATA_W-1:0]                          head_data,
 
+  output logic [EXPQ_DEPTH-1:0]                      head_select,
+  output logic [EXPQ_DEPTH-1:0]                      entry_added,
   output logic [EXPQ_DEPTH-1:0]                      entry_valid,
   output logic [EXPQ_DEPTH-1:0][SLOT_W-1:0]          entry_slot,
   output logic [EXPQ_DEPTH-1:0][KIND_W-1:0]          entry_kind,
+  output logic [EXPQ_DEPTH-1:0][BANKS-1:0]           entry_bank,
   output logic [EXPQ_DEPTH-1:0][DATA_W-1:0]          entry_data,
   output logic [EXPQ_DEPTH-1:0][EXPQ_DEPTH-1:0]      entry_newer
 );
@@ -36,7 +39,6 @@ module export_queue
   logic [DEPTH-1:0]              load;
   logic [DEPTH-1:0]              added;
   logic [DEPTH-1:0]              entry_clk;
-  logic [DEPTH-1:0][BANKS-1:0]   entry_bank;
 
   // ---------------------------------------------------------------------------
   // Pointers and occupancy
@@ -48,6 +50,9 @@ module export_queue
   assign load  = write ? write_select : '0;
   assign added = push ? write_select : '0;
   assign empty = (count == 2'd0);
+
+  assign head_select = read_select;
+  assign entry_added = added;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -73,6 +73,8 @@ module export_slice
   logic [1:0][EXPQ_DEPTH-1:0][KIND_W-1:0]            queue_kind;
   logic [1:0][EXPQ_DEPTH-1:0][DATA_W-1:0]            queue_data;
   logic [1:0][EXPQ_DEPTH-1:0][EXPQ_DEPTH-1:0]        queue_newer;
+  logic [EXPQ_DEPTH-1:0][EXPQ_DEPTH-1:0]             queue_cross_older;
+  logic [1:0][BANKS-1:0]                             older_waits;
 
   // write buffers and banks, P0 P1 A0 A1 A2 A3
   logic [BANKS-1:0]                                  buffer_push;
@@ -145,11 +147,13 @@ module export_slice
     .source_bank  (source_bank),
     .source_data  (source_data),
     .take         (take),
+    .older_waits  (older_waits),
     .entry_valid  (queue_valid),
     .entry_slot   (queue_slot),
     .entry_kind   (queue_kind),
     .entry_data   (queue_data),
-    .entry_newer  (queue_newer)
+    .entry_newer  (queue_newer),
+    .cross_older  (queue_cross_older)
   );
 
   // ---------------------------------------------------------------------------
@@ -162,6 +166,7 @@ module export_slice
     .source_row   (source_row),
     .source_bank  (source_bank),
     .source_data  (source_data),
+    .older_waits  (older_waits),
     .take         (take),
     .space        (buffer_space),
     .push         (buffer_push),
@@ -208,54 +213,56 @@ module export_slice
     .KIND_BASE  (0),
     .BANK_COUNT (POS_BANKS)
   ) u_pos_read (
-    .clk          (core_clk),
-    .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
-    .req_valid    (pa_pos_valid),
-    .req_ready    (pa_pos_ready),
-    .req_slot     (pa_pos_slot),
-    .req_kind     (KIND_POS),
-    .rdata_valid  (pa_pos_rdata_valid),
-    .rdata        (pa_pos_rdata),
-    .bank_read    (bank_read[POS_BANKS-1:0]),
-    .bank_row     (pos_row),
-    .bank_rdata   (bank_rdata[POS_BANKS-1:0]),
-    .buffer_valid (buffer_valid[POS_BANKS-1:0]),
-    .buffer_row   (buffer_row[POS_BANKS-1:0]),
-    .buffer_data  (buffer_data[POS_BANKS-1:0]),
-    .buffer_newer (buffer_newer[POS_BANKS-1:0]),
-    .queue_valid  (queue_valid),
-    .queue_slot   (queue_slot),
-    .queue_kind   (queue_kind),
-    .queue_data   (queue_data),
-    .queue_newer  (queue_newer)
+    .clk               (core_clk),
+    .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
+    .req_valid         (pa_pos_valid),
+    .req_ready         (pa_pos_ready),
+    .req_slot          (pa_pos_slot),
+    .req_kind          (KIND_POS),
+    .rdata_valid       (pa_pos_rdata_valid),
+    .rdata             (pa_pos_rdata),
+    .bank_read         (bank_read[POS_BANKS-1:0]),
+    .bank_row          (pos_row),
+    .bank_rdata        (bank_rdata[POS_BANKS-1:0]),
+    .buffer_valid      (buffer_valid[POS_BANKS-1:0]),
+    .buffer_row        (buffer_row[POS_BANKS-1:0]),
+    .buffer_data       (buffer_data[POS_BANKS-1:0]),
+    .buffer_newer      (buffer_newer[POS_BANKS-1:0]),
+    .queue_valid       (queue_valid),
+    .queue_slot        (queue_slot),
+    .queue_kind        (queue_kind),
+    .queue_data        (queue_data),
+    .queue_newer       (queue_newer),
+    .queue_cross_older (queue_cross_older)
   );
 
   read_port #(
     .KIND_BASE  (1),
     .BANK_COUNT (ATTR_BANKS)
   ) u_attr_read (
-    .clk          (core_clk),
-    .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
-    .req_valid    (pa_attr_valid),
-    .req_ready    (pa_attr_ready),
-    .req_slot     (pa_attr_slot),
-    .req_kind     (pa_attr_sel ? KIND_ATTR1 : KIND_ATTR0),
-    .rdata_valid  (pa_attr_rdata_valid),
-    .rdata        (pa_attr_rdata),
-    .bank_read    (bank_read[BANKS-1:POS_BANKS]),
-    .bank_row     (attr_row),
-    .bank_rdata   (bank_rdata[BANKS-1:POS_BANKS]),
-    .buffer_valid (buffer_valid[BANKS-1:POS_BANKS]),
-    .buffer_row   (buffer_row[BANKS-1:POS_BANKS]),
-    .buffer_data  (buffer_data[BANKS-1:POS_BANKS]),
-    .buffer_newer (buffer_newer[BANKS-1:POS_BANKS]),
-    .queue_valid  (queue_valid),
-    .queue_slot   (queue_slot),
-    .queue_kind   (queue_kind),
-    .queue_data   (queue_data),
-    .queue_newer  (queue_newer)
+    .clk               (core_clk),
+    .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
+    .req_valid         (pa_attr_valid),
+    .req_ready         (pa_attr_ready),
+    .req_slot          (pa_attr_slot),
+    .req_kind          (pa_attr_sel ? KIND_ATTR1 : KIND_ATTR0),
+    .rdata_valid       (pa_attr_rdata_valid),
+    .rdata             (pa_attr_rdata),
+    .bank_read         (bank_read[BANKS-1:POS_BANKS]),
+    .bank_row          (attr_row),
+    .bank_rdata        (bank_rdata[BANKS-1:POS_BANKS]),
+    .buffer_valid      (buffer_valid[BANKS-1:POS_BANKS]),
+    .buffer_row        (buffer_row[BANKS-1:POS_BANKS]),
+    .buffer_data       (buffer_data[BANKS-1:POS_BANKS]),
+    .buffer_newer      (buffer_newer[BANKS-1:POS_BANKS]),
+    .queue_valid       (queue_valid),
+    .queue_slot        (queue_slot),
+    .queue_kind        (queue_kind),
+    .queue_data        (queue_data),
+    .queue_newer       (queue_newer),
+    .queue_cross_older (queue_cross_older)
   );
 
 endmodule

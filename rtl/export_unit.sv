@@ -115,6 +115,7 @@ module export_unit
 
   logic                              core_grant_enable;
   logic [ENGINES-1:0]                core_engine_hold;
+  logic                              core_active;
 
   logic                              fab_grant_enable;
   logic [ENGINES-1:0]                fab_engine_hold;
@@ -637,22 +638,25 @@ module export_unit
     .fab_grant_enable  (fab_grant_enable),
     .fab_engine_hold   (fab_engine_hold),
     .fab_ctrl_write    (fab_ctrl_write),
-    .fab_core_active   (fab_core_active),
     .core_clk          (core_clk),
     .core_rst_n        (core_rst_sync_n),
     .core_grant_enable (core_grant_enable),
-    .core_engine_hold  (core_engine_hold)
+    .core_engine_hold  (core_engine_hold),
+    .core_active       (core_active)
   );
 
   status_crossing u_status_crossing (
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_sync_n),
+    .core_reset_pin_n (core_rst_n),
+    .core_active      (core_active),
     .core_next_seq    (next_seq),
     .core_list_count  (list_count),
     .core_grant_total (grant_total),
     .core_error_event ({bad_kind_event, release_over_event, count_over_event}),
     .fab_clk          (fab_clk),
     .fab_rst_n        (fab_rst_n),
+    .fab_core_active  (fab_core_active),
     .fab_next_seq     (fab_next_seq),
     .fab_list_count   (fab_list_count),
     .fab_grant_total  (fab_grant_total),

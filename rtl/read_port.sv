@@ -31,7 +31,8 @@ module read_port
   input  logic [1:0][EXPQ_DEPTH-1:0][SLOT_W-1:0]                queue_slot,
   input  logic [1:0][EXPQ_DEPTH-1:0][KIND_W-1:0]                queue_kind,
   input  logic [1:0][EXPQ_DEPTH-1:0][DATA_W-1:0]                queue_data,
-  input  logic [1:0][EXPQ_DEPTH-1:0][EXPQ_DEPTH-1:0]            queue_newer
+  input  logic [1:0][EXPQ_DEPTH-1:0][EXPQ_DEPTH-1:0]            queue_newer,
+  input  logic [EXPQ_DEPTH-1:0][EXPQ_DEPTH-1:0]                 queue_cross_older
 );
 
   localparam int BANK_W = (BANK_COUNT > 2) ? 2 : 1;
@@ -52,6 +53,7 @@ module read_port
   logic [1:0][EXPQ_DEPTH-1:0]            queue_hit;
   logic [1:0][EXPQ_DEPTH-1:0]            queue_newest;
   logic [1:0]                            queue_any;
+  logic [1:0][EXPQ_DEPTH-1:0]            queue_latest;
   logic [BANK_COUNT-1:0][WB_DEPTH-1:0]   buffer_hit;
   logic [BANK_COUNT-1:0][WB_DEPTH-1:0]   buffer_newest;
   logic                                  buffer_any;
@@ -162,8 +164,28 @@ module read_port
     buffer_any = |buffer_hit;
   end
 
-  // A queue is newer than every buffer. Between the two queues the order is
-  // free, and port 0 is taken.
+  // newer hit of the two queues
+  always_comb begin
+    for (int i = 0; i < EXPQ_DEPTH; i++) begin
+      queue_latest[0][i] = queue_newest[0][i];
+      for (int j = 0; j < EXPQ_DEPTH; j++) begin
+        if (queue_newest[1][j] && queue_cross_older[i][j]) begin
+          queue_latest[0][i] = 1'b0;
+        end
+      end
+    end
+    for (int j = 0; j < EXPQ_DEPTH; j++) begin
+      queue_latest[1][j] = queue_newest[1][j];
+      for (int i = 0; i < EXPQ_DEPTH; i++) begin
+        if (queue_newest[0][i] && !queue_cross_older[i][j]) begin
+          queue_latest[1][j] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // A queued export is newer than every buffered export of its slot and
+  // kind, because the crossbar writes each bank in the order of the takes.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       select_valid <= 1'b0;
@@ -174,8 +196,7 @@ module read_port
   end
 
   always_ff @(posedge clk) begin
-    queue_select[0] <= queue_newest[0];
-    queue_select[1] <= queue_any[0] ? '0 : queue_newest[1];
+    queue_select    <= queue_latest;
     buffer_select   <= (queue_any[0] || queue_any[1]) ? '0 : buffer_newest;
     bank_select     <= (queue_any[0] || queue_any[1] || buffer_any) ? '0 : bank_read;
   end

@@ -7,6 +7,8 @@ module status_crossing
   // core side
   input  logic               core_clk,
   input  logic               core_rst_n,
+  input  logic               core_reset_pin_n,
+  input  logic               core_active,
   input  logic [SEQ_W-1:0]   core_next_seq,
   input  logic [5:0]         core_list_count,
   input  logic [31:0]        core_grant_total,
@@ -15,6 +17,7 @@ module status_crossing
   // fabric side
   input  logic               fab_clk,
   input  logic               fab_rst_n,
+  output logic               fab_core_active,
   output logic [SEQ_W-1:0]   fab_next_seq,
   output logic [5:0]         fab_list_count,
   output logic [31:0]        fab_grant_total,
@@ -40,6 +43,9 @@ module status_crossing
   logic                request_sync;
   logic                ack;
   logic                take;
+  logic                core_reset_sync_n;
+  logic [1:0]          core_released;
+  logic                fab_ready;
 
   // ---------------------------------------------------------------------------
   // Core side
@@ -53,8 +59,10 @@ module status_crossing
   // A core reset can cut a request short while the fabric still samples it.
   // The first snapshot after reset waits 8 cycles, so that the snapshot
   // register stays stable until any capture of the cut request is over.
+  // Snapshots start once the core holds the control word, so STATUS keeps
+  // the last one from before a core reset until CORE_ACTIVE can read 1.
   assign settled = &settle;
-  assign load    = core_rst_n && settled && !request && !ack_sync;
+  assign load    = core_rst_n && settled && core_active && !request && !ack_sync;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -101,13 +109,48 @@ module status_crossing
     .data_out (request_sync)
   );
 
-  // The acknowledge has no reset and rises only on a capture out of reset, so
-  // a snapshot that carries an error is acknowledged only once the fabric
-  // has taken it. It clears itself from the core's reset request.
-  assign take = fab_rst_n && request_sync && !ack;
+  // Until the core has been reset, its request and snapshot hold power-up
+  // values. The fabric therefore takes snapshots only after it has seen the
+  // core reset pin high twice since its own reset, by which time the core's
+  // request has been low for longer than the synchronizer's depth. The
+  // pin's synchronizer has no reset, so the first sample after a short
+  // fabric reset can be a power-up value, and two samples are needed.
+  sync_cell u_core_reset_sync (
+    .clk      (fab_clk),
+    .data_in  (core_reset_pin_n),
+    .data_out (core_reset_sync_n)
+  );
 
   always_ff @(posedge fab_clk) begin
-    ack <= request_sync && (ack || fab_rst_n);
+    if (!fab_rst_n) begin
+      core_released <= '0;
+    end
+    else begin
+      core_released <= {core_released[0], core_reset_sync_n};
+    end
+  end
+
+  assign fab_ready = fab_rst_n && (&core_released);
+
+  // The acknowledge has no reset and rises only with a capture, so a
+  // snapshot that carries an error is acknowledged only once the fabric has
+  // taken it, and a fabric reset alone keeps a snapshot that waits. It
+  // clears itself from the core's reset request.
+  assign take = fab_ready && request_sync && !ack;
+
+  always_ff @(posedge fab_clk) begin
+    ack <= request_sync && (ack || fab_ready);
+  end
+
+  // CORE_ACTIVE comes with the fields of a snapshot and falls while the core
+  // reset pin is low.
+  always_ff @(posedge fab_clk) begin
+    if (!fab_ready) begin
+      fab_core_active <= 1'b0;
+    end
+    else if (take) begin
+      fab_core_active <= 1'b1;
+    end
   end
 
   always_ff @(posedge fab_clk) begin

@@ -11,6 +11,7 @@ module write_crossbar
   input  logic [1:0][ROW_W-1:0]             source_row,
   input  logic [1:0][BANKS-1:0]             source_bank,
   input  logic [1:0][DATA_W-1:0]            source_data,
+  input  logic [1:0][BANKS-1:0]             older_waits,
   output logic [1:0]                        take,
 
   input  logic [BANKS-1:0]                  space,
@@ -28,9 +29,12 @@ module write_crossbar
   // ---------------------------------------------------------------------------
   // Arbitration per bank
   // ---------------------------------------------------------------------------
-  // turn set gives port 1 the bank when both ports meet on it
-  assign request0 = source_valid[0] ? source_bank[0] : '0;
-  assign request1 = source_valid[1] ? source_bank[1] : '0;
+  // A source waits while the other port's queue holds an older export to
+  // its bank, so each bank is written in the order the exports were taken.
+  // Only two exports taken in one cycle can still meet here, and turn set
+  // then gives port 1 the bank.
+  assign request0 = source_valid[0] ? (source_bank[0] & ~older_waits[0]) : '0;
+  assign request1 = source_valid[1] ? (source_bank[1] & ~older_waits[1]) : '0;
   assign grant0   = space & request0 & (~request1 | ~turn);
   assign grant1   = space & request1 & (~request0 | turn);
   assign push     = grant0 | grant1;
