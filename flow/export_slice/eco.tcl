@@ -21,10 +21,11 @@ remove_fillers
 global_route -start_incremental
 source $::env(PATCH_TCL)
 place_patch $patch_insts
-set nets [drop_empty_nets [unique_nets $patch_nets]]
+set repaired [repair_patch $patch_insts]
+set nets [drop_empty_nets [unique_nets [concat $patch_nets [patch_net_names $repaired]]]]
 destroy_wires $nets
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/eco_congestion.rpt
-puts "eco: [llength $patch_insts] cells placed, [llength $nets] nets to route"
+puts "eco: [llength $repaired] cells placed, [llength $nets] nets to route"
 
 estimate_parasitics -global_routing
 write_stage_reports eco_grt
