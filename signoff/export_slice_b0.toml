@@ -14,8 +14,7 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 # registers' data inputs and the buffers that drove it (ECO patch report of
 # the slice, section removed). Its power grid shares M1 to M6 with signal
 # wires, so the own supply-wiring check compares the grid.
-except = ["hold5382", "_24938_", "_24937_", "_24936_", "hold5135", "remap4273", "_24931_", "_24930_",
-          "rebuffer3986", "_24929_"]
+except = ["_25179_", "_25178_", "remap4297", "remap4296", "_25174_", "_25173_", "_25172_"]
 reason = "B0 is the A0 layout with the export-ready patch, placed and routed incrementally; the cells under except are the old ready logic that the patch removes"
 
 [[goal]]
