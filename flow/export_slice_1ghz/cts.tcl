@@ -41,7 +41,7 @@ clock_macros_from_leaves $sram_clocks
 # Scan chains by clock leaf
 # ------------------------------------------------------------------------------
 source $::env(FLOW_DIR)/scan_leaves.tcl
-restitch_by_leaf scan_in scan_out $::env(SLICE_CHAINS) 10
+restitch_by_leaf scan_in scan_out $::env(SLICE_CHAINS) 10 BUFx4_ASAP7_75t_R
 detailed_placement
 
 # ------------------------------------------------------------------------------

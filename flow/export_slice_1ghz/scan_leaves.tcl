@@ -5,9 +5,13 @@
 # may clock up to its skew apart, and such a scan input then needs a hold
 # buffer: 2,001 of them in the 850 MHz slice. Once the tree is built, each
 # chain's inner flops are ordered leaf by leaf, so that nearly every link joins
-# two flops on one leaf net. The first and last flop of each chain and their
-# port connections stay as stitched, and so does the split of flops between
-# chains (by x, as before).
+# two flops on one leaf net. The first flop of each chain and its port
+# connection stay as stitched, and so does the split of flops between chains
+# (by x, as before). Each chain then ends on the flop with a synchronous reset
+# nearest its scan output pin, which drives the pin through a buffer of its
+# own. A chain that ended far from its pin, behind the functional buffer tree
+# of a write buffer's read pointer, took 100 ps more than the top's half
+# period scan budget leaves.
 
 # The flop whose scan input the port reaches through single-load buffers
 proc scan_chain_first {block port_name} {
@@ -55,19 +59,20 @@ proc serpentine_key {x y height} {
     list $band [expr {$band % 2 ? -$x : $x}]
 }
 
-proc restitch_by_leaf {in_port out_port chains stripe} {
+proc restitch_by_leaf {in_port out_port chains stripe buffer} {
     set block [ord::get_db_block]
+    set buffer_master [[ord::get_db] findMaster $buffer]
     set dbu [$block getDbUnitsPerMicron]
     set height [expr {round($stripe * $dbu)}]
 
-    # Ends of each chain, which keep their places
+    # Ends of each chain as stitched
     set ends {}
     for {set chain 0} {$chain < $chains} {incr chain} {
         set first [scan_chain_first $block "$in_port\[$chain\]"]
         set last [scan_chain_last $block "$out_port\[$chain\]"]
         lassign [$first getLocation] x0
         lassign [$last getLocation] x1
-        lappend ends [list [expr {($x0 + $x1) / 2}] $first $last]
+        lappend ends [list [expr {($x0 + $x1) / 2}] $first $last "$out_port\[$chain\]"]
     }
     set ends [lsort -integer -index 0 $ends]
     set fixed [concat {*}[lmap end $ends { lrange $end 1 2 }]]
@@ -85,8 +90,28 @@ proc restitch_by_leaf {in_port out_port chains stripe} {
     set leaves_total 0
 
     for {set chain 0} {$chain < $chains} {incr chain} {
-        lassign [lindex $ends $chain] -> first last
+        lassign [lindex $ends $chain] -> first last port_name
         set share [lrange $inner [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
+
+        # Last flop, nearest the scan output pin
+        set port [$block findBTerm $port_name]
+        set box [$port getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        lassign [$last getLocation] x y
+        set share [concat $share [list [list $x $y $last]]]
+        set best ""
+        foreach flop $share {
+            lassign $flop x y inst
+            if {![string match {*$_SDFF*} [$inst getName]]} continue
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $inst
+                set best_distance $distance
+            }
+        }
+        set last $best
+        set share [lsearch -all -inline -not -exact -index 2 $share $last]
 
         # Group by the net on the clock pin, each leaf at the mean of its flops
         set leaves [dict create]
@@ -125,10 +150,27 @@ proc restitch_by_leaf {in_port out_port chains stripe} {
             $si connect $net
             incr linked
         }
-        puts "restitch_by_leaf: chain $chain has [llength $order] flops on [llength $ordered_leaves] leaves"
+        # Scan output through a buffer of its own
+        $port disconnect
+        set net [odb::dbNet_create $block "${out_port}_${chain}_buffered"]
+        $port connect $net
+        set buffer [odb::dbInst_create $block $buffer_master "${out_port}_${chain}_buffer"]
+        [$buffer findITerm A] connect [[$last findITerm QN] getNet]
+        [$buffer findITerm Y] connect $net
+        lassign [$last getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+
+        puts "restitch_by_leaf: chain $chain has [llength $order] flops on [llength $ordered_leaves] leaves,\
+            [$last getName] last, [expr {$best_distance / $dbu}] um from $port_name"
     }
 
     # Buffers and inverters left without a load by the old links go.
+    set removed [remove_unloaded_buffers $block]
+    puts "restitch_by_leaf: $linked links, [expr {$leaves_total}] leaves, $removed buffers and inverters without a load removed"
+}
+
+proc remove_unloaded_buffers {block} {
     set removed 0
     set again 1
     while {$again} {
@@ -146,5 +188,5 @@ proc restitch_by_leaf {in_port out_port chains stripe} {
             set again 1
         }
     }
-    puts "restitch_by_leaf: $linked links, [expr {$leaves_total}] leaves, $removed buffers and inverters without a load removed"
+    return $removed
 }
