@@ -161,7 +161,10 @@ states.
 --------------------------------------
 
 An engine sends each workgroup's request on ``se_req_*``. The slice's request
-queue holds 8 requests, and ``se_req_ready`` is registered. A request, once
+queue holds 8 requests, and ``se_req_ready`` is registered. ``se_req_ready``
+is high in cycle *n+1* when the queue after edge *n* holds fewer than 8
+requests. The queue passes requests on to a head buffer of 6, so an engine
+can have 14 requests waiting. A request, once
 valid, is held unchanged until it is taken. A request must carry a sequence
 number later, modulo 256, than that of every request of the same engine that
 still waits for its grant, so each engine sends its requests in sequence
@@ -175,7 +178,7 @@ grant order. No timeout exists.
 The grant sequencer holds ``next_seq`` (0 after reset) and, per engine, a
 credit of free slots (512 after reset) and a base slot (0 after reset). In every
 cycle it looks for the engine whose oldest waiting request carries
-``next_seq``. It grants that request in that cycle when all of these hold:
+``next_seq``. A request taken in cycle *n* waits from cycle *n+4*. It grants that request in that cycle when all of these hold:
 
 * ``CTRL.GRANT_EN`` is 1 and the engine's bit of ``CTRL.ENGINE_HOLD`` is 0, as
   last received by the core;
@@ -192,8 +195,8 @@ the workgroup. A count of 0 is granted with its record and moves nothing.
 
 The grant reaches the engine as one cycle of ``se_gnt_valid``. A grant that
 the sequencer takes in cycle *g* is on ``seq_gnt_*`` in cycle *g+1* and on
-``se_gnt_*`` in cycle *g+2*, and its record is on ``pd_gol_*`` in cycle *g+2*
-at the earliest. Grants follow
+``se_gnt_*`` in cycle *g+2*, and its record is on ``pd_gol_*`` in cycle *g+2*,
+or in the cycle after the record ahead of it is popped if that is later. Grants follow
 each other in sequence-number order across all engines, at most one per cycle.
 Back-to-back grants to one engine leave no idle cycle while its requests wait
 and room exists.
@@ -280,7 +283,8 @@ A read taken in cycle *r* returns the data of the newest export to its slot
 and kind that was taken in cycle *r* or earlier, wherever that export waits
 (export queue, write buffer or bank). Exports taken after cycle *r* are not
 seen. Where both ports exported that slot and kind since it was granted, either
-export may be returned (section 3.5). A slot and kind never exported since the slice left reset reads as an
+export may be returned (section 3.5). An export made under an earlier grant
+of the slot is older than every export of the present grant. A slot and kind never exported since the slice left reset reads as an
 undefined value.
 
 3.5 Where requests meet
@@ -295,12 +299,14 @@ The outcomes below apply where two requests meet on one slot, bank or resource.
    ==========================================  ==================================================
    two exports to one slot and kind, one port  the later one is kept
    two exports to one slot and kind, both      either one is kept; the order is free. An engine
-   ports                                       exports each slot and kind once per grant
+   ports, one grant                            exports each slot and kind once per grant
+   exports to one slot and kind under two      the later grant's export is kept, wherever the
+   grants of the slot                          earlier one still waits
    read of a slot whose export still waits     the waiting export's data is returned (3.4)
    export and read of one slot in one cycle    the read returns the export's data
-   both ports on one bank in one cycle         both are written; the port that waited at the
-                                               last meeting goes first, and the order between
-                                               different slots is not visible
+   both ports on one bank in one cycle         both are written, in the order in which they
+                                               were taken. Of two taken in one cycle, the port
+                                               that waited at the last such meeting goes first
    bank read in every cycle                    writes to that bank wait, and export ready can
                                                fall; reads are never delayed
    grant and release for one engine, one       both applied; room is checked on the credit
@@ -332,7 +338,10 @@ stage.
    ===========================  ========================  ==========================================
    export_rate                  2.0 per slice per cycle   exports interleaved by vertex on both
                                                           ports in every cycle, one position and one
-                                                          parameter read per slice per cycle
+                                                          parameter read per slice per cycle.
+                                                          Position reads alternate between P0 and
+                                                          P1, and parameter reads take A0, A1, A2
+                                                          and A3 in turn
    kind-by-kind export rate     at least 1.25 per         as above, but each port sends 64 positions,
                                 slice per cycle           then 64 attribute 0, then 64 attribute 1
    grant_rate                   1.0 per cycle             requests wait and room exists
@@ -361,11 +370,15 @@ then on. Let edge *B* be the first edge at which the pin is sampled high
 again. The top leaves reset at edge *B+2* and the slices at edge *B+3*. The
 readies rise after those edges, so the first transfer can take place at edge
 *B+3* on a top port (``pd_rel``) and at edge *B+4* on a slice port. Hold
-``core_rst_n`` low for at least 4 core cycles.
+``core_rst_n`` low for at least 4 core cycles, and at power-up until
+``core_clk`` has run for 4 cycles.
 
 ``fab_rst_n`` is used as the register file's synchronous reset. An address
 phase sampled at the first ``fab_clk`` edge at which ``fab_rst_n`` is high is
-taken like any other. ``ahb_hreadyout`` stays high in reset.
+taken like any other. ``ahb_hreadyout`` stays high in reset. The fabric side
+takes a status snapshot only after it has sampled ``core_rst_n`` high at two
+``fab_clk`` edges since its own reset, so the two resets may be released in
+either order at power-up, and ``fab_rst_n`` needs no minimum length.
 
 A reset of one domain alone has these effects on the other.
 
@@ -374,16 +387,22 @@ A reset of one domain alone has these effects on the other.
    ==================  =====================================================================
    Reset               Effect
    ==================  =====================================================================
-   core alone          The registers keep their values. ``STATUS.CORE_ACTIVE`` reads 0 until
-                       the core has left reset and taken the control word. The core runs
-                       with ``CTRL``'s reset values until the control word is sent again
-                       after the reset, then with the register's value. Grant state, the
-                       grant-order list, credits and all queues are cleared, and the
-                       primitive distributor must drop what it holds.
+   core alone          The registers keep their values. ``STATUS.CORE_ACTIVE`` reads 0 from
+                       within 60 ns of the start of the reset until the first snapshot
+                       after the core has left reset and taken the control word. While
+                       ``STATUS.CORE_ACTIVE`` reads 0, the other ``STATUS`` fields and
+                       ``GRANTS`` hold the last snapshot taken before the reset. Error
+                       events of the last 60 ns before the reset takes effect can be lost.
+                       The core runs with ``CTRL``'s reset values until the control word
+                       is sent again after the reset, then with the register's value.
+                       Grant state, the grant-order list, credits and all queues are
+                       cleared, and the primitive distributor must drop what it holds.
    fabric alone        The core keeps running with its last control word. The registers
                        return to their reset values, and that word is sent to the core
-                       after the reset ends. Error events in the core are kept until the
-                       fabric side has taken them.
+                       after the reset ends. ``STATUS`` and ``GRANTS`` read their reset
+                       values until the first snapshot after the reset, within 60 ns.
+                       Error events in the core are kept until the fabric side has taken
+                       them.
    ==================  =====================================================================
 
 3.9 Control and status crossing
@@ -391,19 +410,24 @@ A reset of one domain alone has these effects on the other.
 
 A write to ``CTRL`` is applied in the core within 60 ns of the end of its data
 phase, while both domains are out of reset. After a reset of either domain
-the control word is applied within 60 ns of both domains being out of reset. Writes closer together than that
-may merge, and the core then applies the last one. The core sends a status
-snapshot (``STATUS``, ``GRANTS``, error events) continuously, and a read
-returns a snapshot taken within the last 60 ns. All fields of one snapshot
-are taken into the fabric domain at one fabric edge, so a read never returns
-an older snapshot than an earlier read. A control word is never applied
-in part: the core holds either the old or the new value of every field.
+the control word is applied within 60 ns of both domains being out of reset.
+Writes closer together than that may merge, and the core then applies the
+last one. A control word is never applied in part: the core holds either the
+old or the new value of every field.
+
+The core sends a status snapshot (``STATUS``, ``GRANTS``, error events)
+continuously while it holds the control word, and a read returns a snapshot
+taken within the last 60 ns. All fields of one snapshot are taken into the
+fabric domain at one fabric edge, so a read never returns an older snapshot
+than an earlier read. ``GRANTS`` in a snapshot can trail ``NEXT_SEQ`` by one
+grant.
 
 4. Registers
 ============
 
 Registers are 32 bits wide at word addresses. Unmapped addresses read as 0 and
-ignore writes. Reserved bits read as 0.
+ignore writes. Reserved bits read as 0. A read in the data phase of a write to
+the same register returns the value written.
 
 .. table::
 
@@ -436,10 +460,11 @@ The fields are as follows.
    ============  ======  =====  ========================================================
 
 An ERROR bit is set by an event in the core when the snapshot that carries it
-is taken in the fabric domain, and is cleared by writing 1 to it. Each event
-sets its bit once, so a clear written after the bit reads 1 leaves it clear
-until a new event. An event and
-a clear in the same cycle leave the bit set.
+is taken in the fabric domain, and is cleared by writing 1 to it. An event
+sets its bit within 60 ns of the cycle in which its export or release is
+taken or its grant is made. Each event sets its bit once, so a clear written
+after the bit reads 1 leaves it clear until a new event. An event and a clear
+in the same cycle leave the bit set.
 
 5. Slice partition ``export_slice``
 ===================================
