@@ -99,8 +99,8 @@ reason = "four-phase handshakes and the core-active flag between core_clk and fa
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n"]
-to = ["u_core_reset.sample_n"]
-reason = "the asynchronous core reset pin meets only the first stage of its synchronizer"
+to = ["u_core_reset.sample_n", "u_status_crossing.u_core_reset_sync.stage"]
+reason = "the asynchronous core reset pin meets only the first stage of its two synchronizers, on core_clk for the core's reset and on fab_clk for the status crossing"
 
 [[crossing]]
 scheme = "qualified"
