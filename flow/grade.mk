@@ -25,11 +25,11 @@ GRADE_TOP_FLOW   := flow/export_unit_1ghz
 GRADE_SETTINGS ?=
 GRADE_SETTINGS += SLICE_FLOW=$(GRADE_SLICE_FLOW) \
                   SLICE_COMMON="$(sort $(wildcard $(GRADE_SLICE_FLOW)/*.tcl flow/export_slice/*.tcl)) flow/common.tcl \
-                                tools/layout_procs.tcl flow/eco/layout.tcl flow/grade_pins.tcl doc/export_slice_pins.csv" \
+                                tools/layout_procs.tcl flow/eco/layout.tcl flow/frozen_pins.tcl doc/export_slice_pins.csv" \
                   TOP_SETUP_MARGIN=30 TOP_ROUTE_SETUP_MARGIN=15 \
                   TOP_FLOW=$(GRADE_TOP_FLOW) \
                   TOP_COMMON="$(sort $(wildcard $(GRADE_TOP_FLOW)/*.tcl flow/export_unit/*.tcl)) flow/common.tcl \
-                              tools/layout_procs.tcl flow/eco/layout.tcl flow/grade_pins.tcl doc/export_unit_pins.csv $(GRADE_SLICE_LIBS)"
+                              tools/layout_procs.tcl flow/eco/layout.tcl flow/frozen_pins.tcl doc/export_unit_pins.csv $(GRADE_SLICE_LIBS)"
 
 # The top reads the slice's Liberty as the hand-off corrects it (flow/handoff.mk),
 # since the view writer leaves out paths through an adder's carry-to-sum arc.

@@ -10,7 +10,8 @@ TOP_SDC    := constraints/export_unit_func.sdc
 # Synthesis may read constraints of its own, which source the functional ones.
 TOP_SYNTH_SDC ?= $(TOP_SDC)
 TOP_SHIFT  := constraints/export_unit_shift.sdc
-TOP_COMMON := $(TOP_FLOW)/setup.tcl flow/common.tcl tools/layout_procs.tcl
+TOP_COMMON := $(TOP_FLOW)/setup.tcl flow/common.tcl tools/layout_procs.tcl flow/frozen_pins.tcl \
+              doc/export_unit_pins.csv
 
 # ------------------------------------------------------------------------------
 # Slice views

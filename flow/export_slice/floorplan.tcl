@@ -127,6 +127,11 @@ set_io_pin_constraint -pin_names [port_names core_clk] \
     -region top:[expr {$middle - 2}]-[expr {$middle + 2}]
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
 
+# A later netlist moves place_pins' choice, so the pins are put back where
+# they were frozen, from the slice's committed pin order.
+source flow/frozen_pins.tcl
+place_pins_from_file doc/export_slice_pins.csv
+
 # ------------------------------------------------------------------------------
 # Power grid
 # ------------------------------------------------------------------------------

@@ -183,6 +183,11 @@ dict for {owner names} $aside {
 }
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
+# A later netlist moves place_pins' choice, so the ports are put back where
+# they were frozen, from the top's committed pin order.
+source flow/frozen_pins.tcl
+place_pins_from_file doc/export_unit_pins.csv
+
 # ------------------------------------------------------------------------------
 # Port buffers
 # ------------------------------------------------------------------------------

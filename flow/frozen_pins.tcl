@@ -1,11 +1,11 @@
 # ==============================================================================
-# grade_pins.tcl: pins placed from a committed pin-order file
+# frozen_pins.tcl: pins placed from a committed pin-order file
 # ==============================================================================
-# The 1 GHz grade drops into the chip's floorplan in place of A0 or B0, so its
-# pins stand where A0's do. The pin-order files, written from A0's final DEF
-# by flow/handoff/pin_order.py, give each signal pin's edge, layer and centre.
-# A pin on M4 is 0.084 by 0.024 um and one on M5 0.024 by 0.084 um, as
-# place_pins made A0's.
+# Pins were frozen with A0's netlist. The pin-order files, written from A0's
+# final DEF by flow/handoff/pin_order.py, give each signal pin's edge, layer
+# and centre, and every later build of A0, B0 or the 1 GHz grade places its
+# pins from them. A pin on M4 is 0.084 by 0.024 um and one on M5 0.024 by
+# 0.084 um, as place_pins made A0's.
 proc place_pins_from_file {file} {
     set block [ord::get_db_block]
     set channel [open $file]
@@ -37,11 +37,4 @@ proc place_pins_from_file {file} {
         error "place_pins_from_file: [llength $missing] ports not in $file, first [lindex $missing 0]"
     }
     puts "place_pins_from_file: [dict size $placed] pins from $file"
-}
-
-# The stage's place_pins is taken over, so that every other step of the
-# 850 MHz floorplan stands as it is.
-proc take_pins_from_file {file} {
-    rename ::place_pins ::place_pins_by_tool
-    proc ::place_pins {args} [list place_pins_from_file $file]
 }
