@@ -94,7 +94,7 @@ proc swap_scan_flops {enable_port} {
 # ------------------------------------------------------------------------------
 # The scan flops are split into equal chains by x, west first, and each chain
 # runs in rows of stripe um from north to south, turning at each end.
-proc stitch_scan_chains {in_port out_port chains stripe} {
+proc stitch_scan_chains {in_port out_port chains stripe buffer} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set height [expr {round($stripe * $dbu)}]
@@ -125,17 +125,24 @@ proc stitch_scan_chains {in_port out_port chains stripe} {
         set ordered [lsort -integer -index 1 $ordered]
         set ordered [lsort -integer -index 0 $ordered]
 
-        # The chain ends on the last flop with a synchronous reset, so that
-        # scan_out is known once reset has acted. Synthesis names those
-        # registers with an SDFF suffix.
-        for {set index [expr {[llength $ordered] - 1}]} {$index >= 0} {incr index -1} {
-            if {[string match {*$_SDFF*} [[lindex $ordered $index 2] getName]]} {
-                break
+        # The chain ends on a flop with a synchronous reset, so that scan_out
+        # is known once reset has acted. Synthesis names those registers with
+        # an SDFF suffix. With a buffer given, it is the one nearest the scan
+        # output pin, which then has a buffer of its own, because the top
+        # gives the slice's scan outputs half a period. Otherwise it is the
+        # last in the chain's order.
+        set output [$block findBTerm "$out_port\[$chain\]"]
+        set insts [lmap flop $ordered { lindex $flop 2 }]
+        if {$buffer ne ""} {
+            set last [nearest_reset_flop $insts $output]
+        } else {
+            set resets [lmap inst $insts { if {[string match {*$_SDFF*} [$inst getName]]} { set inst } else continue }]
+            if {![llength $resets]} {
+                error "stitch_scan_chains: chain $chain has no flop with a reset to end on"
             }
+            set last [lindex $resets end]
         }
-        if {$index < 0} {
-            error "stitch_scan_chains: chain $chain has no flop with a reset to end on"
-        }
+        set index [lsearch -exact -index 2 $ordered $last]
         set ordered [concat [lreplace $ordered $index $index] [list [lindex $ordered $index]]]
 
         # Scan input
@@ -153,16 +160,56 @@ proc stitch_scan_chains {in_port out_port chains stripe} {
         }
 
         # Scan output, which the RTL ties low until now
-        set port [$block findBTerm "$out_port\[$chain\]"]
-        set tied [$port getNet]
-        $port disconnect
-        $port connect $net
+        set tied [$output getNet]
+        if {$buffer ne ""} {
+            buffer_scan_output $output $last $buffer
+        } else {
+            $output disconnect
+            $output connect $net
+        }
         if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
             odb::dbInst_destroy [[lindex [$tied getITerms] 0] getInst]
             odb::dbNet_destroy $tied
         }
-        puts "stitch_scan_chains: chain $chain has [llength $ordered] flops"
+        puts "stitch_scan_chains: chain $chain has [llength $ordered] flops, [$last getName] last"
     }
+}
+
+# The flop with a synchronous reset nearest a port's pin
+proc nearest_reset_flop {insts port} {
+    set box [$port getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach inst $insts {
+        if {![string match {*$_SDFF*} [$inst getName]]} continue
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "nearest_reset_flop: no flop with a reset for [$port getName]"
+    }
+    return $best
+}
+
+# A scan output driven through a buffer of its own from its last flop, so that
+# repair does not hang the port on the flop's functional buffer tree
+proc buffer_scan_output {port flop master} {
+    set block [ord::get_db_block]
+    set index [regsub -all {[^0-9]} [$port getName] ""]
+    $port disconnect
+    set net [odb::dbNet_create $block "scan_output_$index"]
+    $port connect $net
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "scan_output_buffer_$index"]
+    [$buffer findITerm A] connect [[$flop findITerm QN] getNet]
+    [$buffer findITerm Y] connect $net
+    lassign [$flop getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
 }
 
 # ------------------------------------------------------------------------------

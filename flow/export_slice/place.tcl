@@ -28,8 +28,12 @@ global_placement_seeded $seed -timing_driven -density $density
 # ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
-# Two chains in core_clk, stitched by location in stripes of 10 um.
-stitch_scan_chains scan_in scan_out $::env(SLICE_CHAINS) 10
+# Two chains in core_clk, stitched by location in stripes of 10 um, each
+# ending near its scan output pin on a buffer of its own.
+if {![info exists scan_output_buffer]} {
+    set scan_output_buffer BUFx4_ASAP7_75t_R
+}
+stitch_scan_chains scan_in scan_out $::env(SLICE_CHAINS) 10 $scan_output_buffer
 check_endpoints $::env(SDC_FILE)
 
 global_placement_seeded $seed -incremental -timing_driven -density $density
