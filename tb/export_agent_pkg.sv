@@ -221,12 +221,13 @@ package export_agent_pkg;
     random_source  random;
 
     // 0 random reads, 1 every cycle with the banks taken in turn,
-    // 2 every cycle on lock_bank alone, 3 every cycle on one slot and kind
-    // unless paused
+    // 2 every cycle on lock_bank alone, 3 one slot and kind in every
+    // fixed_interval cycles unless paused
     int            mode         = 0;
     int            lock_bank    = 0;
     read_target_t  fixed;
     bit            paused       = 1'b0;
+    int            fixed_interval = 1;
     int            read_percent = 0;
     int            verify_percent = 80;
     bit            verify_all = 1'b0;
@@ -369,7 +370,7 @@ package export_agent_pkg;
             pos_valid = 1'b1;
           end
         end else if (mode == 3) begin
-          if (fixed.kind == 0 && !paused) begin
+          if (fixed.kind == 0 && !paused && cycle % fixed_interval == 0) begin
             target    = fixed;
             pos_valid = 1'b1;
           end
@@ -398,7 +399,7 @@ package export_agent_pkg;
             attr_valid = 1'b1;
           end
         end else if (mode == 3) begin
-          if (fixed.kind != 0 && !paused) begin
+          if (fixed.kind != 0 && !paused && cycle % fixed_interval == 0) begin
             target     = fixed;
             attr_valid = 1'b1;
           end

@@ -1501,6 +1501,8 @@ module export_unit_tb;
     cross_port_export();
     restart_core();
     read_before_export();
+    restart_core();
+    regrant_while_waiting();
   endtask
 
   // COUNT_OVER waits for the grant of the clamped request
@@ -1970,6 +1972,261 @@ module export_unit_tb;
     engines[engine].export_grants = 1'b1;
     wait_idle(2000, "early read");
     check_quiet_status("early read");
+  endtask
+
+  // ==========================================================================
+  // Slots granted again while their older export waits
+  // ==========================================================================
+
+  typedef struct {
+    int edge_number;
+    int port;
+    int slot;
+    int kind;
+    bit [127:0] data;
+  } pin_event_t;
+
+  // exports and reads of one engine, by the edge at which each was taken
+  int          log_engine = -1;
+  int          log_edge   = 0;
+  pin_event_t  exports_logged [$];
+  pin_event_t  reads_logged   [$];
+  pin_event_t  reads_open     [2][$];
+
+  always @(posedge core_clk)
+    if (agents_built) begin
+      pin_event_t item;
+      int         e;
+
+      log_edge++;
+      e = log_engine;
+      if (e >= 0 && !slice_in_reset(log_edge)) begin
+        if (se_exp0_valid[e] === 1'b1)
+          exports_logged.push_back('{log_edge, 0, int'(se_exp0_slot[e*SLOT_W +: SLOT_W]),
+                                     int'(se_exp0_kind[e*KIND_W +: KIND_W]), se_exp0_data[e*DATA_W +: DATA_W]});
+        if (se_exp1_valid[e] === 1'b1)
+          exports_logged.push_back('{log_edge, 1, int'(se_exp1_slot[e*SLOT_W +: SLOT_W]),
+                                     int'(se_exp1_kind[e*KIND_W +: KIND_W]), se_exp1_data[e*DATA_W +: DATA_W]});
+
+        // data returned now, then reads taken now
+        if (pa_pos_rdata_valid[e] === 1'b1 && reads_open[0].size() > 0) begin
+          item      = reads_open[0].pop_front();
+          item.data = pa_pos_rdata[e*DATA_W +: DATA_W];
+          reads_logged.push_back(item);
+        end
+        if (pa_attr_rdata_valid[e] === 1'b1 && reads_open[1].size() > 0) begin
+          item      = reads_open[1].pop_front();
+          item.data = pa_attr_rdata[e*DATA_W +: DATA_W];
+          reads_logged.push_back(item);
+        end
+        if (pa_pos_valid[e] === 1'b1 && pa_pos_ready[e] === 1'b1)
+          reads_open[0].push_back('{log_edge, 0, int'(pa_pos_slot[e*SLOT_W +: SLOT_W]), 0, '0});
+        if (pa_attr_valid[e] === 1'b1 && pa_attr_ready[e] === 1'b1)
+          reads_open[1].push_back('{log_edge, 1, int'(pa_attr_slot[e*SLOT_W +: SLOT_W]),
+                                    1 + int'(pa_attr_sel[e]), '0});
+      end
+    end
+
+  function automatic void start_log(int engine);
+    exports_logged.delete();
+    reads_logged.delete();
+    reads_open[0].delete();
+    reads_open[1].delete();
+    log_engine = engine;
+  endfunction
+
+  function automatic string bank_name(int slot, int kind);
+    return (kind == 0) ? $sformatf("P%0d", slot % 2) : $sformatf("A%0d", 2 * (kind - 1) + slot % 2);
+  endfunction
+
+  task automatic wait_grants(int engine, int count, string what);
+    int waited = 0;
+    while (model.grants_to[engine] < count && waited < 400) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (model.grants_to[engine] < count)
+      model.fail($sformatf("%s: engine %0d has %0d grants after %0d cycles, expected %0d", what, engine,
+                           model.grants_to[engine], waited, count));
+  endtask
+
+  task automatic wait_exports_sent(int engine, int count);
+    int waited = 0;
+    while (engines[engine].exports_sent < count && waited < 400) begin
+      @(posedge core_clk);
+      waited++;
+    end
+  endtask
+
+  // Grant X and Y fill the ring, so Z, granted after X's release, starts at
+  // X's base. X exports one slot behind fillers that its bank cannot take
+  // while it is read, then Z exports the same slot and kind on the other
+  // port. From Z's export on, every read must return Z's data.
+  task automatic regrant_case(int engine, int kind, int parity, int old_port, int fillers, int interval);
+    int          new_port = 1 - old_port;
+    int          slot;
+    int          granted  = model.grants_to[engine];
+    int          sent;
+    string       what;
+    int          edge_first = -1;
+    int          edge_x     = -1;
+    int          edge_z     = -1;
+    int          ahead      = 0;
+    int          missed     = 0;
+    int          before_z   = 0;
+    int          x_before_z = 0;
+    int          after_z    = 0;
+    int          x_after_z  = 0;
+    int          drained    = 0;
+    int          x_drained  = 0;
+    int          last_busy  = -1;
+    bit [127:0]  value_x;
+    bit [127:0]  value_z;
+    bit          busy [int];
+
+    slot = model.base[engine] + parity;
+    what = $sformatf("regrant engine %0d bank %s slot %0d", engine, bank_name(slot, kind), slot);
+
+    // X and Y take the whole ring
+    send(engine, MAX_COUNT);
+    send(engine, MAX_COUNT);
+    wait_grants(engine, granted + 2, what);
+    send(engine, MAX_COUNT);
+
+    // The reads come before the exports on purpose, to hold the bank.
+    start_log(engine);
+    assemblers[engine].mode           = 3;
+    assemblers[engine].fixed.slot     = slot;
+    assemblers[engine].fixed.kind     = kind;
+    assemblers[engine].fixed.early    = 1'b1;
+    assemblers[engine].fixed_interval = interval;
+    assemblers[engine].paused         = 1'b0;
+    core_cycles(4);
+
+    sent = engines[engine].exports_sent;
+    for (int i = 1; i <= fillers; i++)
+      engines[engine].add_export(old_port, slot + 2 * i, kind);
+    engines[engine].add_export(old_port, slot, kind);
+    wait_exports_sent(engine, sent + fillers + 1);
+    core_cycles(2);
+
+    // X's slots go back, Z is granted over them and exports on the other port
+    distributor.add_release(engine, MAX_COUNT);
+    wait_grants(engine, granted + 3, what);
+    engines[engine].add_export(new_port, slot, kind);
+    wait_exports_sent(engine, sent + fillers + 2);
+    core_cycles(12);
+
+    // the reads stop, the buffers drain, and the slot is read again
+    assemblers[engine].paused = 1'b1;
+    core_cycles(30);
+    assemblers[engine].mode           = 0;
+    assemblers[engine].paused         = 1'b0;
+    assemblers[engine].fixed_interval = 1;
+    repeat (6)
+      assemblers[engine].add_read(slot, kind);
+    wait_reads(engine);
+    log_engine = -1;
+
+    // exports as taken at the pins
+    foreach (exports_logged[i]) begin
+      pin_event_t item = exports_logged[i];
+      if (item.kind != kind || item.slot % 2 != parity)
+        continue;
+      if (edge_first < 0)
+        edge_first = item.edge_number;
+      if (item.port == old_port && item.slot == slot && edge_z < 0) begin
+        edge_x  = item.edge_number;
+        value_x = item.data;
+      end else if (item.port == new_port && item.slot == slot) begin
+        edge_z  = item.edge_number;
+        value_z = item.data;
+      end
+      if (item.port == old_port && edge_z < 0)
+        ahead++;
+    end
+    if (edge_x < 0 || edge_z < 0) begin
+      model.fail($sformatf("%s: exports not seen (X at edge %0d, Z at edge %0d)", what, edge_x, edge_z));
+      return;
+    end
+
+    // reads of the slot, and the edges at which the bank was read
+    foreach (reads_logged[i]) begin
+      pin_event_t item = reads_logged[i];
+      if (item.kind != kind || item.slot % 2 != parity)
+        continue;
+      busy[item.edge_number] = 1'b1;
+      if (item.slot != slot)
+        continue;
+      if (item.edge_number > edge_x && item.edge_number < edge_z) begin
+        before_z++;
+        if (item.data == value_x)
+          x_before_z++;
+      end else if (item.edge_number >= edge_z && item.edge_number <= edge_z + 12) begin
+        after_z++;
+        if (item.data != value_z)
+          x_after_z++;
+      end else if (item.edge_number > edge_z + 12) begin
+        drained++;
+        if (item.data != value_z)
+          x_drained++;
+      end
+    end
+    for (int n = edge_first; n <= edge_z; n++)
+      if (!busy.exists(n))
+        missed++;
+
+    $display("%s: X on port %0d at edge %0d behind %0d exports to the bank, Z on port %0d at edge %0d",
+             what, old_port, edge_x, ahead - 1, new_port, edge_z);
+    $display("%s: %0d of %0d reads between X and Z returned X, %0d of %0d reads from Z on and %0d of %0d after the drain returned other data than Z",
+             what, x_before_z, before_z, x_after_z, after_z, x_drained, drained);
+
+    // the state reached: no write to the bank from the first export to Z
+    if (interval == 1) begin
+      if (missed > 0)
+        model.fail($sformatf("%s coverage: bank not read at %0d edges between edge %0d and Z", what, missed,
+                             edge_first));
+      else if (ahead > WB_DEPTH)
+        $display("%s coverage: X and Z waited at once in the export queues of ports %0d and %0d", what,
+                 old_port, new_port);
+      else if (ahead == WB_DEPTH)
+        $display("%s coverage: X waited in the write buffer and Z in the export queue of port %0d", what,
+                 new_port);
+      else
+        model.fail($sformatf("%s coverage: only %0d exports to the bank ahead of Z", what, ahead));
+      if (before_z == 0 || x_before_z != before_z)
+        model.fail($sformatf("%s coverage: %0d of %0d reads between X and Z returned X", what, x_before_z,
+                             before_z));
+    end
+
+    // an export of an earlier grant never wins over the present grant's
+    if (after_z == 0 || drained == 0)
+      model.fail($sformatf("%s: %0d reads from Z's export and %0d after the drain", what, after_z, drained));
+    if (x_after_z > 0 || x_drained > 0)
+      model.fail($sformatf("%s: %0d reads while Z waited and %0d after the drain returned other data than Z, whose grant came after X's",
+                           what, x_after_z, x_drained));
+  endtask
+
+  task automatic regrant_while_waiting();
+    configure(ORDER_INTERLEAVED, 100, 0, 0, 1'b0);
+    distributor.auto_release = 1'b0;
+    for (int e = 0; e < ENGINES; e++)
+      engines[e].export_grants = 1'b0;
+
+    // engine, kind, slot parity, port of X, fillers ahead of X, read interval
+    regrant_case(7, 1, 0, 1, WB_DEPTH,     1);
+    regrant_case(2, 0, 0, 0, WB_DEPTH + 1, 1);
+    regrant_case(5, 1, 0, 0, WB_DEPTH,     1);
+    regrant_case(0, 0, 0, 1, WB_DEPTH + 1, 1);
+    regrant_case(3, 0, 1, 1, WB_DEPTH - 1, 1);
+    regrant_case(4, 2, 1, 0, WB_DEPTH - 1, 1);
+    regrant_case(1, 2, 0, 1, WB_DEPTH,     1);
+    regrant_case(6, 1, 1, 0, 10,           2);
+
+    distributor.popped.delete();
+    restore_agents();
+    wait_idle(2000, "regrant");
+    check_quiet_status("regrant");
   endtask
 
   // ==========================================================================
