@@ -232,6 +232,8 @@ module export_unit_tb;
   int  rise_edge = 0;
   int  first_fall_edge = -1;
   bit  pin_low = 1'b0;
+  real fall_time = 0.0;
+  real rise_time = 0.0;
 
   function automatic bit top_in_reset(int n);
     return first_fall_edge >= 0 && n >= fall_edge + 3 && (pin_low || n <= rise_edge + 2);
@@ -389,11 +391,13 @@ module export_unit_tb;
     if (core_rst_n !== 1'b1 && !pin_low) begin
       pin_low   = 1'b1;
       fall_edge = edge_count;
+      fall_time = $realtime;
       if (first_fall_edge < 0)
         first_fall_edge = edge_count;
     end else if (core_rst_n === 1'b1 && pin_low) begin
       pin_low   = 1'b0;
       rise_edge = edge_count;
+      rise_time = $realtime;
     end
   endfunction
 
@@ -585,9 +589,13 @@ module export_unit_tb;
 
   bit  fab_judged = 1'b0;
   int  fab_edge_count = 0;
+  real fab_edge_time = 0.0;
+  bit  fab_reset_sampled = 1'b1;
 
   always @(posedge fab_clk) begin
     fab_edge_count++;
+    fab_edge_time     = $realtime;
+    fab_reset_sampled = fab_rst_n !== 1'b1;
     if (fab_judged && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
       model.fail($sformatf("hreadyout %b hresp %b at fabric edge %0d", ahb_hreadyout, ahb_hresp, fab_edge_count));
     if (fab_rst_n === 1'b0)
@@ -821,6 +829,174 @@ module export_unit_tb;
     if (grants - first_grants < 32'(pairs / 2))
       model.fail($sformatf("snapshot order: only %0d grants during %0d pairs of reads", grants - first_grants, pairs));
   endtask
+
+  // --------------------------------------------------------------------------
+  // Status snapshots read in every fabric cycle
+  // --------------------------------------------------------------------------
+
+  typedef struct {
+    real         time_ns;
+    logic [11:0] address;
+    bit          in_reset;
+    logic [31:0] value;
+  } status_read_t;
+
+  status_read_t status_reads [$];
+  bit           status_polling = 1'b0;
+
+  // One address phase at every fabric edge while status_polling is set,
+  // taking STATUS, GRANTS and ERROR in turn up to the count given. Each read
+  // is logged with the time of its address phase.
+  task automatic poll_status(int registers);
+    logic [11:0]  order [3] = '{ADDR_STATUS, ADDR_GRANTS, ADDR_ERROR};
+    status_read_t item;
+    int           turn = 0;
+
+    status_reads.delete();
+    @(negedge fab_clk);
+    ahb_address(ADDR_STATUS, 1'b0, 1'b1);
+    while (status_polling) begin
+      @(negedge fab_clk);
+      item.time_ns  = fab_edge_time;
+      item.address  = order[turn];
+      item.in_reset = fab_reset_sampled;
+      item.value    = ahb_hrdata;
+      status_reads.push_back(item);
+      turn = (turn + 1) % registers;
+      ahb_address(order[turn], 1'b0, 1'b1);
+    end
+    ahb_idle();
+    @(posedge fab_clk);
+  endtask
+
+  function automatic string register_name(logic [11:0] address);
+    case (address)
+      ADDR_STATUS: return "STATUS";
+      ADDR_GRANTS: return "GRANTS";
+      ADDR_ERROR:  return "ERROR";
+      default:     return "CTRL";
+    endcase
+  endfunction
+
+  // Snapshot ages through a core reset: 0 before it, 1 taken in it (the
+  // fields held), 2 out of it before the control word is held, 3 active
+  // again. A read returns a snapshot no older than 60 ns and never an
+  // older one than an earlier read.
+  function automatic void judge_core_reset_reads(string what, logic [31:0] status_before, logic [31:0] grants_before,
+                                                 real reset_taken, real reset_left);
+    real margin = 2.0 * FAB_PERIOD_NS;
+    int  newest = 0;
+    int  count [4] = '{default: 0};
+    int  bad = 0;
+
+    foreach (status_reads[i]) begin
+      status_read_t item = status_reads[i];
+      real          t    = item.time_ns;
+      int           low;
+      int           high;
+      string        rule = "";
+
+      if (item.address == ADDR_STATUS) begin
+        if (item.value === status_before)
+          low = 0;
+        else if (item.value === (status_before & ~32'h1))
+          low = 1;
+        else if (item.value === 32'h0)
+          low = 2;
+        else if (item.value === 32'h1)
+          low = 3;
+        else
+          low = -1;
+        high = low;
+      end else if (item.value === grants_before) begin
+        low  = 0;
+        high = 1;
+      end else if (item.value === 32'h0) begin
+        low  = 2;
+        high = 3;
+      end else begin
+        low  = -1;
+        high = -1;
+      end
+
+      if (low < 0)
+        rule = "is no snapshot of the core";
+      else if (high == 0 && t > reset_taken + 60.0)
+        rule = $sformatf("predates the core reset taken %0.3f ns earlier", t - reset_taken);
+      else if (high < newest)
+        rule = "comes from an older snapshot than an earlier read";
+      else if (low >= 1 && t <= reset_taken)
+        rule = "shows the core reset before it was taken";
+      else if (low >= 2 && t <= reset_left)
+        rule = "shows the core out of reset before it left";
+      else if (high < 1 && t > reset_taken + 60.0 + margin)
+        rule = "is older than 60 ns";
+      else if (high < 3 && t > reset_left + 120.0 + margin)
+        rule = "shows no active core 120 ns after the reset ended";
+      if (rule != "") begin
+        bad++;
+        model.fail($sformatf("%s: %s read at %0.3f ns returns 0x%08h, which %s (reset taken at %0.3f ns, left at %0.3f ns)",
+                             what, register_name(item.address), t, item.value, rule, reset_taken, reset_left));
+      end
+      if (low >= 0) begin
+        if (low > newest)
+          newest = low;
+        if (low == high)
+          count[low]++;
+      end
+    end
+    $display("%s: %0d reads, STATUS before the reset %0d, held in it %0d, after it %0d inactive and %0d active, %0d wrong",
+             what, status_reads.size(), count[0], count[1], count[2], count[3], bad);
+    if (count[1] == 0 || count[3] == 0)
+      model.fail($sformatf("%s coverage: %0d STATUS reads in the reset and %0d after it", what, count[1], count[3]));
+  endfunction
+
+  // After a fabric reset alone STATUS and GRANTS read 0 until the first
+  // snapshot, which comes within 60 ns. Reads in the reset are not judged.
+  function automatic void judge_fabric_reset_reads(string what, logic [31:0] status_now, logic [31:0] grants_now);
+    real released = -1.0;
+    bit  seen     = 1'b0;
+    int  zeros    = 0;
+    int  shown    = 0;
+    int  bad      = 0;
+
+    foreach (status_reads[i]) begin
+      status_read_t item     = status_reads[i];
+      logic [31:0]  snapshot = (item.address == ADDR_GRANTS) ? grants_now : status_now;
+      string        rule     = "";
+
+      if (item.in_reset) begin
+        released = -1.0;
+        continue;
+      end
+      if (released < 0.0) begin
+        released = item.time_ns;
+        seen     = 1'b0;
+      end
+
+      if (item.value === snapshot) begin
+        seen = 1'b1;
+        shown++;
+      end else if (item.value === 32'h0) begin
+        zeros++;
+        if (seen)
+          rule = "is the reset value after a snapshot was read";
+        else if (item.time_ns > released + 60.0 + 2.0 * FAB_PERIOD_NS)
+          rule = "is still the reset value 60 ns after the reset";
+      end else begin
+        rule = $sformatf("is neither the reset value nor the snapshot 0x%08h", snapshot);
+      end
+      if (rule != "") begin
+        bad++;
+        model.fail($sformatf("%s: %s read at %0.3f ns returns 0x%08h, which %s (first edge out of reset at %0.3f ns)",
+                             what, register_name(item.address), item.time_ns, item.value, rule, released));
+      end
+    end
+    $display("%s: %0d reads, %0d reset values and %0d snapshots after the reset, %0d wrong", what, status_reads.size(),
+             zeros, shown, bad);
+    if (released < 0.0 || shown == 0)
+      model.fail($sformatf("%s coverage: no snapshot read after the fabric reset", what));
+  endfunction
 
   // a request that has room, list space and leave to go must have been granted
   function automatic void check_no_stall(string what);
@@ -1295,6 +1471,92 @@ module export_unit_tb;
     write_ctrl(CTRL_RESET);
     wait_idle(2000, "second core reset");
     check_quiet_status("second core reset");
+
+    status_through_core_reset();
+  endtask
+
+  // a quiet core that holds records in the grant-order list
+  task automatic quiet_core_with_records(int popped, int listed, string what);
+    distributor.gol_ready_percent = 100;
+    for (int i = 0; i < popped; i++)
+      send(i % ENGINES, 0);
+    wait_idle(4000, what);
+    distributor.gol_ready_percent = 0;
+    for (int i = 0; i < listed; i++)
+      send((3 * i) % ENGINES, 0);
+    wait_granted(400, what);
+    #(70.0);
+  endtask
+
+  // STATUS in every fabric cycle, then STATUS and GRANTS in turn, through
+  // core resets longer than 60 ns
+  task automatic status_through_core_reset();
+    for (int pass = 0; pass < 2; pass++) begin
+      string       what = $sformatf("status through core reset %0d", pass + 1);
+      logic [31:0] status_before;
+      logic [31:0] grants_before;
+
+      quiet_core_with_records(40, 12 + 5 * pass, what);
+      status_before = {10'b0, 6'(model.gol_count()), 8'(model.next_seq), 7'b0, 1'b1};
+      grants_before = model.grants_since_reset;
+      expect_register(ADDR_STATUS, status_before);
+      expect_register(ADDR_GRANTS, grants_before);
+
+      status_polling = 1'b1;
+      fork
+        poll_status(pass + 1);
+        begin
+          #(20.0 + 0.3 * pass);
+          pulse_core_reset(150);
+          while (!(!pin_low && edge_count >= rise_edge + 3))
+            @(posedge core_clk);
+          #(200.0);
+          status_polling = 1'b0;
+        end
+      join
+      judge_core_reset_reads(what, status_before, grants_before, fall_time + 2.0 * core_period_ns,
+                             rise_time + 2.0 * core_period_ns);
+      distributor.gol_ready_percent = 100;
+      check_quiet_status(what);
+    end
+  endtask
+
+  // the same through fabric resets alone, the core running on
+  task automatic status_through_fabric_reset();
+    int lengths [2] = '{3, 11};
+
+    for (int pass = 0; pass < 2; pass++) begin
+      string       what = $sformatf("status through fabric reset %0d", pass + 1);
+      logic [31:0] status_now;
+      logic [31:0] grants_now;
+
+      quiet_core_with_records(30, 7 + 9 * pass, what);
+      status_now = {10'b0, 6'(model.gol_count()), 8'(model.next_seq), 7'b0, 1'b1};
+      grants_now = model.grants_since_reset;
+      expect_register(ADDR_STATUS, status_now);
+      expect_register(ADDR_GRANTS, grants_now);
+
+      status_polling = 1'b1;
+      fork
+        poll_status(pass + 1);
+        begin
+          #(20.0);
+          @(negedge fab_clk);
+          fab_rst_n = 1'b0;
+          model.error_expected = '0;
+          ctrl_expected = CTRL_RESET;
+          repeat (lengths[pass])
+            @(negedge fab_clk);
+          fab_rst_n = 1'b1;
+          #(150.0);
+          status_polling = 1'b0;
+        end
+      join
+      judge_fabric_reset_reads(what, status_now, grants_now);
+      distributor.gol_ready_percent = 100;
+      wait_idle(2000, what);
+      check_quiet_status(what);
+    end
   endtask
 
   // fabric reset alone, in traffic and with a control write in flight
@@ -1350,6 +1612,8 @@ module export_unit_tb;
     write_ctrl(CTRL_RESET);
     wait_idle(20000, "fabric reset");
     check_quiet_status("fabric reset");
+
+    status_through_fabric_reset();
   endtask
 
   task automatic run_registers();
