@@ -176,7 +176,10 @@ module export_unit_tb;
   end
 
   initial begin
-    #(0.1);
+    real core_start_ns;
+    if (!$value$plusargs("core_start_ns=%f", core_start_ns))
+      core_start_ns = 0.1;
+    #(core_start_ns);
     forever begin
       core_clk = 1'b1;
       #(core_period_ns / 2.0);
@@ -997,6 +1000,101 @@ module export_unit_tb;
     if (released < 0.0 || shown == 0)
       model.fail($sformatf("%s coverage: no snapshot read after the fabric reset", what));
   endfunction
+
+  // --------------------------------------------------------------------------
+  // Power-up
+  // --------------------------------------------------------------------------
+
+  // Every register is read in turn from power-up until the core has been out
+  // of reset for 250 ns. No event has happened, so ERROR and GRANTS read 0,
+  // and STATUS reads 0 until the core is active, then 1.
+  function automatic void judge_power_up_reads(string what, real reset_left);
+    real margin = 2.0 * FAB_PERIOD_NS;
+    bit  active = 1'b0;
+    int  judged = 0;
+    int  bad    = 0;
+
+    foreach (status_reads[i]) begin
+      status_read_t item = status_reads[i];
+      real          t    = item.time_ns;
+      string        rule = "";
+
+      if (item.in_reset)
+        continue;
+      judged++;
+      case (item.address)
+        ADDR_ERROR:  if (item.value !== 32'h0) rule = "sets flags with no event";
+        ADDR_GRANTS: if (item.value !== 32'h0) rule = "counts grants that were never made";
+        default: begin
+          if (item.value === 32'h1) begin
+            active = 1'b1;
+            if (t <= reset_left)
+              rule = "shows the core active before it left reset";
+          end else if (item.value === 32'h0) begin
+            if (active)
+              rule = "is older than an earlier read";
+            else if (t > reset_left + 120.0 + margin)
+              rule = "shows no active core 120 ns after the reset ended";
+          end else begin
+            rule = "is neither the reset value nor a snapshot of the core";
+          end
+        end
+      endcase
+      if (rule != "") begin
+        bad++;
+        model.fail($sformatf("%s: %s read at %0.3f ns returns 0x%08h, which %s (core out of reset at %0.3f ns)",
+                             what, register_name(item.address), t, item.value, rule, reset_left));
+      end
+    end
+    $display("%s: %0d reads out of the fabric reset, %0d wrong", what, judged, bad);
+    if (!active)
+      model.fail($sformatf("%s coverage: STATUS.CORE_ACTIVE never read 1", what));
+  endfunction
+
+  // Fabric reset for the first fabric_edges edges, the core clock from
+  // core_start_ns, and the core reset for its first core_cycles cycles.
+  // ERROR must then hold the flag of the one event made, and nothing else.
+  task automatic power_up(int fabric_edges, real core_start_ns, int core_cycles_low);
+    string what = $sformatf("power-up: fabric reset for %0d edges, core clock from %0.1f ns, core reset for %0d cycles",
+                            fabric_edges, core_start_ns, core_cycles_low);
+
+    status_polling = 1'b1;
+    fork
+      poll_status(3);
+      begin
+        repeat (fabric_edges)
+          @(posedge fab_clk);
+        @(negedge fab_clk);
+        fab_rst_n = 1'b1;
+      end
+      begin
+        repeat (core_cycles_low)
+          @(posedge core_clk);
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+        while (!(edge_count >= rise_edge + 3 && fab_rst_n === 1'b1))
+          @(posedge core_clk);
+        #(250.0);
+        status_polling = 1'b0;
+      end
+    join
+    judge_power_up_reads(what, rise_time + 2.0 * core_period_ns);
+
+    engines[2].export_grants = 1'b0;
+    send(2, 300);
+    core_cycles(200);
+    expect_register(ADDR_ERROR, {29'b0, model.error_expected});
+    if (model.error_expected != 3'b001)
+      model.fail($sformatf("%s: the request of 300 vertices was not granted", what));
+    clear_errors(3'b001);
+    #(70.0);
+    expect_register(ADDR_ERROR, 32'h0);
+
+    // the run starts from a core reset
+    restore_agents();
+    restart_core();
+    #(100.0);
+  endtask
 
   // a request that has room, list space and leave to go must have been granted
   function automatic void check_no_stall(string what);
@@ -2498,6 +2596,10 @@ module export_unit_tb;
   // ==========================================================================
 
   initial begin
+    int  fabric_edges;
+    real core_start_ns;
+    int  core_cycles_low;
+
     core_rst_n    = 1'b0;
     fab_rst_n     = 1'b0;
     scan_en       = 1'b0;
@@ -2516,12 +2618,20 @@ module export_unit_tb;
     ctrl_expected = CTRL_RESET;
 
     wait (agents_built);
-    core_cycles(8);
-    @(negedge fab_clk);
-    fab_rst_n = 1'b1;
-    @(negedge core_clk);
-    core_rst_n = 1'b1;
-    core_cycles(8);
+    if ($value$plusargs("fab_reset_edges=%d", fabric_edges)) begin
+      if (!$value$plusargs("core_start_ns=%f", core_start_ns))
+        core_start_ns = 0.1;
+      if (!$value$plusargs("core_reset_cycles=%d", core_cycles_low))
+        core_cycles_low = 4;
+      power_up(fabric_edges, core_start_ns, core_cycles_low);
+    end else begin
+      core_cycles(8);
+      @(negedge fab_clk);
+      fab_rst_n = 1'b1;
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+      core_cycles(8);
+    end
     $display("test %s seed %0d revision %s period %0.3f ns", test_name, seed, rev_b0 ? "B0" : "A0", core_period_ns);
 
     case (test_name)
