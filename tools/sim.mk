@@ -24,10 +24,22 @@ ARGS_bank_conflict  := +test=bank_conflict
 ARGS_kind_by_kind   := +test=kind_by_kind
 ARGS_space_wrap     := +test=space_wrap
 ARGS_illegal        := +test=illegal
-ARGS_core_reset     := +test=core_reset
-ARGS_fab_reset      := +test=fab_reset
-ARGS_registers      := +test=registers
-ARGS_corners        := +test=corners
+ARGS_core_reset     := +test=core_reset +fab_reset_edges=7 +core_start_ns=40
+ARGS_fab_reset      := +test=fab_reset +fab_reset_edges=29 +core_start_ns=125
+ARGS_registers      := +test=registers +fab_reset_edges=3 +core_start_ns=1.0
+ARGS_corners        := +test=corners +fab_reset_edges=2
+
+# Random power-up states of the design. Each simulator draws its own, so the
+# seeds differ; each is one with which the RTL before the power-up repair fails.
+STATE_core_reset    := --two-state=random:2 --two-state-module export_unit
+STATE_fab_reset     := --two-state=random:4 --two-state-module export_unit
+STATE_registers     := --two-state=random:25 --two-state-module export_unit
+STATE_corners       := --two-state=random:3 --two-state-module export_unit
+
+VSTATE_core_reset   := +verilator+rand+reset+2 +verilator+seed+1
+VSTATE_fab_reset    := +verilator+rand+reset+2 +verilator+seed+1
+VSTATE_registers    := +verilator+rand+reset+2 +verilator+seed+17
+VSTATE_corners      := +verilator+rand+reset+2 +verilator+seed+1
 
 # extra plusargs for every run, for example SIM_ARGS=+rev=b0
 SIM_ARGS     ?=
@@ -42,7 +54,7 @@ sim: $(addprefix sim-,$(SIM_RUNS))
 $(addprefix sim-,$(SIM_RUNS)): sim-%:
 	@mkdir -p $(SIM_DIR)/logs
 	$(SIM) sim $(SIM_FILES) --top $(SIM_TOP) --seed 1 --cache $(SIM_DIR)/cache \
-	  $(ARGS_$*) $(SIM_ARGS) +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/logs/$*.log \
+	  $(ARGS_$*) $(STATE_$*) $(SIM_ARGS) +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/logs/$*.log \
 	  || { tail -20 $(SIM_DIR)/logs/$*.log; exit 1; }
 	@grep FIGURE $(SIM_DIR)/logs/$*.log || true
 	@tail -1 $(SIM_DIR)/logs/$*.log | grep -x 'BENCH PASS'
@@ -59,7 +71,7 @@ sim-b0: $(addprefix sim-b0-,$(SIM_RUNS_B0))
 $(addprefix sim-b0-,$(SIM_RUNS_B0)): sim-b0-%: b0-rtl
 	@mkdir -p $(SIM_DIR)/logs
 	$(SIM) sim tb/asap7_icg_model.sv -f $(B0_DIR)/files.f --top $(SIM_TOP) --seed 1 \
-	  --cache $(SIM_DIR)/cache-b0-$* $(ARGS_$*) +rev=b0 +period_ns=$(SIM_PERIOD) \
+	  --cache $(SIM_DIR)/cache-b0-$* $(ARGS_$*) $(STATE_$*) +rev=b0 +period_ns=$(SIM_PERIOD) \
 	  > $(SIM_DIR)/logs/b0-$*.log || { tail -20 $(SIM_DIR)/logs/b0-$*.log; exit 1; }
 	@grep FIGURE $(SIM_DIR)/logs/b0-$*.log || true
 	@tail -1 $(SIM_DIR)/logs/b0-$*.log | grep -x 'BENCH PASS'
@@ -83,15 +95,14 @@ $(VERILATOR_BIN): $(SIM_SOURCES)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
 	  $(SIM_FILES) --top $(SIM_TOP) -Mdir $(SIM_DIR)/verilator
 
+# every run is made, and the target fails if any run did
 sim-verilator: $(VERILATOR_BIN)
 	@mkdir -p $(SIM_DIR)/logs
-	@for run in $(SIM_RUNS); do \
-	  case $$run in \
-	    random-*) args="+test=random +seed=$${run#random-}" ;; \
-	    *)        args="+test=$$run" ;; \
-	  esac; \
-	  $(VERILATOR_BIN) $$args $(SIM_ARGS) +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/logs/verilator-$$run.log 2>&1; \
-	  result=$$(grep -E '^(BENCH PASS|BENCH FAIL)' $(SIM_DIR)/logs/verilator-$$run.log | tail -1); \
-	  printf '%-16s %s\n' $$run "$${result:-no verdict}"; \
-	  [ "$$result" = "BENCH PASS" ] || exit 1; \
-	done
+	@failed=0; \
+	$(foreach run,$(SIM_RUNS), \
+	  $(VERILATOR_BIN) $(ARGS_$(run)) $(VSTATE_$(run)) $(SIM_ARGS) +period_ns=$(SIM_PERIOD) \
+	    > $(SIM_DIR)/logs/verilator-$(run).log 2>&1 || true; \
+	  result=$$(grep -E '^(BENCH PASS|BENCH FAIL)' $(SIM_DIR)/logs/verilator-$(run).log | tail -1 || true); \
+	  printf '%-16s %s\n' $(run) "$${result:-no verdict}"; \
+	  [ "$$result" = "BENCH PASS" ] || failed=1;) \
+	exit $$failed
