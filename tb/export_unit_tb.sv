@@ -938,8 +938,11 @@ module export_unit_tb;
         rule = "shows no active core 120 ns after the reset ended";
       if (rule != "") begin
         bad++;
-        model.fail($sformatf("%s: %s read at %0.3f ns returns 0x%08h, which %s (reset taken at %0.3f ns, left at %0.3f ns)",
-                             what, register_name(item.address), t, item.value, rule, reset_taken, reset_left));
+        if (bad <= 3)
+          model.fail($sformatf("%s: %s read at %0.3f ns returns 0x%08h, which %s (reset taken at %0.3f ns, left at %0.3f ns)",
+                               what, register_name(item.address), t, item.value, rule, reset_taken, reset_left));
+        else
+          model.errors++;
       end
       if (low >= 0) begin
         if (low > newest)
@@ -991,8 +994,11 @@ module export_unit_tb;
       end
       if (rule != "") begin
         bad++;
-        model.fail($sformatf("%s: %s read at %0.3f ns returns 0x%08h, which %s (first edge out of reset at %0.3f ns)",
-                             what, register_name(item.address), item.time_ns, item.value, rule, released));
+        if (bad <= 3)
+          model.fail($sformatf("%s: %s read at %0.3f ns returns 0x%08h, which %s (first edge out of reset at %0.3f ns)",
+                               what, register_name(item.address), item.time_ns, item.value, rule, released));
+        else
+          model.errors++;
       end
     end
     $display("%s: %0d reads, %0d reset values and %0d snapshots after the reset, %0d wrong", what, status_reads.size(),
@@ -1042,8 +1048,11 @@ module export_unit_tb;
       endcase
       if (rule != "") begin
         bad++;
-        model.fail($sformatf("%s: %s read at %0.3f ns returns 0x%08h, which %s (core out of reset at %0.3f ns)",
-                             what, register_name(item.address), t, item.value, rule, reset_left));
+        if (bad <= 3)
+          model.fail($sformatf("%s: %s read at %0.3f ns returns 0x%08h, which %s (core out of reset at %0.3f ns)",
+                               what, register_name(item.address), t, item.value, rule, reset_left));
+        else
+          model.errors++;
       end
     end
     $display("%s: %0d reads out of the fabric reset, %0d wrong", what, judged, bad);
