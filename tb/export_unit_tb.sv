@@ -884,7 +884,9 @@ module export_unit_tb;
   // Snapshot ages through a core reset: 0 before it, 1 taken in it (the
   // fields held), 2 out of it before the control word is held, 3 active
   // again. A read returns a snapshot no older than 60 ns and never an
-  // older one than an earlier read.
+  // older one than an earlier read. CORE_ACTIVE may fall as soon as the pin
+  // does, which is in the cycle before edge A, three cycles ahead of the
+  // core's own reset.
   function automatic void judge_core_reset_reads(string what, logic [31:0] status_before, logic [31:0] grants_before,
                                                  real reset_taken, real reset_left);
     real margin = 2.0 * FAB_PERIOD_NS;
@@ -928,8 +930,8 @@ module export_unit_tb;
         rule = $sformatf("predates the core reset taken %0.3f ns earlier", t - reset_taken);
       else if (high < newest)
         rule = "comes from an older snapshot than an earlier read";
-      else if (low >= 1 && t <= reset_taken)
-        rule = "shows the core reset before it was taken";
+      else if (low >= 1 && t <= reset_taken - 3.0 * core_period_ns)
+        rule = "shows the core reset before the pin fell";
       else if (low >= 2 && t <= reset_left)
         rule = "shows the core out of reset before it left";
       else if (high < 1 && t > reset_taken + 60.0 + margin)
@@ -1061,7 +1063,7 @@ module export_unit_tb;
   endfunction
 
   // Fabric reset for the first fabric_edges edges, the core clock from
-  // core_start_ns, and the core reset for its first core_cycles cycles.
+  // core_start_ns, and the core reset for its first core_cycles_low cycles.
   // ERROR must then hold the flag of the one event made, and nothing else.
   task automatic power_up(int fabric_edges, real core_start_ns, int core_cycles_low);
     string what = $sformatf("power-up: fabric reset for %0d edges, core clock from %0.1f ns, core reset for %0d cycles",
