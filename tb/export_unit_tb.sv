@@ -2578,6 +2578,10 @@ module export_unit_tb;
     if (x_after_z > 0 || x_drained > 0)
       model.fail($sformatf("%s: %0d reads while Z waited and %0d after the drain returned other data than Z, whose grant came after X's",
                            what, x_after_z, x_drained));
+
+    // Y and Z go back, so the engine's next case starts with a full credit
+    distributor.add_release(engine, 2 * MAX_COUNT);
+    core_cycles(8);
   endtask
 
   task automatic regrant_while_waiting();
@@ -2586,15 +2590,17 @@ module export_unit_tb;
     for (int e = 0; e < ENGINES; e++)
       engines[e].export_grants = 1'b0;
 
-    // engine, kind, slot parity, port of X, fillers ahead of X, read interval
-    regrant_case(7, 1, 0, 1, WB_DEPTH,     1);
-    regrant_case(2, 0, 0, 0, WB_DEPTH + 1, 1);
-    regrant_case(5, 1, 0, 0, WB_DEPTH,     1);
-    regrant_case(0, 0, 0, 1, WB_DEPTH + 1, 1);
+    // Every engine, bank and port order, with both exports in the queues,
+    // since each slice has its own ports and each bank its own order.
+    for (int e = 0; e < ENGINES; e++)
+      for (int bank = 0; bank < 6; bank++)
+        for (int old_port = 0; old_port < 2; old_port++)
+          regrant_case(e, (bank < 2) ? 0 : 1 + (bank - 2) / 2, bank % 2, old_port, WB_DEPTH + (e + bank) % 2, 1);
+
+    // X in the write buffer, and reads in every other cycle
     regrant_case(3, 0, 1, 1, WB_DEPTH - 1, 1);
     regrant_case(4, 2, 1, 0, WB_DEPTH - 1, 1);
-    regrant_case(1, 2, 0, 1, WB_DEPTH,     1);
-    regrant_case(6, 1, 1, 0, 10,           2);
+    regrant_case(6, 1, 1, 0, 10, 2);
 
     distributor.popped.delete();
     restore_agents();
