@@ -2434,8 +2434,10 @@ module export_unit_tb;
   // Grant X and Y fill the ring, so Z, granted after X's release, starts at
   // X's base. X exports one slot behind fillers that its bank cannot take
   // while it is read, then Z exports the same slot and kind on the other
-  // port. From Z's export on, every read must return Z's data.
-  task automatic regrant_case(int engine, int kind, int parity, int old_port, int fillers, int interval);
+  // port, behind new_fillers of its own. From Z's export on, every read must
+  // return Z's data.
+  task automatic regrant_case(int engine, int kind, int parity, int old_port, int fillers, int new_fillers,
+                              int interval);
     int          new_port = 1 - old_port;
     int          slot;
     int          granted  = model.grants_to[engine];
@@ -2486,8 +2488,10 @@ module export_unit_tb;
     // X's slots go back, Z is granted over them and exports on the other port
     distributor.add_release(engine, MAX_COUNT);
     wait_grants(engine, granted + 3, what);
+    for (int i = 1; i <= new_fillers; i++)
+      engines[engine].add_export(new_port, slot + 2 * i, kind);
     engines[engine].add_export(new_port, slot, kind);
-    wait_exports_sent(engine, sent + fillers + 2);
+    wait_exports_sent(engine, sent + fillers + new_fillers + 2);
     core_cycles(12);
 
     // the reads stop, the buffers drain, and the slot is read again
@@ -2549,8 +2553,8 @@ module export_unit_tb;
       if (!busy.exists(n))
         missed++;
 
-    $display("%s: X on port %0d at edge %0d behind %0d exports to the bank, Z on port %0d at edge %0d",
-             what, old_port, edge_x, ahead - 1, new_port, edge_z);
+    $display("%s: X on port %0d at edge %0d behind %0d exports to the bank, Z on port %0d at edge %0d behind %0d",
+             what, old_port, edge_x, ahead - 1, new_port, edge_z, new_fillers);
     $display("%s: %0d of %0d reads between X and Z returned X, %0d of %0d reads from Z on and %0d of %0d after the drain returned other data than Z",
              what, x_before_z, before_z, x_after_z, after_z, x_drained, drained);
 
@@ -2595,12 +2599,13 @@ module export_unit_tb;
     for (int e = 0; e < ENGINES; e++)
       for (int bank = 0; bank < 6; bank++)
         for (int old_port = 0; old_port < 2; old_port++)
-          regrant_case(e, (bank < 2) ? 0 : 1 + (bank - 2) / 2, bank % 2, old_port, WB_DEPTH + (e + bank) % 2, 1);
+          regrant_case(e, (bank < 2) ? 0 : 1 + (bank - 2) / 2, bank % 2, old_port, WB_DEPTH + (e + bank) % 2,
+                       (e + bank + old_port) % 2, 1);
 
     // X in the write buffer, and reads in every other cycle
-    regrant_case(3, 0, 1, 1, WB_DEPTH - 1, 1);
-    regrant_case(4, 2, 1, 0, WB_DEPTH - 1, 1);
-    regrant_case(6, 1, 1, 0, 10, 2);
+    regrant_case(3, 0, 1, 1, WB_DEPTH - 1, 0, 1);
+    regrant_case(4, 2, 1, 0, WB_DEPTH - 1, 0, 1);
+    regrant_case(6, 1, 1, 0, 10, 0, 2);
 
     distributor.popped.delete();
     restore_agents();
