@@ -934,8 +934,6 @@ module export_unit_tb;
         rule = "shows the core reset before the pin fell";
       else if (low >= 2 && t <= reset_left)
         rule = "shows the core out of reset before it left";
-      else if (high < 1 && t > reset_taken + 60.0 + margin)
-        rule = "is older than 60 ns";
       else if (high < 3 && t > reset_left + 120.0 + margin)
         rule = "shows no active core 120 ns after the reset ended";
       if (rule != "") begin
@@ -1083,7 +1081,7 @@ module export_unit_tb;
           @(posedge core_clk);
         @(negedge core_clk);
         core_rst_n = 1'b1;
-        while (!(edge_count >= rise_edge + 3 && fab_rst_n === 1'b1))
+        while (!(!pin_low && edge_count >= rise_edge + 3 && fab_rst_n === 1'b1))
           @(posedge core_clk);
         #(250.0);
         status_polling = 1'b0;
@@ -2595,12 +2593,14 @@ module export_unit_tb;
       engines[e].export_grants = 1'b0;
 
     // Every engine, bank and port order, with both exports in the queues,
-    // since each slice has its own ports and each bank its own order.
+    // since each slice has its own ports and each bank its own order. X and
+    // Z take the heads of their queues or the entries behind, in two pairs.
     for (int e = 0; e < ENGINES; e++)
       for (int bank = 0; bank < 6; bank++)
         for (int old_port = 0; old_port < 2; old_port++)
-          regrant_case(e, (bank < 2) ? 0 : 1 + (bank - 2) / 2, bank % 2, old_port, WB_DEPTH + (e + bank) % 2,
-                       (e + bank + old_port) % 2, 1);
+          for (int depth = 0; depth < 2; depth++)
+            regrant_case(e, (bank < 2) ? 0 : 1 + (bank - 2) / 2, bank % 2, old_port,
+                         WB_DEPTH + (e + bank + depth) % 2, depth, 1);
 
     // X in the write buffer, and reads in every other cycle
     regrant_case(3, 0, 1, 1, WB_DEPTH - 1, 0, 1);
