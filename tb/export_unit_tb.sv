@@ -176,7 +176,10 @@ module export_unit_tb;
   end
 
   initial begin
-    #(0.1);
+    real core_start_ns;
+    if (!$value$plusargs("core_start_ns=%f", core_start_ns))
+      core_start_ns = 0.1;
+    #(core_start_ns);
     forever begin
       core_clk = 1'b1;
       #(core_period_ns / 2.0);
@@ -232,6 +235,8 @@ module export_unit_tb;
   int  rise_edge = 0;
   int  first_fall_edge = -1;
   bit  pin_low = 1'b0;
+  real fall_time = 0.0;
+  real rise_time = 0.0;
 
   function automatic bit top_in_reset(int n);
     return first_fall_edge >= 0 && n >= fall_edge + 3 && (pin_low || n <= rise_edge + 2);
@@ -389,11 +394,13 @@ module export_unit_tb;
     if (core_rst_n !== 1'b1 && !pin_low) begin
       pin_low   = 1'b1;
       fall_edge = edge_count;
+      fall_time = $realtime;
       if (first_fall_edge < 0)
         first_fall_edge = edge_count;
     end else if (core_rst_n === 1'b1 && pin_low) begin
       pin_low   = 1'b0;
       rise_edge = edge_count;
+      rise_time = $realtime;
     end
   endfunction
 
@@ -585,9 +592,13 @@ module export_unit_tb;
 
   bit  fab_judged = 1'b0;
   int  fab_edge_count = 0;
+  real fab_edge_time = 0.0;
+  bit  fab_reset_sampled = 1'b1;
 
   always @(posedge fab_clk) begin
     fab_edge_count++;
+    fab_edge_time     = $realtime;
+    fab_reset_sampled = fab_rst_n !== 1'b1;
     if (fab_judged && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
       model.fail($sformatf("hreadyout %b hresp %b at fabric edge %0d", ahb_hreadyout, ahb_hresp, fab_edge_count));
     if (fab_rst_n === 1'b0)
@@ -820,6 +831,278 @@ module export_unit_tb;
              grants, behind);
     if (grants - first_grants < 32'(pairs / 2))
       model.fail($sformatf("snapshot order: only %0d grants during %0d pairs of reads", grants - first_grants, pairs));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Status snapshots read in every fabric cycle
+  // --------------------------------------------------------------------------
+
+  typedef struct {
+    real         time_ns;
+    logic [11:0] address;
+    bit          in_reset;
+    logic [31:0] value;
+  } status_read_t;
+
+  status_read_t status_reads [$];
+  bit           status_polling = 1'b0;
+
+  // One address phase at every fabric edge while status_polling is set,
+  // taking STATUS, GRANTS and ERROR in turn up to the count given. Each read
+  // is logged with the time of its address phase.
+  task automatic poll_status(int registers);
+    logic [11:0]  order [3] = '{ADDR_STATUS, ADDR_GRANTS, ADDR_ERROR};
+    status_read_t item;
+    int           turn = 0;
+
+    status_reads.delete();
+    @(negedge fab_clk);
+    ahb_address(ADDR_STATUS, 1'b0, 1'b1);
+    while (status_polling) begin
+      @(negedge fab_clk);
+      item.time_ns  = fab_edge_time;
+      item.address  = order[turn];
+      item.in_reset = fab_reset_sampled;
+      item.value    = ahb_hrdata;
+      status_reads.push_back(item);
+      turn = (turn + 1) % registers;
+      ahb_address(order[turn], 1'b0, 1'b1);
+    end
+    ahb_idle();
+    @(posedge fab_clk);
+  endtask
+
+  function automatic string register_name(logic [11:0] address);
+    case (address)
+      ADDR_STATUS: return "STATUS";
+      ADDR_GRANTS: return "GRANTS";
+      ADDR_ERROR:  return "ERROR";
+      default:     return "CTRL";
+    endcase
+  endfunction
+
+  // Snapshot ages through a core reset: 0 before it, 1 taken in it (the
+  // fields held), 2 out of it before the control word is held, 3 active
+  // again. A read returns a snapshot no older than 60 ns and never an
+  // older one than an earlier read. CORE_ACTIVE may fall as soon as the pin
+  // does, which is in the cycle before edge A, three cycles ahead of the
+  // core's own reset.
+  function automatic void judge_core_reset_reads(string what, logic [31:0] status_before, logic [31:0] grants_before,
+                                                 real reset_taken, real reset_left);
+    real margin = 2.0 * FAB_PERIOD_NS;
+    int  newest = 0;
+    int  count [4] = '{default: 0};
+    int  bad = 0;
+
+    foreach (status_reads[i]) begin
+      status_read_t item = status_reads[i];
+      real          t    = item.time_ns;
+      int           low;
+      int           high;
+      string        rule = "";
+
+      if (item.address == ADDR_STATUS) begin
+        if (item.value === status_before)
+          low = 0;
+        else if (item.value === (status_before & ~32'h1))
+          low = 1;
+        else if (item.value === 32'h0)
+          low = 2;
+        else if (item.value === 32'h1)
+          low = 3;
+        else
+          low = -1;
+        high = low;
+      end else if (item.value === grants_before) begin
+        low  = 0;
+        high = 1;
+      end else if (item.value === 32'h0) begin
+        low  = 2;
+        high = 3;
+      end else begin
+        low  = -1;
+        high = -1;
+      end
+
+      if (low < 0)
+        rule = "is no snapshot of the core";
+      else if (high == 0 && t > reset_taken + 60.0)
+        rule = $sformatf("predates the core reset taken %0.3f ns earlier", t - reset_taken);
+      else if (high < newest)
+        rule = "comes from an older snapshot than an earlier read";
+      else if (low >= 1 && t <= reset_taken - 3.0 * core_period_ns)
+        rule = "shows the core reset before the pin fell";
+      else if (low >= 2 && t <= reset_left)
+        rule = "shows the core out of reset before it left";
+      else if (high < 3 && t > reset_left + 120.0 + margin)
+        rule = "shows no active core 120 ns after the reset ended";
+      if (rule != "") begin
+        bad++;
+        if (bad <= 3)
+          model.fail($sformatf("%s: %s read at %0.3f ns returns 0x%08h, which %s (reset taken at %0.3f ns, left at %0.3f ns)",
+                               what, register_name(item.address), t, item.value, rule, reset_taken, reset_left));
+        else
+          model.errors++;
+      end
+      if (low >= 0) begin
+        if (low > newest)
+          newest = low;
+        if (low == high)
+          count[low]++;
+      end
+    end
+    $display("%s: %0d reads, STATUS before the reset %0d, held in it %0d, after it %0d inactive and %0d active, %0d wrong",
+             what, status_reads.size(), count[0], count[1], count[2], count[3], bad);
+    if (count[1] == 0 || count[3] == 0)
+      model.fail($sformatf("%s coverage: %0d STATUS reads in the reset and %0d after it", what, count[1], count[3]));
+  endfunction
+
+  // After a fabric reset alone STATUS and GRANTS read 0 until the first
+  // snapshot, which comes within 60 ns. Reads in the reset are not judged.
+  function automatic void judge_fabric_reset_reads(string what, logic [31:0] status_now, logic [31:0] grants_now);
+    real released = -1.0;
+    bit  seen     = 1'b0;
+    int  zeros    = 0;
+    int  shown    = 0;
+    int  bad      = 0;
+
+    foreach (status_reads[i]) begin
+      status_read_t item     = status_reads[i];
+      logic [31:0]  snapshot = (item.address == ADDR_GRANTS) ? grants_now : status_now;
+      string        rule     = "";
+
+      if (item.in_reset) begin
+        released = -1.0;
+        continue;
+      end
+      if (released < 0.0) begin
+        released = item.time_ns;
+        seen     = 1'b0;
+      end
+
+      if (item.value === snapshot) begin
+        seen = 1'b1;
+        shown++;
+      end else if (item.value === 32'h0) begin
+        zeros++;
+        if (seen)
+          rule = "is the reset value after a snapshot was read";
+        else if (item.time_ns > released + 60.0 + 2.0 * FAB_PERIOD_NS)
+          rule = "is still the reset value 60 ns after the reset";
+      end else begin
+        rule = $sformatf("is neither the reset value nor the snapshot 0x%08h", snapshot);
+      end
+      if (rule != "") begin
+        bad++;
+        if (bad <= 3)
+          model.fail($sformatf("%s: %s read at %0.3f ns returns 0x%08h, which %s (first edge out of reset at %0.3f ns)",
+                               what, register_name(item.address), item.time_ns, item.value, rule, released));
+        else
+          model.errors++;
+      end
+    end
+    $display("%s: %0d reads, %0d reset values and %0d snapshots after the reset, %0d wrong", what, status_reads.size(),
+             zeros, shown, bad);
+    if (released < 0.0 || shown == 0)
+      model.fail($sformatf("%s coverage: no snapshot read after the fabric reset", what));
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Power-up
+  // --------------------------------------------------------------------------
+
+  // Every register is read in turn from power-up until the core has been out
+  // of reset for 250 ns. No event has happened, so ERROR and GRANTS read 0,
+  // and STATUS reads 0 until the core is active, then 1.
+  function automatic void judge_power_up_reads(string what, real reset_left);
+    real margin = 2.0 * FAB_PERIOD_NS;
+    bit  active = 1'b0;
+    int  judged = 0;
+    int  bad    = 0;
+
+    foreach (status_reads[i]) begin
+      status_read_t item = status_reads[i];
+      real          t    = item.time_ns;
+      string        rule = "";
+
+      if (item.in_reset)
+        continue;
+      judged++;
+      case (item.address)
+        ADDR_ERROR:  if (item.value !== 32'h0) rule = "sets flags with no event";
+        ADDR_GRANTS: if (item.value !== 32'h0) rule = "counts grants that were never made";
+        default: begin
+          if (item.value === 32'h1) begin
+            active = 1'b1;
+            if (t <= reset_left)
+              rule = "shows the core active before it left reset";
+          end else if (item.value === 32'h0) begin
+            if (active)
+              rule = "is older than an earlier read";
+            else if (t > reset_left + 120.0 + margin)
+              rule = "shows no active core 120 ns after the reset ended";
+          end else begin
+            rule = "is neither the reset value nor a snapshot of the core";
+          end
+        end
+      endcase
+      if (rule != "") begin
+        bad++;
+        if (bad <= 3)
+          model.fail($sformatf("%s: %s read at %0.3f ns returns 0x%08h, which %s (core out of reset at %0.3f ns)",
+                               what, register_name(item.address), t, item.value, rule, reset_left));
+        else
+          model.errors++;
+      end
+    end
+    $display("%s: %0d reads out of the fabric reset, %0d wrong", what, judged, bad);
+    if (!active)
+      model.fail($sformatf("%s coverage: STATUS.CORE_ACTIVE never read 1", what));
+  endfunction
+
+  // Fabric reset for the first fabric_edges edges, the core clock from
+  // core_start_ns, and the core reset for its first core_cycles_low cycles.
+  // ERROR must then hold the flag of the one event made, and nothing else.
+  task automatic power_up(int fabric_edges, real core_start_ns, int core_cycles_low);
+    string what = $sformatf("power-up: fabric reset for %0d edges, core clock from %0.1f ns, core reset for %0d cycles",
+                            fabric_edges, core_start_ns, core_cycles_low);
+
+    status_polling = 1'b1;
+    fork
+      poll_status(3);
+      begin
+        repeat (fabric_edges)
+          @(posedge fab_clk);
+        @(negedge fab_clk);
+        fab_rst_n = 1'b1;
+      end
+      begin
+        repeat (core_cycles_low)
+          @(posedge core_clk);
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+        while (!(!pin_low && edge_count >= rise_edge + 3 && fab_rst_n === 1'b1))
+          @(posedge core_clk);
+        #(250.0);
+        status_polling = 1'b0;
+      end
+    join
+    judge_power_up_reads(what, rise_time + 2.0 * core_period_ns);
+
+    engines[2].export_grants = 1'b0;
+    send(2, 300);
+    core_cycles(200);
+    expect_register(ADDR_ERROR, {29'b0, model.error_expected});
+    if (model.error_expected != 3'b001)
+      model.fail($sformatf("%s: the request of 300 vertices was not granted", what));
+    clear_errors(3'b001);
+    #(70.0);
+    expect_register(ADDR_ERROR, 32'h0);
+
+    // the run starts from a core reset
+    restore_agents();
+    restart_core();
+    #(100.0);
   endtask
 
   // a request that has room, list space and leave to go must have been granted
@@ -1295,6 +1578,92 @@ module export_unit_tb;
     write_ctrl(CTRL_RESET);
     wait_idle(2000, "second core reset");
     check_quiet_status("second core reset");
+
+    status_through_core_reset();
+  endtask
+
+  // a quiet core that holds records in the grant-order list
+  task automatic quiet_core_with_records(int popped, int listed, string what);
+    distributor.gol_ready_percent = 100;
+    for (int i = 0; i < popped; i++)
+      send(i % ENGINES, 0);
+    wait_idle(4000, what);
+    distributor.gol_ready_percent = 0;
+    for (int i = 0; i < listed; i++)
+      send((3 * i) % ENGINES, 0);
+    wait_granted(400, what);
+    #(70.0);
+  endtask
+
+  // STATUS in every fabric cycle, then STATUS and GRANTS in turn, through
+  // core resets longer than 60 ns
+  task automatic status_through_core_reset();
+    for (int pass = 0; pass < 2; pass++) begin
+      string       what = $sformatf("status through core reset %0d", pass + 1);
+      logic [31:0] status_before;
+      logic [31:0] grants_before;
+
+      quiet_core_with_records(40, 12 + 5 * pass, what);
+      status_before = {10'b0, 6'(model.gol_count()), 8'(model.next_seq), 7'b0, 1'b1};
+      grants_before = model.grants_since_reset;
+      expect_register(ADDR_STATUS, status_before);
+      expect_register(ADDR_GRANTS, grants_before);
+
+      status_polling = 1'b1;
+      fork
+        poll_status(pass + 1);
+        begin
+          #(20.0 + 0.3 * pass);
+          pulse_core_reset(150);
+          while (!(!pin_low && edge_count >= rise_edge + 3))
+            @(posedge core_clk);
+          #(200.0);
+          status_polling = 1'b0;
+        end
+      join
+      judge_core_reset_reads(what, status_before, grants_before, fall_time + 2.0 * core_period_ns,
+                             rise_time + 2.0 * core_period_ns);
+      distributor.gol_ready_percent = 100;
+      check_quiet_status(what);
+    end
+  endtask
+
+  // the same through fabric resets alone, the core running on
+  task automatic status_through_fabric_reset();
+    int lengths [2] = '{3, 11};
+
+    for (int pass = 0; pass < 2; pass++) begin
+      string       what = $sformatf("status through fabric reset %0d", pass + 1);
+      logic [31:0] status_now;
+      logic [31:0] grants_now;
+
+      quiet_core_with_records(30, 7 + 9 * pass, what);
+      status_now = {10'b0, 6'(model.gol_count()), 8'(model.next_seq), 7'b0, 1'b1};
+      grants_now = model.grants_since_reset;
+      expect_register(ADDR_STATUS, status_now);
+      expect_register(ADDR_GRANTS, grants_now);
+
+      status_polling = 1'b1;
+      fork
+        poll_status(pass + 1);
+        begin
+          #(20.0);
+          @(negedge fab_clk);
+          fab_rst_n = 1'b0;
+          model.error_expected = '0;
+          ctrl_expected = CTRL_RESET;
+          repeat (lengths[pass])
+            @(negedge fab_clk);
+          fab_rst_n = 1'b1;
+          #(150.0);
+          status_polling = 1'b0;
+        end
+      join
+      judge_fabric_reset_reads(what, status_now, grants_now);
+      distributor.gol_ready_percent = 100;
+      wait_idle(2000, what);
+      check_quiet_status(what);
+    end
   endtask
 
   // fabric reset alone, in traffic and with a control write in flight
@@ -1350,6 +1719,8 @@ module export_unit_tb;
     write_ctrl(CTRL_RESET);
     wait_idle(20000, "fabric reset");
     check_quiet_status("fabric reset");
+
+    status_through_fabric_reset();
   endtask
 
   task automatic run_registers();
@@ -1501,6 +1872,8 @@ module export_unit_tb;
     cross_port_export();
     restart_core();
     read_before_export();
+    restart_core();
+    regrant_while_waiting();
   endtask
 
   // COUNT_OVER waits for the grant of the clamped request
@@ -1973,10 +2346,282 @@ module export_unit_tb;
   endtask
 
   // ==========================================================================
+  // Slots granted again while their older export waits
+  // ==========================================================================
+
+  typedef struct {
+    int edge_number;
+    int port;
+    int slot;
+    int kind;
+    bit [127:0] data;
+  } pin_event_t;
+
+  // exports and reads of one engine, by the edge at which each was taken
+  int          log_engine = -1;
+  int          log_edge   = 0;
+  pin_event_t  exports_logged [$];
+  pin_event_t  reads_logged   [$];
+  pin_event_t  reads_open     [2][$];
+
+  always @(posedge core_clk)
+    if (agents_built) begin
+      pin_event_t item;
+      int         e;
+
+      log_edge++;
+      e = log_engine;
+      if (e >= 0 && !slice_in_reset(log_edge)) begin
+        if (se_exp0_valid[e] === 1'b1)
+          exports_logged.push_back('{log_edge, 0, int'(se_exp0_slot[e*SLOT_W +: SLOT_W]),
+                                     int'(se_exp0_kind[e*KIND_W +: KIND_W]), se_exp0_data[e*DATA_W +: DATA_W]});
+        if (se_exp1_valid[e] === 1'b1)
+          exports_logged.push_back('{log_edge, 1, int'(se_exp1_slot[e*SLOT_W +: SLOT_W]),
+                                     int'(se_exp1_kind[e*KIND_W +: KIND_W]), se_exp1_data[e*DATA_W +: DATA_W]});
+
+        // data returned now, then reads taken now
+        if (pa_pos_rdata_valid[e] === 1'b1 && reads_open[0].size() > 0) begin
+          item      = reads_open[0].pop_front();
+          item.data = pa_pos_rdata[e*DATA_W +: DATA_W];
+          reads_logged.push_back(item);
+        end
+        if (pa_attr_rdata_valid[e] === 1'b1 && reads_open[1].size() > 0) begin
+          item      = reads_open[1].pop_front();
+          item.data = pa_attr_rdata[e*DATA_W +: DATA_W];
+          reads_logged.push_back(item);
+        end
+        if (pa_pos_valid[e] === 1'b1 && pa_pos_ready[e] === 1'b1)
+          reads_open[0].push_back('{log_edge, 0, int'(pa_pos_slot[e*SLOT_W +: SLOT_W]), 0, '0});
+        if (pa_attr_valid[e] === 1'b1 && pa_attr_ready[e] === 1'b1)
+          reads_open[1].push_back('{log_edge, 1, int'(pa_attr_slot[e*SLOT_W +: SLOT_W]),
+                                    1 + int'(pa_attr_sel[e]), '0});
+      end
+    end
+
+  function automatic void start_log(int engine);
+    exports_logged.delete();
+    reads_logged.delete();
+    reads_open[0].delete();
+    reads_open[1].delete();
+    log_engine = engine;
+  endfunction
+
+  function automatic string bank_name(int slot, int kind);
+    return (kind == 0) ? $sformatf("P%0d", slot % 2) : $sformatf("A%0d", 2 * (kind - 1) + slot % 2);
+  endfunction
+
+  task automatic wait_grants(int engine, int count, string what);
+    int waited = 0;
+    while (model.grants_to[engine] < count && waited < 400) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (model.grants_to[engine] < count)
+      model.fail($sformatf("%s: engine %0d has %0d grants after %0d cycles, expected %0d", what, engine,
+                           model.grants_to[engine], waited, count));
+  endtask
+
+  task automatic wait_exports_sent(int engine, int count);
+    int waited = 0;
+    while (engines[engine].exports_sent < count && waited < 400) begin
+      @(posedge core_clk);
+      waited++;
+    end
+  endtask
+
+  // Grant X and Y fill the ring, so Z, granted after X's release, starts at
+  // X's base. X exports one slot behind fillers that its bank cannot take
+  // while it is read, then Z exports the same slot and kind on the other
+  // port, behind new_fillers of its own. From Z's export on, every read must
+  // return Z's data.
+  task automatic regrant_case(int engine, int kind, int parity, int old_port, int fillers, int new_fillers,
+                              int interval);
+    int          new_port = 1 - old_port;
+    int          slot;
+    int          granted  = model.grants_to[engine];
+    int          sent;
+    string       what;
+    int          edge_first = -1;
+    int          edge_x     = -1;
+    int          edge_z     = -1;
+    int          ahead      = 0;
+    int          missed     = 0;
+    int          before_z   = 0;
+    int          x_before_z = 0;
+    int          after_z    = 0;
+    int          x_after_z  = 0;
+    int          drained    = 0;
+    int          x_drained  = 0;
+    int          last_busy  = -1;
+    bit [127:0]  value_x;
+    bit [127:0]  value_z;
+    bit          busy [int];
+
+    slot = model.base[engine] + parity;
+    what = $sformatf("regrant engine %0d bank %s slot %0d", engine, bank_name(slot, kind), slot);
+
+    // X and Y take the whole ring
+    send(engine, MAX_COUNT);
+    send(engine, MAX_COUNT);
+    wait_grants(engine, granted + 2, what);
+    send(engine, MAX_COUNT);
+
+    // The reads come before the exports on purpose, to hold the bank.
+    start_log(engine);
+    assemblers[engine].mode           = 3;
+    assemblers[engine].fixed.slot     = slot;
+    assemblers[engine].fixed.kind     = kind;
+    assemblers[engine].fixed.early    = 1'b1;
+    assemblers[engine].fixed_interval = interval;
+    assemblers[engine].paused         = 1'b0;
+    core_cycles(4);
+
+    sent = engines[engine].exports_sent;
+    for (int i = 1; i <= fillers; i++)
+      engines[engine].add_export(old_port, slot + 2 * i, kind);
+    engines[engine].add_export(old_port, slot, kind);
+    wait_exports_sent(engine, sent + fillers + 1);
+    core_cycles(2);
+
+    // X's slots go back, Z is granted over them and exports on the other port
+    distributor.add_release(engine, MAX_COUNT);
+    wait_grants(engine, granted + 3, what);
+    for (int i = 1; i <= new_fillers; i++)
+      engines[engine].add_export(new_port, slot + 2 * i, kind);
+    engines[engine].add_export(new_port, slot, kind);
+    wait_exports_sent(engine, sent + fillers + new_fillers + 2);
+    core_cycles(12);
+
+    // the reads stop, the buffers drain, and the slot is read again
+    assemblers[engine].paused = 1'b1;
+    core_cycles(30);
+    assemblers[engine].mode           = 0;
+    assemblers[engine].paused         = 1'b0;
+    assemblers[engine].fixed_interval = 1;
+    repeat (6)
+      assemblers[engine].add_read(slot, kind);
+    wait_reads(engine);
+    log_engine = -1;
+
+    // exports as taken at the pins
+    foreach (exports_logged[i]) begin
+      pin_event_t item = exports_logged[i];
+      if (item.kind != kind || item.slot % 2 != parity)
+        continue;
+      if (edge_first < 0)
+        edge_first = item.edge_number;
+      if (item.port == old_port && item.slot == slot && edge_z < 0) begin
+        edge_x  = item.edge_number;
+        value_x = item.data;
+      end else if (item.port == new_port && item.slot == slot) begin
+        edge_z  = item.edge_number;
+        value_z = item.data;
+      end
+      if (item.port == old_port && edge_z < 0)
+        ahead++;
+    end
+    if (edge_x < 0 || edge_z < 0) begin
+      model.fail($sformatf("%s: exports not seen (X at edge %0d, Z at edge %0d)", what, edge_x, edge_z));
+      return;
+    end
+
+    // reads of the slot, and the edges at which the bank was read
+    foreach (reads_logged[i]) begin
+      pin_event_t item = reads_logged[i];
+      if (item.kind != kind || item.slot % 2 != parity)
+        continue;
+      busy[item.edge_number] = 1'b1;
+      if (item.slot != slot)
+        continue;
+      if (item.edge_number > edge_x && item.edge_number < edge_z) begin
+        before_z++;
+        if (item.data == value_x)
+          x_before_z++;
+      end else if (item.edge_number >= edge_z && item.edge_number <= edge_z + 12) begin
+        after_z++;
+        if (item.data != value_z)
+          x_after_z++;
+      end else if (item.edge_number > edge_z + 12) begin
+        drained++;
+        if (item.data != value_z)
+          x_drained++;
+      end
+    end
+    for (int n = edge_first; n <= edge_z; n++)
+      if (!busy.exists(n))
+        missed++;
+
+    $display("%s: X on port %0d at edge %0d behind %0d exports to the bank, Z on port %0d at edge %0d behind %0d",
+             what, old_port, edge_x, ahead - 1, new_port, edge_z, new_fillers);
+    $display("%s: %0d of %0d reads between X and Z returned X, %0d of %0d reads from Z on and %0d of %0d after the drain returned other data than Z",
+             what, x_before_z, before_z, x_after_z, after_z, x_drained, drained);
+
+    // the state reached: no write to the bank from the first export to Z
+    if (interval == 1) begin
+      if (missed > 0)
+        model.fail($sformatf("%s coverage: bank not read at %0d edges between edge %0d and Z", what, missed,
+                             edge_first));
+      else if (ahead > WB_DEPTH)
+        $display("%s coverage: X and Z waited at once in the export queues of ports %0d and %0d", what,
+                 old_port, new_port);
+      else if (ahead == WB_DEPTH)
+        $display("%s coverage: X waited in the write buffer and Z in the export queue of port %0d", what,
+                 new_port);
+      else
+        model.fail($sformatf("%s coverage: only %0d exports to the bank ahead of Z", what, ahead));
+      if (before_z == 0 || x_before_z != before_z)
+        model.fail($sformatf("%s coverage: %0d of %0d reads between X and Z returned X", what, x_before_z,
+                             before_z));
+    end
+
+    // an export of an earlier grant never wins over the present grant's
+    if (after_z == 0 || drained == 0)
+      model.fail($sformatf("%s: %0d reads from Z's export and %0d after the drain", what, after_z, drained));
+    if (x_after_z > 0 || x_drained > 0)
+      model.fail($sformatf("%s: %0d reads while Z waited and %0d after the drain returned other data than Z, whose grant came after X's",
+                           what, x_after_z, x_drained));
+
+    // Y and Z go back, so the engine's next case starts with a full credit
+    distributor.add_release(engine, 2 * MAX_COUNT);
+    core_cycles(8);
+  endtask
+
+  task automatic regrant_while_waiting();
+    configure(ORDER_INTERLEAVED, 100, 0, 0, 1'b0);
+    distributor.auto_release = 1'b0;
+    for (int e = 0; e < ENGINES; e++)
+      engines[e].export_grants = 1'b0;
+
+    // Every engine, bank and port order, with both exports in the queues,
+    // since each slice has its own ports and each bank its own order. X and
+    // Z take the heads of their queues or the entries behind, in two pairs.
+    for (int e = 0; e < ENGINES; e++)
+      for (int bank = 0; bank < 6; bank++)
+        for (int old_port = 0; old_port < 2; old_port++)
+          for (int depth = 0; depth < 2; depth++)
+            regrant_case(e, (bank < 2) ? 0 : 1 + (bank - 2) / 2, bank % 2, old_port,
+                         WB_DEPTH + (e + bank + depth) % 2, depth, 1);
+
+    // X in the write buffer, and reads in every other cycle
+    regrant_case(3, 0, 1, 1, WB_DEPTH - 1, 0, 1);
+    regrant_case(4, 2, 1, 0, WB_DEPTH - 1, 0, 1);
+    regrant_case(6, 1, 1, 0, 10, 0, 2);
+
+    distributor.popped.delete();
+    restore_agents();
+    wait_idle(2000, "regrant");
+    check_quiet_status("regrant");
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
   initial begin
+    int  fabric_edges;
+    real core_start_ns;
+    int  core_cycles_low;
+
     core_rst_n    = 1'b0;
     fab_rst_n     = 1'b0;
     scan_en       = 1'b0;
@@ -1995,12 +2640,20 @@ module export_unit_tb;
     ctrl_expected = CTRL_RESET;
 
     wait (agents_built);
-    core_cycles(8);
-    @(negedge fab_clk);
-    fab_rst_n = 1'b1;
-    @(negedge core_clk);
-    core_rst_n = 1'b1;
-    core_cycles(8);
+    if ($value$plusargs("fab_reset_edges=%d", fabric_edges)) begin
+      if (!$value$plusargs("core_start_ns=%f", core_start_ns))
+        core_start_ns = 0.1;
+      if (!$value$plusargs("core_reset_cycles=%d", core_cycles_low))
+        core_cycles_low = 4;
+      power_up(fabric_edges, core_start_ns, core_cycles_low);
+    end else begin
+      core_cycles(8);
+      @(negedge fab_clk);
+      fab_rst_n = 1'b1;
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+      core_cycles(8);
+    end
     $display("test %s seed %0d revision %s period %0.3f ns", test_name, seed, rev_b0 ? "B0" : "A0", core_period_ns);
 
     case (test_name)
