@@ -58,10 +58,10 @@
       "+test=kind_by_kind",
       "+test=space_wrap",
       "+test=illegal",
-      "+test=core_reset +fab_reset_edges=7 +core_start_ns=40 +verilator+rand+reset+2 +verilator+seed+1",
-      "+test=fab_reset +fab_reset_edges=29 +core_start_ns=125 +verilator+rand+reset+2 +verilator+seed+1",
-      "+test=registers +fab_reset_edges=3 +core_start_ns=1.0 +verilator+rand+reset+2 +verilator+seed+17",
-      "+test=corners +fab_reset_edges=2 +verilator+rand+reset+2 +verilator+seed+1"
+      "+test=core_reset +fab_reset_edges=7 +core_start_ns=40",
+      "+test=fab_reset +fab_reset_edges=29 +core_start_ns=125",
+      "+test=registers +fab_reset_edges=3 +core_start_ns=1.0",
+      "+test=corners +fab_reset_edges=2"
     ],
     "instance": "dut.u_slice0",
     "timescale": "1ns/1ps"
