@@ -14,7 +14,7 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 # registers' data inputs and the buffers that drove it (ECO patch report of
 # the slice, section removed). Its power grid shares M1 to M6 with signal
 # wires, so the own supply-wiring check compares the grid.
-except = ["_25179_", "_25178_", "remap4297", "remap4296", "_25174_", "_25173_", "_25172_"]
+except = ["remap7382", "remap7381", "remap4040", "remap4039", "remap4042", "_25173_", "remap4041"]
 reason = "B0 is the A0 layout with the export-ready patch, placed and routed incrementally; the cells under except are the old ready logic that the patch removes"
 
 [[goal]]
