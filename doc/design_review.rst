@@ -258,15 +258,21 @@ the run that shows it.
    * - C4
      - An export to one slot and kind waits in port 0's queue behind a bank
        read while a newer one on port 1 goes straight to the bank. Reads then
-       return the older one, and it is written over the newer one.
-     - minor
-     - The order between the two ports is free for one slot and kind, and an
-       engine exports each slot and kind once per grant (Ports and registers,
-       section 3.5). The reference model accepts either export.
-     - ``test=corners``, cross-port part
-     - passes: port 0's ready stayed low at all 61 reads while bank P0 was
-       read, all 161 reads returned X, and X was kept after the drain. Both
-       exports waiting in the queues at once is not reached
+       return the older one, and it is written over the newer one. Within one
+       grant the order is free, but a release and a new grant of the slot
+       make a second export of one slot and kind legal while the first still
+       waits, and the new grant's export was then lost.
+     - serious
+     - Each bank is written in the order in which its exports were taken,
+       across both ports: an age matrix between the two export queues holds
+       back a source while the other queue has an older export to its bank,
+       and forwarding takes the newer of the two queues' hits (Ports and
+       registers, sections 3.4 and 3.5). The reference model takes no export
+       of an earlier grant.
+     - ``test=corners``, cross-port part and slots granted again while their
+       older export waits, in both port orders on all six banks
+     - passes on the repaired RTL (run record R3), and fails on the RTL of
+       release 1.1
    * - C5
      - A grant record is listed before the workgroup's exports, and primitive
        assembly that takes it as permission to read gets the slots' previous

@@ -132,7 +132,10 @@ specification.
    queues and buffers but not the pin registers. Only this alignment gives
    the visibility rule of section 3.4 without age tags on queue entries.
 4. When two ports meet on one bank, the port that lost the last meeting on
-   that bank goes first.
+   that bank goes first. The RTL now writes each bank in the order in which
+   its exports were taken (specification, section 2.2), and this rule is
+   left for two exports taken in one cycle. The model keeps the earlier
+   rule and was not run again for the change.
 5. The waiting limit need only keep waiting requests below the sequence space
    (256). The specification's 128 holds with margin.
 6. A legal distributor never saturates the credit. The guard only hides a

@@ -64,7 +64,7 @@ edge. The slice contains the units below, listed from west to east.
                               registered export ready
    write_crossbar      1      moves each queue head into the write buffer of
                               its bank, at most one write per bank per cycle,
-                              the two ports taking turns on a shared bank
+                              each bank in the order of the takes
    write_buffer        6      ``WB_DEPTH`` entries per bank, drained into the
                               bank in every cycle in which the bank is not read
    sram_256x128        6      wrapper around one ``fakeram_256x128`` macro
@@ -81,8 +81,19 @@ export queue is empty it goes to the crossbar straight from that register;
 otherwise it enters the queue. It waits there until the crossbar finds a free
 entry in its bank's write buffer, and is written into the bank in a cycle in
 which the bank is not read. The bypass keeps the queue empty at full rate, so
-that B0's lower ready limit costs no rate (design review, finding M1). The bank and row follow from the kind and slot as given in
-Ports and registers, section 3.3. At best each step takes one cycle.
+that B0's lower ready limit costs no rate (design review, finding M1). The
+bank and row follow from the kind and slot as given in Ports and registers,
+section 3.3. At best each step takes one cycle.
+
+Each bank is written in the order in which its exports were taken, across
+both ports, because a slot can be released and granted again while an export
+of its previous grant still waits. A 3-by-3 age matrix between the two
+queues records which port's entry was taken first, and counts port 0's entry
+as the older of two taken in one cycle. The crossbar masks a source's bank
+request while the other port's queue holds an older export to that bank. Two
+exports taken in one cycle can still meet at a bank, and the port that
+waited at their last meeting then goes first. The mask is formed from
+registers alone, so it adds one gate to the crossbar's request path.
 
 Export ready is registered beside the queues. It depends only on the queue
 count and on the export present on the pins, and not on the banks, because the
@@ -118,7 +129,10 @@ request taken at edge *r*.
 The forwarding search covers the west-edge registers, the export queues, the
 crossbar and the write buffers. It must return the newest export to the slot
 and kind that was taken at edge *r* or earlier, while excluding exports taken
-later that are already in the west registers or the queues. The bank pipeline
+later that are already in the west registers or the queues. A queued export
+is newer than every buffered export of its slot and kind, because each bank
+is written in the order of the takes, and between the two queues the age
+matrix picks the newer hit. The bank pipeline
 model (section 12.2) checks this rule together with the writes that reach the
 bank while the read is in flight.
 
@@ -184,7 +198,12 @@ The control word crosses from the fabric to the core from a transfer register
 without reset. It is loaded only between handshakes and sent again whenever
 either domain leaves reset, and the core keeps its reset defaults until that
 transfer completes. Status crosses back as periodic snapshots, so an AHB
-access never waits on the core clock or on its reset. The timing of both
+access never waits on the core clock or on its reset. The core sends them
+only while it holds the control word, and ``CORE_ACTIVE`` rises with the
+first one taken after a core reset. The fabric side takes no snapshot until
+it has sampled ``core_rst_n`` high at two edges since its own reset, because
+the core's request and snapshot hold power-up values until the core has been
+reset. The timing of both
 crossings is given in Ports and registers, section 3.9.
 
 4. Memories
@@ -752,8 +771,12 @@ register stage. The runs are listed below.
                          order stops as specified, and a core reset recovers
    test=core_reset       core reset alone in mid-traffic with a control write
                          in flight, and an access on every port in the first
-                         cycle after the reset ends
-   test=fab_reset        the same for the fabric reset
+                         cycle after the reset ends. STATUS and GRANTS are
+                         read in every fabric cycle through two core resets
+                         of 150 cycles
+   test=fab_reset        the same for the fabric reset, with STATUS and
+                         GRANTS read in every fabric cycle through fabric
+                         resets of 3 and 11 edges
    test=registers        reset values, access types, unmapped addresses and
                          the crossing delays of all registers
    test=corners          the cases of Ports and registers, section 3.5, one by
@@ -762,8 +785,21 @@ register stage. The runs are listed below.
                          read returns one of the two, and one value is kept.
                          Reads of a granted workgroup's slots before its
                          exports return the previous contents, and a read in
-                         the cycle of the last export returns it
+                         the cycle of the last export returns it. Then each
+                         engine's slot is released and granted again while
+                         its older export waits behind bank reads, and the
+                         new grant's export is made on the other port, on
+                         all six banks in both port orders
    ====================  ======================================================
+
+Four runs (core_reset, fab_reset, registers and corners) power up in an order
+of their own: a fabric reset of 2 to 29 edges and, in three of them, a core
+clock that starts up to 125 ns after the fabric's. Until 250 ns after the core
+leaves reset they read STATUS, GRANTS and ERROR in every fabric cycle, and
+one request of 300 vertices must then set ``ERROR.COUNT_OVER`` alone. The
+project's own runs in the simulator start these four from random power-up
+states (``make sim``); the sign-off command starts them as it starts every
+run.
 
 Every run checks the engines' side of each port as a protocol monitor would:
 increasing sequence numbers on each engine's requests, the export permission
@@ -776,10 +812,10 @@ The bench has these known gaps:
 
 * A lost export shows only as wrong data on a later read of its slot. On the
   A0 RTL with a B0 engine, bank_conflict is the only run that fails.
-* The cross-port case of ``test=corners`` does not reach the case in which
-  both exports wait in the queues at once. The bench sees it only at the
-  ports, and because either export may be kept, an export on port 1 that is
-  lost there would pass.
+* Within one grant either of two exports to one slot and kind may be kept,
+  so an export on port 1 of the same grant that is lost while the other
+  waits would pass. Between two grants of the slot the newer must be kept,
+  and the re-grant part of ``test=corners`` fails on a loss.
 * The read check learns of a grant from the engine's grant port, two cycles
   after the sequencer made it, so reads in those two cycles are not judged.
 * The random runs read only slots exported for their current grant, so reads
