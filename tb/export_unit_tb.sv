@@ -2435,7 +2435,7 @@ module export_unit_tb;
   // port, behind new_fillers of its own. From Z's export on, every read must
   // return Z's data.
   task automatic regrant_case(int engine, int kind, int parity, int old_port, int fillers, int new_fillers,
-                              int interval);
+                              int interval, int advance_old = 0, int advance_new = 0);
     int          new_port = 1 - old_port;
     int          slot;
     int          granted  = model.grants_to[engine];
@@ -2465,6 +2465,34 @@ module export_unit_tb;
     send(engine, MAX_COUNT);
     wait_grants(engine, granted + 2, what);
     send(engine, MAX_COUNT);
+
+    // Exports that wait behind the held bank and then drain move the queue
+    // rings on, one entry each. The write buffer is filled from the old port
+    // first, so that every export after it enters a queue.
+    if (advance_old + advance_new > 0) begin
+      assemblers[engine].mode           = 3;
+      assemblers[engine].fixed.slot     = slot;
+      assemblers[engine].fixed.kind     = kind;
+      assemblers[engine].fixed.early    = 1'b1;
+      assemblers[engine].fixed_interval = 1;
+      assemblers[engine].paused         = 1'b0;
+      core_cycles(4);
+
+      sent = engines[engine].exports_sent;
+      for (int i = 1; i <= WB_DEPTH; i++)
+        engines[engine].add_export(old_port, slot + 2 * i, kind);
+      wait_exports_sent(engine, sent + WB_DEPTH);
+      core_cycles(2);
+      for (int i = 1; i <= advance_old; i++)
+        engines[engine].add_export(old_port, slot + 2 * (WB_DEPTH + i), kind);
+      for (int i = 1; i <= advance_new; i++)
+        engines[engine].add_export(new_port, slot + 2 * (WB_DEPTH + advance_old + i), kind);
+      wait_exports_sent(engine, sent + WB_DEPTH + advance_old + advance_new);
+      core_cycles(4);
+
+      assemblers[engine].paused = 1'b1;
+      core_cycles(30);
+    end
 
     // The reads come before the exports on purpose, to hold the bank.
     start_log(engine);
@@ -2602,6 +2630,29 @@ module export_unit_tb;
             regrant_case(e, (bank < 2) ? 0 : 1 + (bank - 2) / 2, bank % 2, old_port,
                          WB_DEPTH + (e + bank + depth) % 2, depth, 1);
 
+    // X and Z in every pair of entries of their queues, for both port orders
+    // and both read ports of every slice. In each case X and Z are the first
+    // exports to enter their queues after the advance, so every ring moves on
+    // by the advance plus one. Entries are counted from the ring positions at
+    // the first case of the slice, which are not known.
+    for (int e = 0; e < ENGINES; e++) begin
+      int position [2] = '{0, 0};
+
+      for (int read_port = 0; read_port < 2; read_port++)
+        for (int old_port = 0; old_port < 2; old_port++)
+          for (int entry_x = 0; entry_x < EXPQ_DEPTH; entry_x++)
+            for (int entry_z = 0; entry_z < EXPQ_DEPTH; entry_z++) begin
+              int new_port    = 1 - old_port;
+              int advance_old = (entry_x - position[old_port] + EXPQ_DEPTH) % EXPQ_DEPTH;
+              int advance_new = (entry_z - position[new_port] + EXPQ_DEPTH) % EXPQ_DEPTH;
+              int kind        = (read_port == 0) ? 0 : 1 + (e + entry_x) % 2;
+
+              regrant_case(e, kind, (e + entry_z) % 2, old_port, WB_DEPTH, 0, 1, advance_old, advance_new);
+              position[old_port] = (entry_x + 1) % EXPQ_DEPTH;
+              position[new_port] = (entry_z + 1) % EXPQ_DEPTH;
+            end
+    end
+
     // X in the write buffer, and reads in every other cycle
     regrant_case(3, 0, 1, 1, WB_DEPTH - 1, 0, 1);
     regrant_case(4, 2, 1, 0, WB_DEPTH - 1, 0, 1);
@@ -2679,8 +2730,8 @@ module export_unit_tb;
   // ==========================================================================
 
   initial begin
-    #(60000.0);
-    model.fail("watchdog: the run did not end within 60 us");
+    #(120000.0);
+    model.fail("watchdog: the run did not end within 120 us");
     finish_run();
   end
 
