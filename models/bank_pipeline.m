@@ -340,8 +340,10 @@ ruleset x0 : 0..EXPORT_CHOICES; x1 : 0..EXPORT_CHOICES;
       read_east[1].row    := row_of((attribute - 1) % SLOTS);
       read_east[1].expect := ghost[read_east[1].bank][read_east[1].row];
     end;
-    for p : port_t do
-      read_parity[p] := 1 - read_parity[p];
+    if RATE_PATTERN then
+      for p : port_t do
+        read_parity[p] := 1 - read_parity[p];
+      end;
     end;
   end;
 end;
