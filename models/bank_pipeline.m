@@ -12,6 +12,8 @@ const
   WB_DEPTH       : 2;
   RATE_PATTERN   : false;
   BYPASS         : false;
+  SHARED_CELLS   : false;
+  AGE_ORDER      : false;
 
   SLOTS          : 2 * ROWS;
   BANKS          : 2 * KINDS;
@@ -56,6 +58,9 @@ var
   ready          : array[port_t] of boolean;
   ready_before   : array[port_t] of boolean;
 
+  -- queue ages, port 0 entry taken before port 1 entry
+  older          : array[0..QUEUE_DEPTH-1] of array[0..QUEUE_DEPTH-1] of boolean;
+
   -- crossbar, write buffers and banks
   turn           : array[bank_t] of port_t;
   room           : array[bank_t] of boolean;
@@ -99,10 +104,18 @@ begin
   return ready[p];
 end;
 
+function hits(p : port_t; i : 0..QUEUE_DEPTH-1; b : bank_t; r : row_t) : boolean;
+begin
+  return i < queue_count[p]
+         & bank_of(queue[p][i].kind, queue[p][i].slot) = b
+         & row_of(queue[p][i].slot) = r;
+end;
+
 -- Newest data for one cell as the unit holds it: queues, then write buffer,
 -- then bank. The pin register is searched only for the ghost comparison.
 function unit_view(b : bank_t; r : row_t; with_pin : boolean) : value_t;
-var value : value_t;
+var value  : value_t;
+    newest : array[port_t] of 0..QUEUE_DEPTH;
 begin
   value := memory[b][r];
 
@@ -114,23 +127,82 @@ begin
     end;
   end;
 
+  -- newest hit in each queue
   for p : port_t do
+    newest[p] := QUEUE_DEPTH;
     for i : 0..QUEUE_DEPTH-1 do
-      if i < queue_count[p] then
-        if bank_of(queue[p][i].kind, queue[p][i].slot) = b
-           & row_of(queue[p][i].slot) = r then
-          value := queue[p][i].data;
-        end;
+      if hits(p, i, b, r) then
+        newest[p] := i;
       end;
     end;
-    if with_pin & pin_valid[p] then
-      if bank_of(pin[p].kind, pin[p].slot) = b & row_of(pin[p].slot) = r then
-        value := pin[p].data;
+  end;
+
+  -- The age order takes the newer of the two hits. The turn rule takes
+  -- port 0's hit whenever there is one.
+  if newest[0] < QUEUE_DEPTH & newest[1] < QUEUE_DEPTH then
+    if AGE_ORDER & older[newest[0]][newest[1]] then
+      value := queue[1][newest[1]].data;
+    else
+      value := queue[0][newest[0]].data;
+    end;
+  elsif newest[0] < QUEUE_DEPTH then
+    value := queue[0][newest[0]].data;
+  elsif newest[1] < QUEUE_DEPTH then
+    value := queue[1][newest[1]].data;
+  end;
+
+  if with_pin then
+    for p : port_t do
+      if pin_valid[p] then
+        if bank_of(pin[p].kind, pin[p].slot) = b & row_of(pin[p].slot) = r then
+          value := pin[p].data;
+        end;
       end;
     end;
   end;
 
   return value;
+end;
+
+-- True when the other port's queue holds an export to bank b taken before
+-- port p's source. A bypassing source is newer than every queued export.
+function older_waits(p : port_t; b : bank_t; from_pin : boolean) : boolean;
+var other : port_t;
+    ahead : boolean;
+begin
+  other := 1 - p;
+  for i : 0..QUEUE_DEPTH-1 do
+    if i < queue_count[other] then
+      if from_pin then
+        ahead := true;
+      elsif p = 0 then
+        ahead := !older[0][i];
+      else
+        ahead := older[i][0];
+      end;
+      if ahead & bank_of(queue[other][i].kind, queue[other][i].slot) = b then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function waiting(p : port_t; b : bank_t; r : row_t) : 0..QUEUE_DEPTH + 1;
+var count : 0..QUEUE_DEPTH + 1;
+begin
+  count := 0;
+  for i : 0..QUEUE_DEPTH-1 do
+    if hits(p, i, b, r) then
+      count := count + 1;
+    end;
+  end;
+  if pin_valid[p] then
+    if bank_of(pin[p].kind, pin[p].slot) = b & row_of(pin[p].slot) = r then
+      count := count + 1;
+    end;
+  end;
+  return count;
 end;
 
 procedure pop_queue(p : port_t);
@@ -142,6 +214,17 @@ begin
   end;
   undefine queue[p][queue_count[p] - 1];
   queue_count[p] := queue_count[p] - 1;
+
+  -- shift the ages with the entries
+  for i : 0..QUEUE_DEPTH-1 do
+    for j : 0..QUEUE_DEPTH-1 do
+      if p = 0 then
+        older[i][j] := i < queue_count[0] & older[i + 1 < QUEUE_DEPTH ? i + 1 : i][j];
+      else
+        older[i][j] := j < queue_count[1] & older[i][j + 1 < QUEUE_DEPTH ? j + 1 : j];
+      end;
+    end;
+  end;
 end;
 
 procedure pop_buffer(b : bank_t);
@@ -166,8 +249,10 @@ begin
   export.data := (ghost[b][row_of(export.slot)] = 0) ? 1 : 0;
 end;
 
--- Both ports never hold one cell at once. Their order is free, so the ghost
--- copy cannot follow it.
+-- Without shared cells both ports never hold one cell at once, because
+-- their order within one grant is free. A shared cell stands for a release
+-- and a new grant, after which the newer export must win. Each port may then
+-- export to a cell while the other port holds at most one export to it.
 function export_legal(p : port_t; choice : 0..EXPORT_CHOICES) : boolean;
 var export : export_t;
     b      : bank_t;
@@ -184,6 +269,9 @@ begin
   r := row_of(export.slot);
   if RATE_PATTERN then
     return export.kind = next_kind[p] & export.slot % 2 = p;
+  end;
+  if SHARED_CELLS then
+    return waiting(1 - p, b, r) <= 1;
   end;
   return in_flight[b][r] = 0 | cell_port[b][r] = p;
 end;
@@ -210,6 +298,8 @@ ruleset x0 : 0..EXPORT_CHOICES; x1 : 0..EXPORT_CHOICES;
       source     : array[port_t] of export_t;
       moves      : array[port_t] of boolean;
       bypassed   : array[port_t] of boolean;
+      pushed     : array[port_t] of boolean;
+      tail       : array[port_t] of 0..QUEUE_DEPTH;
       value      : value_t;
       b          : bank_t;
       r          : row_t;
@@ -244,9 +334,11 @@ ruleset x0 : 0..EXPORT_CHOICES; x1 : 0..EXPORT_CHOICES;
     for b2 : bank_t do
       if !bank_read[b2] & buffer_count[b2] > 0 then
         memory[b2][buffer[b2][0].row] := buffer[b2][0].data;
-        in_flight[b2][buffer[b2][0].row] := in_flight[b2][buffer[b2][0].row] - 1;
-        if in_flight[b2][buffer[b2][0].row] = 0 then
-          cell_port[b2][buffer[b2][0].row] := 0;
+        if !SHARED_CELLS then
+          in_flight[b2][buffer[b2][0].row] := in_flight[b2][buffer[b2][0].row] - 1;
+          if in_flight[b2][buffer[b2][0].row] = 0 then
+            cell_port[b2][buffer[b2][0].row] := 0;
+          end;
         end;
         pop_buffer(b2);
       end;
@@ -266,6 +358,9 @@ ruleset x0 : 0..EXPORT_CHOICES; x1 : 0..EXPORT_CHOICES;
       if queue_count[p] > 0 | bypassed[p] then
         target[p] := bank_of(source[p].kind, source[p].slot);
         moves[p] := room[target[p]];
+        if AGE_ORDER then
+          moves[p] := moves[p] & !older_waits(p, target[p], bypassed[p]);
+        end;
       end;
     end;
     if moves[0] & moves[1] & target[0] = target[1] then
@@ -295,9 +390,26 @@ ruleset x0 : 0..EXPORT_CHOICES; x1 : 0..EXPORT_CHOICES;
 
     -- export queues
     for p : port_t do
-      if pin_valid[p] & !bypassed[p] then
+      pushed[p] := pin_valid[p] & !bypassed[p];
+      tail[p] := queue_count[p];
+      if pushed[p] then
         queue[p][queue_count[p]] := pin[p];
         queue_count[p] := queue_count[p] + 1;
+      end;
+    end;
+
+    -- Both pins were taken in one cycle, and port 0's entry counts as the
+    -- older. Either entry is newer than every entry already queued.
+    if AGE_ORDER then
+      if pushed[0] then
+        for j : 0..QUEUE_DEPTH-1 do
+          older[tail[0]][j] := pushed[1] & j = tail[1];
+        end;
+      end;
+      if pushed[1] then
+        for i : 0..QUEUE_DEPTH-1 do
+          older[i][tail[1]] := i < queue_count[0];
+        end;
       end;
     end;
 
@@ -316,8 +428,10 @@ ruleset x0 : 0..EXPORT_CHOICES; x1 : 0..EXPORT_CHOICES;
         b := bank_of(export[p].kind, export[p].slot);
         r := row_of(export[p].slot);
         ghost[b][r] := export[p].data;
-        in_flight[b][r] := in_flight[b][r] + 1;
-        cell_port[b][r] := p;
+        if !SHARED_CELLS then
+          in_flight[b][r] := in_flight[b][r] + 1;
+          cell_port[b][r] := p;
+        end;
         next_kind[p] := (next_kind[p] + 1) % KINDS;
       end;
     end;
@@ -382,6 +496,12 @@ ruleset kind0 : kind_t; kind1 : kind_t; parity0 : 0..1; parity1 : 0..1 do
       next_kind[1]   := kind1;
       read_parity[0] := parity0;
       read_parity[1] := parity1;
+    end;
+
+    for i : 0..QUEUE_DEPTH-1 do
+      for j : 0..QUEUE_DEPTH-1 do
+        older[i][j] := false;
+      end;
     end;
 
     for b : bank_t do
