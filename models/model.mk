@@ -108,7 +108,9 @@ model-tool:
 	@command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }
 
 # Each constant override must match exactly one line, so that a renamed
-# constant fails the run instead of checking the default.
+# constant fails the run instead of checking the default. The verifier's
+# status is caught with || because the top Makefile runs recipes with
+# errexit, which would otherwise end every run that finds its counterexample.
 $(addprefix model-,$(MODEL_RUNS)): model-%: model-tool
 	@mkdir -p $(MODEL_DIR)
 	@cp models/$($*_MODEL).m $(MODEL_DIR)/$*.m
@@ -121,9 +123,9 @@ $(addprefix model-,$(MODEL_RUNS)): model-%: model-tool
 	@rumur $(RUMUR_FLAGS) -o $(MODEL_DIR)/$*.c $(MODEL_DIR)/$*.m
 	@cc -O2 -mcx16 -o $(MODEL_DIR)/$* $(MODEL_DIR)/$*.c -lpthread
 	@start=$$(date +%s); \
-	timeout $(MODEL_TIME) $(MODEL_DIR)/$* > $(MODEL_DIR)/$*.log 2>&1; status=$$?; \
+	timeout $(MODEL_TIME) $(MODEL_DIR)/$* > $(MODEL_DIR)/$*.log 2>&1 && status=0 || status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
-	states=$$(grep -o '[0-9]* states, [0-9]* rules fired' $(MODEL_DIR)/$*.log | tail -1); \
+	states=$$(grep -o '[0-9]* states, [0-9]* rules fired' $(MODEL_DIR)/$*.log | tail -1 || true); \
 	if [ $$status = 124 ]; then echo "model $*: cut off after $(MODEL_TIME) s"; exit 1; fi; \
 	if [ "$($*_EXPECT)" = pass ]; then \
 	  if [ $$status = 0 ] && grep -q 'No error found' $(MODEL_DIR)/$*.log; then \
