@@ -68,6 +68,17 @@ bypass_rate_b0_d4_MODEL  := bank_pipeline
 bypass_rate_b0_d4_SET    := KINDS=3 RATE_PATTERN=true BYPASS=true THRESHOLD=1 B0_ENGINE=true WB_DEPTH=4
 bypass_rate_b0_d4_EXPECT := pass
 
+# Both ports on one cell across a release and a new grant, age order
+share_a0_d2_MODEL     := bank_pipeline
+share_a0_d2_SET       := SHARED_CELLS=true AGE_ORDER=true BYPASS=true THRESHOLD=2 B0_ENGINE=false WB_DEPTH=2
+share_a0_d2_EXPECT    := pass
+share_b0_d2_MODEL     := bank_pipeline
+share_b0_d2_SET       := SHARED_CELLS=true AGE_ORDER=true BYPASS=true THRESHOLD=1 B0_ENGINE=true WB_DEPTH=2
+share_b0_d2_EXPECT    := pass
+share_b0_d4_MODEL     := bank_pipeline
+share_b0_d4_SET       := SHARED_CELLS=true AGE_ORDER=true BYPASS=true THRESHOLD=1 B0_ENGINE=true WB_DEPTH=4
+share_b0_d4_EXPECT    := pass
+
 # Known counterexamples, each of which must still be found
 rate_b0_d2_MODEL      := bank_pipeline
 rate_b0_d2_SET        := KINDS=3 RATE_PATTERN=true THRESHOLD=1 B0_ENGINE=true WB_DEPTH=2
@@ -87,13 +98,21 @@ bank_eco2_EXPECT      := export queue overflow
 bypass_eco2_MODEL     := bank_pipeline
 bypass_eco2_SET       := BYPASS=true THRESHOLD=2 B0_ENGINE=true WB_DEPTH=4
 bypass_eco2_EXPECT    := export queue overflow
+share_turn_a0_d2_MODEL   := bank_pipeline
+share_turn_a0_d2_SET     := SHARED_CELLS=true AGE_ORDER=false BYPASS=true THRESHOLD=2 B0_ENGINE=false WB_DEPTH=2
+share_turn_a0_d2_EXPECT  := no lost or reordered write
+share_turn_b0_d2_MODEL   := bank_pipeline
+share_turn_b0_d2_SET     := SHARED_CELLS=true AGE_ORDER=false BYPASS=true THRESHOLD=1 B0_ENGINE=true WB_DEPTH=2
+share_turn_b0_d2_EXPECT  := no lost or reordered write
 
 MODEL_RUNS := grant_a0 grant_b0 \
               bank_a0_d2 bank_a0_d3 bank_b0_d2 bank_b0_d3 bank_b0_q4 \
               rate_a0_d2 rate_a0_d3 rate_b0_q4 \
               bypass_a0_d4 bypass_b0_d2 bypass_b0_d4 \
               bypass_rate_a0_d2 bypass_rate_a0_d4 bypass_rate_b0_d2 bypass_rate_b0_d4 \
-              rate_b0_d2 rate_b0_d3 grant_no_clamp grant_seq bank_eco2 bypass_eco2
+              share_a0_d2 share_b0_d2 share_b0_d4 \
+              rate_b0_d2 rate_b0_d3 grant_no_clamp grant_seq bank_eco2 bypass_eco2 \
+              share_turn_a0_d2 share_turn_b0_d2
 
 # ----------------------------------------------------------------------------
 # Build and run
