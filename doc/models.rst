@@ -82,9 +82,28 @@ queue, as the plan first had it. The crossbar grants a bank only while its
 room bit is set. The bit is registered from the write buffer's count after
 the edge, so an entry drained in a cycle is offered in the next.
 
+With ``SHARED_CELLS`` set, both ports can hold exports to one cell at once, as
+a release and a new grant of the slot allow. A port may export to a cell while
+the other port holds at most one export to it in its pin register and queue.
+Without ``SHARED_CELLS`` a port exports only to a cell that the other port does
+not hold, because the order within one grant is free (Ports and registers,
+section 3.5).
+
+With ``AGE_ORDER`` set, as in the RTL, each bank is written in the order in
+which its exports were taken. A 3-by-3 age record tells, for each pair of
+entries in the two queues, which was taken first, and counts port 0's entry as
+the older of two taken in one cycle. The crossbar drops a source's request
+while the other queue holds an older export to the same bank. A source on the
+bypass is newer than every entry of the other queue. Two requests left on one
+bank are ordered by the turn bit, the port that waited at the last meeting
+going first. Without ``AGE_ORDER`` the turn bit alone orders the ports, as the
+RTL first did.
+
 A read is taken at the east edge in cycle *r* and reaches its bank in cycle
-*r+2*, where it searches the write buffer of its bank and both export queues
-(newest first) and then the bank. The pin registers are not searched.
+*r+2*. There it searches both export queues, then the write buffer of its bank
+and then the bank, and takes the newest hit of the first place that holds one.
+With ``AGE_ORDER`` the age record picks the newer of two queue hits. Without
+it port 0's hit is taken. The pin registers are not searched.
 Each export carries the complement of its cell's newest data, so a lost or
 reordered write always changes a read.
 
@@ -94,7 +113,8 @@ The model checks the following:
   export while its queue is full is an overflow, even if the head leaves in
   that cycle, because the RTL writes the tail entry before the push is known;
 * in every cycle, the newest data held for every cell equals a ghost copy
-  updated when each export is taken (no lost or reordered write);
+  updated when each export is taken on either port (no lost or reordered
+  write);
 * a read returns the ghost value as it stood in the cycle the read was taken;
 * from every state, a state with empty queues and ready high can be reached.
 
@@ -105,8 +125,16 @@ later. This holds because the tail entry that the pin register writes is never
 a valid entry and a bank that is read does not drain. Reset is left out. The
 start state is the idle slice after the first cycle out of reset, when ready
 and the room bits have risen. The safety runs use the position banks only
-(``KINDS`` 1). Both ports never hold one cell at once, because the
-order between ports is free (interface specification, section 3.5).
+(``KINDS`` 1).
+
+The shared-cell runs leave out two exports to one cell taken in one cycle on
+both ports. One grant allows such a pair and either export may be kept, but
+the pair multiplies the states beyond the 300 s limit. They also leave out an
+export to a cell while the other port holds two or more exports to it in its
+pin register and queue. With one row per bank, two exports taken in one cycle
+never meet at one bank, so the turn bit is not exercised under the age order.
+A0 with shared cells runs at write-buffer depth 2 only, because depth 4 was
+cut off at 300 s.
 
 The rate runs use all six banks with the workload of section 3.7 of the
 interface specification. Each port sends whenever it may, port 0 to even and
@@ -130,12 +158,16 @@ specification.
    does not make room until the next. This is what the RTL builds.
 3. A read reaches its bank exactly 2 cycles after it is taken, and searches the
    queues and buffers but not the pin registers. Only this alignment gives
-   the visibility rule of section 3.4 without age tags on queue entries.
-4. When two ports meet on one bank, the port that lost the last meeting on
-   that bank goes first. The RTL now writes each bank in the order in which
-   its exports were taken (specification, section 2.2), and this rule is
-   left for two exports taken in one cycle. The model keeps the earlier
-   rule and was not run again for the change.
+   the visibility rule of section 3.4 without a cycle stamp on each queue
+   entry.
+4. Each bank is written in the order in which its exports were taken, across
+   both ports. The crossbar masks a source's request while the other queue
+   holds an older export to its bank, and a read takes the newer of two queue
+   hits by the age record. Of two exports taken in one cycle that meet at a
+   bank, the port that waited at their last meeting goes first. The turn bit
+   alone loses the newer export once a slot is granted again while its older
+   export waits (section 6.5), and the age order holds in A0 and B0
+   (specification, section 2.2).
 5. The waiting limit need only keep waiting requests below the sequence space
    (256). The specification's 128 holds with margin.
 6. A legal distributor never saturates the credit. The guard only hides a
@@ -149,49 +181,57 @@ specification.
 5. Results
 ==========
 
-The runs below gave these figures in one pass of ``make -f models/model.mk
-model`` on 2 threads, which took 8 min 32 s. The top ``make model`` could not
-be used because the top Makefile does not yet load. Every run that is expected
-to pass reports no error, and its liveness property holds.
+The runs below gave these figures in one pass of ``make -j2 model``, two runs
+at a time on 2 threads each, which took 4 min 46 s. Other jobs shared the
+machine, so the times are a guide only. Every run that is expected to pass
+reports no error, and its liveness property holds.
 
 .. table::
 
    =================  ==============================================  =========  =====  =================
    Run                Settings                                        States     Time   Result
    =================  ==============================================  =========  =====  =================
-   grant_a0           A0 room rule                                    2,491,200  42 s   pass
-   grant_b0           B0 room rule                                    2,491,200  41 s   pass
-   bank_a0_d2         threshold 2, depth 2                            112,842    31 s   pass
-   bank_a0_d3         threshold 2, depth 3                            168,570    50 s   pass
-   bank_b0_d2         threshold 1, B0 engine, depth 2                 131,706    25 s   pass
-   bank_b0_d3         threshold 1, B0 engine, depth 3                 213,210    44 s   pass
-   bank_b0_q4         queue 4, threshold 2, B0 engine, depth 2        180,234    43 s   pass
-   rate_a0_d2         workload, A0, depth 2                           2,460      1 s    sustained
-   rate_a0_d3         workload, A0, depth 3                           2,460      2 s    sustained
+   grant_a0           A0 room rule                                    2,491,200  33 s   pass
+   grant_b0           B0 room rule                                    2,491,200  34 s   pass
+   bank_a0_d2         threshold 2, depth 2                            56,421     14 s   pass
+   bank_a0_d3         threshold 2, depth 3                            84,285     23 s   pass
+   bank_b0_d2         threshold 1, B0 engine, depth 2                 65,853     11 s   pass
+   bank_b0_d3         threshold 1, B0 engine, depth 3                 106,605    21 s   pass
+   bank_b0_q4         queue 4, threshold 2, B0 engine, depth 2        90,117     21 s   pass
+   rate_a0_d2         workload, A0, depth 2                           2,460      2 s    sustained
+   rate_a0_d3         workload, A0, depth 3                           2,460      1 s    sustained
    rate_b0_q4         workload, B0, queue 4, threshold 2, depth 2     2,460      1 s    sustained
-   bypass_a0_d4       bypass, threshold 2, depth 4                    164,322    44 s   pass
-   bypass_b0_d2       bypass, threshold 1, B0 engine, depth 2         77,490     15 s   pass
-   bypass_b0_d4       bypass, threshold 1, B0 engine, depth 4         124,434    29 s   pass
-   bypass_rate_a0_d2  bypass, workload, A0, depth 2                   2,316      2 s    sustained
-   bypass_rate_a0_d4  bypass, workload, A0, depth 4                   2,316      2 s    sustained
-   bypass_rate_b0_d2  bypass, workload, B0, threshold 1, depth 2      2,316      2 s    sustained
-   bypass_rate_b0_d4  bypass, workload, B0, threshold 1, depth 4      2,316      2 s    sustained
-   rate_b0_d2         workload, B0, threshold 1, depth 2              108        0 s    not sustained
+   bypass_a0_d4       bypass, threshold 2, depth 4                    82,161     19 s   pass
+   bypass_b0_d2       bypass, threshold 1, B0 engine, depth 2         38,745     7 s    pass
+   bypass_b0_d4       bypass, threshold 1, B0 engine, depth 4         62,217     11 s   pass
+   bypass_rate_a0_d2  bypass, workload, A0, depth 2                   2,316      1 s    sustained
+   bypass_rate_a0_d4  bypass, workload, A0, depth 4                   2,316      1 s    sustained
+   bypass_rate_b0_d2  bypass, workload, B0, threshold 1, depth 2      2,316      1 s    sustained
+   bypass_rate_b0_d4  bypass, workload, B0, threshold 1, depth 4      2,316      1 s    sustained
+   share_a0_d2        shared cells, age order, bypass, A0, depth 2    465,300    147 s  pass
+   share_b0_d2        shared cells, age order, bypass, B0, depth 2    239,940    44 s   pass
+   share_b0_d4        shared cells, age order, bypass, B0, depth 4    461,232    97 s   pass
+   rate_b0_d2         workload, B0, threshold 1, depth 2              104        0 s    not sustained
    rate_b0_d3         workload, B0, threshold 1, depth 3              106        1 s    not sustained
-   grant_no_clamp     count not clamped                               4,294      0 s    slot granted twice
-   grant_seq          5 requests waiting, 4 sequence numbers          165,190    1 s    two heads match
-   bank_eco2          A0 threshold with the B0 engine, depth 2        78,453     5 s    queue overflow
-   bypass_eco2        bypass, A0 threshold, B0 engine, depth 4        104,586    9 s    queue overflow
+   grant_no_clamp     count not clamped                               7,731      0 s    slot granted twice
+   grant_seq          5 requests waiting, 4 sequence numbers          446,131    1 s    two heads match
+   bank_eco2          A0 threshold with the B0 engine, depth 2        52,794     3 s    queue overflow
+   bypass_eco2        bypass, A0 threshold, B0 engine, depth 4        36,315     2 s    queue overflow
+   share_turn_a0_d2   shared cells, turn bit, bypass, A0, depth 2     8,064      1 s    newer export lost
+   share_turn_b0_d2   shared cells, turn bit, bypass, B0, depth 2     4,938      0 s    newer export lost
    =================  ==============================================  =========  =====  =================
 
-The last six runs must find their counterexample, so each check is seen to
+The last eight runs must find their counterexample, so each check is seen to
 fail. Their state counts change a little from one pass to the next, because
 the two threads stop at the first error they find. The bypass checks were also
 seen to fail on altered copies of ``bypass_b0_d2``: a bypass taken while the
 queue holds entries and a bypassed export dropped when the crossbar refuses it
 break the write check, and a room bit that admits a full buffer overflows it.
-These altered copies are not part of ``make model``. The run with 4 requests
-waiting was cut off at 200 s and is not part of ``make model`` either.
+The age order checks were also seen to fail on altered copies of
+``share_b0_d2``. Either change, the crossbar mask removed or the read search
+taking port 0's hit, loses the newer export in the fifth cycle. These altered
+copies are not part of ``make model``. The run with 4 requests waiting was cut
+off at 200 s and is not part of ``make model`` either.
 
 6. Counterexamples and testbench cases
 ======================================
@@ -280,3 +320,21 @@ queue.
 Testbench case ``export_eco2_overflow``: in B0, both ports send to P0 while
 primitive assembly reads P0 in every cycle, and the testbench checks that no
 export is lost.
+
+6.5 A slot granted again while its older export waits
+-----------------------------------------------------
+
+With shared cells and the turn bit alone, the newer export to P0 is lost in
+the fifth cycle (``share_turn_b0_d2``). Port 1 exports to P0 in three
+successive cycles while a position read holds P0 in the third, so the write
+buffer fills and its room bit falls. In the fourth cycle port 0 exports to P0
+under a new grant, and port 1's last export, refused by the room bit, enters
+its queue. In the fifth cycle port 0's export leaves on the bypass and meets
+port 1's queue head at P0. The turn bit gives the bank to port 0, so the older
+export is written after the newer one, and until then a read finds the older
+export in port 1's queue ahead of the write buffer. This is the case that the
+RTL's age order removes (decision 4). The A0 run (``share_turn_a0_d2``) finds
+the same five cycles.
+
+Testbench run ``corners`` covers the case in its part on slots granted again
+while their older export waits, for every engine, bank and port order.
