@@ -68,6 +68,17 @@ bypass_rate_b0_d4_MODEL  := bank_pipeline
 bypass_rate_b0_d4_SET    := KINDS=3 RATE_PATTERN=true BYPASS=true THRESHOLD=1 B0_ENGINE=true WB_DEPTH=4
 bypass_rate_b0_d4_EXPECT := pass
 
+# Both ports on one cell across a release and a new grant, age order
+share_a0_d2_MODEL     := bank_pipeline
+share_a0_d2_SET       := SHARED_CELLS=true AGE_ORDER=true BYPASS=true THRESHOLD=2 B0_ENGINE=false WB_DEPTH=2
+share_a0_d2_EXPECT    := pass
+share_b0_d2_MODEL     := bank_pipeline
+share_b0_d2_SET       := SHARED_CELLS=true AGE_ORDER=true BYPASS=true THRESHOLD=1 B0_ENGINE=true WB_DEPTH=2
+share_b0_d2_EXPECT    := pass
+share_b0_d4_MODEL     := bank_pipeline
+share_b0_d4_SET       := SHARED_CELLS=true AGE_ORDER=true BYPASS=true THRESHOLD=1 B0_ENGINE=true WB_DEPTH=4
+share_b0_d4_EXPECT    := pass
+
 # Known counterexamples, each of which must still be found
 rate_b0_d2_MODEL      := bank_pipeline
 rate_b0_d2_SET        := KINDS=3 RATE_PATTERN=true THRESHOLD=1 B0_ENGINE=true WB_DEPTH=2
@@ -87,13 +98,21 @@ bank_eco2_EXPECT      := export queue overflow
 bypass_eco2_MODEL     := bank_pipeline
 bypass_eco2_SET       := BYPASS=true THRESHOLD=2 B0_ENGINE=true WB_DEPTH=4
 bypass_eco2_EXPECT    := export queue overflow
+share_turn_a0_d2_MODEL   := bank_pipeline
+share_turn_a0_d2_SET     := SHARED_CELLS=true AGE_ORDER=false BYPASS=true THRESHOLD=2 B0_ENGINE=false WB_DEPTH=2
+share_turn_a0_d2_EXPECT  := no lost or reordered write
+share_turn_b0_d2_MODEL   := bank_pipeline
+share_turn_b0_d2_SET     := SHARED_CELLS=true AGE_ORDER=false BYPASS=true THRESHOLD=1 B0_ENGINE=true WB_DEPTH=2
+share_turn_b0_d2_EXPECT  := no lost or reordered write
 
 MODEL_RUNS := grant_a0 grant_b0 \
               bank_a0_d2 bank_a0_d3 bank_b0_d2 bank_b0_d3 bank_b0_q4 \
               rate_a0_d2 rate_a0_d3 rate_b0_q4 \
               bypass_a0_d4 bypass_b0_d2 bypass_b0_d4 \
               bypass_rate_a0_d2 bypass_rate_a0_d4 bypass_rate_b0_d2 bypass_rate_b0_d4 \
-              rate_b0_d2 rate_b0_d3 grant_no_clamp grant_seq bank_eco2 bypass_eco2
+              share_a0_d2 share_b0_d2 share_b0_d4 \
+              rate_b0_d2 rate_b0_d3 grant_no_clamp grant_seq bank_eco2 bypass_eco2 \
+              share_turn_a0_d2 share_turn_b0_d2
 
 # ----------------------------------------------------------------------------
 # Build and run
@@ -108,7 +127,9 @@ model-tool:
 	@command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }
 
 # Each constant override must match exactly one line, so that a renamed
-# constant fails the run instead of checking the default.
+# constant fails the run instead of checking the default. The verifier's
+# status is caught with || because the top Makefile runs recipes with
+# errexit, which would otherwise end every run that finds its counterexample.
 $(addprefix model-,$(MODEL_RUNS)): model-%: model-tool
 	@mkdir -p $(MODEL_DIR)
 	@cp models/$($*_MODEL).m $(MODEL_DIR)/$*.m
@@ -121,9 +142,9 @@ $(addprefix model-,$(MODEL_RUNS)): model-%: model-tool
 	@rumur $(RUMUR_FLAGS) -o $(MODEL_DIR)/$*.c $(MODEL_DIR)/$*.m
 	@cc -O2 -mcx16 -o $(MODEL_DIR)/$* $(MODEL_DIR)/$*.c -lpthread
 	@start=$$(date +%s); \
-	timeout $(MODEL_TIME) $(MODEL_DIR)/$* > $(MODEL_DIR)/$*.log 2>&1; status=$$?; \
+	timeout $(MODEL_TIME) $(MODEL_DIR)/$* > $(MODEL_DIR)/$*.log 2>&1 && status=0 || status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
-	states=$$(grep -o '[0-9]* states, [0-9]* rules fired' $(MODEL_DIR)/$*.log | tail -1); \
+	states=$$(grep -o '[0-9]* states, [0-9]* rules fired' $(MODEL_DIR)/$*.log | tail -1 || true); \
 	if [ $$status = 124 ]; then echo "model $*: cut off after $(MODEL_TIME) s"; exit 1; fi; \
 	if [ "$($*_EXPECT)" = pass ]; then \
 	  if [ $$status = 0 ] && grep -q 'No error found' $(MODEL_DIR)/$*.log; then \
