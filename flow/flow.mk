@@ -79,7 +79,7 @@ SLICE_FLOW   := flow/export_slice
 SLICE_RTL    ?= $(call design_files,designs/export_slice.json)
 SLICE_SDC    := constraints/export_slice_func.sdc
 SLICE_SHIFT  := constraints/export_slice_shift.sdc
-SLICE_COMMON := $(SLICE_FLOW)/setup.tcl flow/common.tcl tools/layout_procs.tcl flow/frozen_pins.tcl \
+SLICE_COMMON := $(SLICE_FLOW)/setup.tcl flow/common.tcl tools/layout_procs.tcl flow/frozen_pins.tcl flow/eco/layout.tcl \
                 doc/export_slice_pins.csv
 
 # Die outline in um as "WIDTH HEIGHT", frozen at RTL freeze from the outline
