@@ -270,7 +270,8 @@ the run that shows it.
        registers, sections 3.4 and 3.5). The reference model takes no export
        of an earlier grant.
      - ``test=corners``, cross-port part and slots granted again while their
-       older export waits, in both port orders on all six banks
+       older export waits, in both port orders on all six banks of every
+       slice, with the two exports in every pair of queue entries
      - passes on the repaired RTL (run record R3), and fails on the RTL of
        release 1.1
    * - C5
@@ -399,11 +400,12 @@ answered in the 1 GHz grade.
        which cut the band's insertion at SS in the flow's report from about
        817 ps (K8) to 600.7 ps (K9g); none of its hold buffers is at a slice input pin.
      - run records K1 to K8 and K9, whole runs of the grade's top
-     - answered in the grade: its top keeps +11.9 ps of setup at SS in R2f
-       and R2g, where K8 missed by 23.5 ps. Its worst path is still a port
-       path into a slice (``se_exp0_kind[6]`` into slice 3), so such paths
-       still set the margin, but they meet it at 1.0 ns (run records K9
-       and R2)
+     - answered in the grade: its top kept +11.9 ps of setup at SS in
+       release 1.1 (R2f, R2g), where K8 missed by 23.5 ps, with a port path
+       into a slice (``se_exp0_kind[6]`` into slice 3) its worst. On the
+       repaired RTL it keeps +34.1 ps (R3f), and its worst path is the
+       distributor's ready into the grant-order list's head, so port paths
+       no longer set its margin (run records K9, R2 and R3)
    * - B4
      - Hold buffers are a fifth of the slice: 4,605 of 23,186 cells, 2,001
        of them at the scan input of the next chain flop, and 3,413 at the
@@ -413,12 +415,13 @@ answered in the 1 GHz grade.
        by clock leaf after the tree and frees the kit's delay cells for hold
        repair, and its top pads no slice input pin.
      - run records K1 to K8 and K9, hold-buffer counts of each level
-     - answered in the grade: the slice has 2,370 hold cells of 21,565 (114
-       at scan inputs) against 4,605 of 23,186, and the released top 999 of
-       20,972 (531 at its own chains' scan inputs, none at a slice input
-       pin) against 3,413 of 23,099. The top's count swung from 407 to
-       6,534 between builds that differed in the tree or in the held port
-       buffers, which was not traced to a cause (run record K9, section 3)
+     - answered in the grade: in release 1.2 the slice has 2,143 hold cells
+       of 21,274 (205 at scan inputs) against A0's 4,389 of 22,768, and the
+       top 331 of 20,388 (310 at its own chains' scan inputs, none at a
+       slice input pin) against A0's 2,272 of 21,948 (run record R3). The
+       top's count swung from 407 to 6,534 between builds of release 1.1
+       that differed in the tree or in the held port buffers, which was not
+       traced to a cause (run record K9, section 3)
 
 6. Review of the 1 GHz grade's plan
 ===================================
@@ -445,18 +448,18 @@ locked, against the budgets and limits.
        top.
      - IR check of each grade level's whole run, the summed drop of the own
        checks
-     - passes: slice 0.30% on VDD and 0.29% on VSS against 0.8% (R2e), top
-       1.81% and 1.88% against 2.2% (R2f, R2g), summed 2.11% and 2.17%
-       against 3% (C7)
+     - passes: slice 0.32% on VDD and 0.31% on VSS against 0.8% (R3e), top
+       1.80% and 1.87% against 2.2% (R3f), summed 2.13% and 2.18% against 3%
+       (C12)
    * - D2
      - The cell ceilings of 52,000 and 28,000 are twice the estimates.
      - minor
      - None, as R8: the ceiling only catches a run-away synthesis, and the
        placed counts are held against the estimates in the README.
      - placed counts of the grade in the README
-     - placed cells: slice 21,559 against about 26,000 (R2e), top 20,964
-       against about 14,000 (R2f), whole unit 193,436 against about 222,000
-       (C7); the top's count is over its estimate by its port buffers, as
+     - placed cells: slice 21,268 against about 26,000 (R3e), top 20,380
+       against about 14,000 (R3f), whole unit 190,524 against about 222,000
+       (C12); the top's count is over its estimate by its port buffers, as
        in A0
    * - D3
      - A maximum on die area alone lets a grade of another shape pass,
@@ -465,9 +468,9 @@ locked, against the budgets and limits.
      - The grade's limits set goals on die width and height, each with a
        minimum and a maximum at the released figures.
      - goals check of each grade level's whole run
-     - passes: the die width and height goals at both levels (R2e, R2f,
-       R2g), and the top's outline, ports, pins and pin order equal A0's
-       (frozen check of R2f and R2g)
+     - passes: the die width and height goals at both levels (R3e, R3f),
+       and the outline, ports, pins and pin order of both levels equal A0's
+       (frozen check of R3e and R3f)
    * - D4
      - The ``seq_`` link and reset budgets cannot be derived as at 850 MHz:
        keeping the slice's 560 ps leaves it 405 ps where its reset fan-out
@@ -477,9 +480,9 @@ locked, against the budgets and limits.
        305 ps at 850 MHz) and the offset 30 ps, so the slice keeps 605 ps
        (Integration notes, section 11).
      - the slice's and the top's timing at 1.0 ns, flat timing of the grade
-     - passes: the slice on its budgets (R2e: +71.9 ps setup, +11.8 ps
-       hold), the top (R2f: +11.9 ps, +9.0 ps) and flat timing of the grade
-       (C7: +20.6 ps, +8.9 ps)
+     - passes: the slice on its budgets (R3e: +66.0 ps setup, +12.3 ps
+       hold), the top (R3f: +34.1 ps, +11.5 ps) and flat timing of the grade
+       (C12: +49.4 ps, +11.5 ps)
    * - D5
      - CI was allowed 25 minutes where the specification aims at 20, and the
        early check covered only the grade's slice.

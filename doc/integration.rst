@@ -37,9 +37,9 @@ The slice's pins are ordered west (337, north to south), north (63, west to
 east) and east (281, north to south). Slices 4 to 7 are mirrored about the
 horizontal axis at the top, which reverses the order along their west and
 east edges. The list is kept as a table beside this document and is written
-from the final DEF, and so is the top's port order. B0 and the 1 GHz grade
-keep every pin of A0 in place; the grade's floorplans place their pins from
-those tables, and its sign-off proves them unchanged.
+from the final DEF, and so is the top's port order. The pins were frozen with
+A0's netlist, and every build of A0, B0 and the 1 GHz grade places its pins
+from those tables. The sign-off of B0 and of the grade proves them unchanged.
 
 The die of the top is 278.208 by 918.0 um, and the slice's is 257.472 by
 105.84 um. Signal routing stops at M6 in the slice and at M7 at the top, and
@@ -47,8 +47,8 @@ the slice's supply pins are its M6 straps. The top's constraints source the
 sign-off command's SDC helper (``at_mean_arrival``), which a receiver needs.
 
 The top's Liberty was compared with flat timing on the port paths of every
-interface (run H1). In both steppings it shows at most 2.8 ps of setup slack
-and 6.4 ps of hold slack that flat timing does not. It must be read with the
+interface (run H4). In both steppings it differs from flat timing by at most
+6.9 ps at setup and 4.0 ps at hold, and in the 1 GHz grade by 4.7 and 2.5 ps. It must be read with the
 constraints' ``-cell_delay`` derates, because its clock-to-output arcs do
 not carry them. The slice's Liberty in the hand-off is not the flow's view
 as written: the view writer leaves out paths through an adder's carry-to-sum
@@ -109,8 +109,13 @@ configuration.
 Each slice takes ``core_clk`` on its north edge and a registered
 ``core_rst_n`` from the top band, used as a synchronous reset. The top's
 ``core_rst_n`` is synchronized in the band by two flip-flops and is bounded by
-a maximum delay of 588 ps as an asynchronous input. ``fab_clk`` and
-``fab_rst_n`` reach only the register file in the band.
+a maximum delay of 588 ps as an asynchronous input. It also meets a second
+two-flop synchronizer on ``fab_clk``, with which the fabric side holds off
+status snapshots until the core has been reset. ``core_rst_n`` must be low
+from power-up until ``core_clk`` has run for 4 cycles, and the two resets may
+then be released in either order (Ports and registers, section 3.8).
+``fab_clk`` and ``fab_rst_n`` reach only the register file and the fabric
+side of the two crossings in the band.
 
 The top's clock tree places each slice's register mean within 30 ps of the
 band's at SS and FF. The slice's timing view gives only its shortest and
@@ -118,22 +123,23 @@ longest clock tree path, whose middle lies 10 to 15 ps above the registers'
 mean, so the slice's build also writes that mean for each corner, measured
 at an ideal edge on ``core_clk``. An integrator who balances the slices again
 should use the mean. The mean clock arrivals at the registers, from an ideal
-edge at the clock port, are the following (runs S9 and S10, B0 within
-0.2 ps).
+edge at the clock port, are the following (runs R3a and R3b, B0 within
+0.1 ps).
 
 .. table::
 
    ==================================  ============  ============  ============
    Clock and registers                 SS (ps)       TT (ps)       FF (ps)
    ==================================  ============  ============  ============
-   ``core_clk``, top band              622.9         448.5         348.0
-   ``core_clk``, inside a slice        257.2         190.4         151.9
-   ``core_clk``, slices in the top     613 to 634    -             356 to 361
-   ``fab_clk``, register file          81.2          58.0          45.0
+   ``core_clk``, top band              581.3         410.3         312.9
+   ``core_clk``, inside a slice        238.3         176.5         140.7
+   ``core_clk``, slices in the top     565 to 599    -             324 to 335
+   ``fab_clk``, register file          87.7          62.9          49.0
    ==================================  ============  ============  ============
 
-The slices' figures in the top come from flat timing (run C3), and the
-slice's own from its view sessions. Each domain's reset alone, and the
+The band's and ``fab_clk``'s figures are the sign-off command's means at the
+top's port registers, the slices' in the top come from flat timing (run C10),
+and the slice's own from its view sessions. Each domain's reset alone, and the
 cycles at which it takes effect, are given in Ports and registers, section
 3.8.
 
@@ -144,17 +150,19 @@ Every flop is a scan flop and the chains are stitched by location after the
 first global placement. ASAP7's scan flop has only an inverted output, so each
 chain inverts at every stage, and a shift pattern must allow for it. Each
 slice holds two chains, which the top brings out to its own ports, so every
-chain runs through one level only. Shift is timed at 100 MHz on both clocks,
-with ``scan_en`` high, and the clock gates are open in shift.
+chain runs through one level only. A slice chain ends on the flop with a
+synchronous reset nearest its scan output pin, which drives the pin through a
+buffer of its own. Shift is timed at 100 MHz on both clocks, with ``scan_en``
+high, and the clock gates are open in shift.
 
 .. table::
 
    ===========================  ========================  ============  ==========
    Chains                       Top ports                 Clock         Flops
    ===========================  ========================  ============  ==========
-   slice *i*, chains 0 and 1    ``scan_in/out[2i+1:2i]``  ``core_clk``  2,765 each
+   slice *i*, chains 0 and 1    ``scan_in/out[2i+1:2i]``  ``core_clk``  2,769, 2,770
    top band, core               ``scan_in/out[16]``       ``core_clk``  3,554
-   top band, fabric             ``scan_in/out[17]``       ``fab_clk``   125
+   top band, fabric             ``scan_in/out[17]``       ``fab_clk``   130
    ===========================  ========================  ============  ==========
 
 The counts are those of A0 and B0 alike, since neither ECO adds a flop.
@@ -207,17 +215,18 @@ power at the workload and the static drop of each level are as follows.
    ==============================  ============  ============  ============
    Figure                          Slice         Top           Summed
    ==============================  ============  ============  ============
-   power at the workload, TT       43.9 mW       360.0 mW
-   static drop, VDD, A0            0.51%         1.55%         2.06%
-   static drop, VSS, A0            0.30%         1.98%         2.28%
-   static drop, VDD, B0            0.51%         1.55%         2.06%
-   static drop, VSS, B0            0.30%         1.98%         2.28%
+   power at the workload, TT       43.6 mW       355.8 mW
+   static drop, VDD, A0            0.26%         1.54%         1.79%
+   static drop, VSS, A0            0.25%         1.59%         1.84%
+   static drop, VDD, B0            0.26%         1.54%         1.79%
+   static drop, VSS, B0            0.25%         1.59%         1.84%
    limit                           1%            2%            3%
    ==============================  ============  ============  ============
 
-The figures of A0 are from runs R2a, R2b and C8, and those of B0 from runs
-R2c, R2d and C9, all of release 1.1, and equal release 1.0's. The top's power includes the eight slices, each at its own
-run's figure, and the SRAMs' power comes from their typical view (section 8).
+The figures of A0 are from runs R3a, R3b and C10, and those of B0 from runs
+R3c, R3d and C11, all of release 1.2. The top's power includes the eight
+slices, each at its own run's figure, and the SRAMs' power comes from their
+typical view (section 8).
 
 7. B0 stepping
 ==============
@@ -233,19 +242,19 @@ engine must not be used with A0, whose ready falls one export late for it.
 
 ECO 1 grants a request when the engine's credit covers the request's clamped
 vertex count, where A0 waits for room for a full workgroup of 256. The check
-is made in the one-cycle grant loop, which keeps 256.5 ps of setup slack at
-SS in B0 (261.6 ps in A0) in flat timing (runs C4 and C3). The ECOs changed
-the cells below (run E1).
+is made in the one-cycle grant loop, which keeps 215.6 ps of setup slack at
+SS in B0 (323.2 ps in A0) in flat timing (runs C11 and C10). The ECOs
+changed the cells below (run record R3).
 
 .. table::
 
    =========================  =============  =============
    Figure                     ECO 2, slice   ECO 1, top
    =========================  =============  =============
-   cells added                4              104
-   cells removed              10             4
+   cells added                3              104
+   cells removed              7              2
    cells resized or moved     0              0
-   nets rerouted              34             294
+   nets rerouted              28             278
    =========================  =============  =============
 
 8. Estimates
@@ -254,63 +263,65 @@ the cells below (run E1).
 The SRAM macro has a typical view only, which stands in at every corner with
 10% derates. Every figure that includes its delay or power is therefore an
 estimate: the slice's read paths and the paths into the banks at SS and FF,
-the slice's power (33.0 of its 43.9 mW are the six SRAMs at the workload),
+the slice's power (33.0 of its 43.6 mW are the six SRAMs at the workload),
 the top's power, which counts eight slices, and the IR drop of both levels,
 which follows that power.
 
 9. Known weaknesses
 ===================
 
-- The slice keeps 6 ps of hold slack at FF on its own. Inside the top, flat
-  timing finds more, but an integrator who retimes the slices should keep
-  that margin in mind.
-- The top's drop on VSS is close to its 2% share (section 6), so the bump
-  plan is binding.
+- The A0 and B0 slices keep 0.9 and 0.8 ps of hold slack at FF on their own,
+  at an export data input (runs R3a and R3c). Inside the top, flat timing
+  finds 8.5 ps (run C10), but an integrator who retimes the slices should
+  keep that margin in mind.
 - The flow's B0 slice view, on which the B0 top was built, reads the
-  export-valid inputs too well at setup: ``se_exp1_valid`` by 51.1 ps and
-  ``se_exp0_valid`` by 24.4 ps at SS (21.7 and 11.8 ps at FF). The view
+  export-valid inputs too well at setup: ``se_exp1_valid`` by 27.2 ps and
+  ``se_exp0_valid`` by 24.3 ps at SS (13.0 and 11.8 ps at FF). The view
   writer leaves out paths through an adder's ``CON`` to ``SN`` arc, and ECO 2
   made such a path the slowest (run H2). The hand-off's Liberty of all levels
-  is corrected, and the tops' sign-off reads the corrected slice Liberty
-  (runs W1 and R2); those paths have over 700 ps of slack in B0. The 1 GHz
-  grade's top is built on the corrected Liberty too.
+  is corrected, and the tops' sign-off reads the corrected slice Liberty.
+  The 1 GHz grade's top is built on the corrected Liberty too.
 - The top's LEF obstructions reach 27 nm past the die outline, where the M9
   straps overshoot it.
-- The plan puts a buffer for each top port in the edge strips, but 57 output
-  ports of A0 and B0 (18 in the 1 GHz grade) are driven by a buffer in the
-  core: repair took out or replaced their strip buffers, and two AHB outputs
-  keep synthesis's buffer (run record K9, section 4). Each is timed within
-  its budget; its wire to the pin is longer than a strip buffer's.
-- The 1 GHz grade keeps less margin than A0 and B0 in places: 11.9 ps of
-  setup at SS and 8.9 ps of hold at FF at its top (runs R2f and C7), and
-  its slice 3 is clocked 25.2 ps after the band at FF in flat timing,
-  against the 30 ps bound (run C7).
+- The plan puts a buffer for each top port in the edge strips, but in
+  release 1.1, 57 output ports of A0 and B0 (18 in the 1 GHz grade) were
+  driven by a buffer in the core: repair took out or replaced their strip
+  buffers, and two AHB outputs keep synthesis's buffer (run record K9,
+  section 4). Each is timed within its budget. They were not counted again
+  on the layouts of release 1.2.
+- In the 1 GHz grade, slice 7 is clocked 28.8 ps before the band at SS in
+  flat timing, against the 30 ps bound (run C12).
 - An export sent against the permission rule can be lost with the exports
   waiting on its port (Ports and registers, section 3.3). The RTL flags it by
   an assertion in simulation only.
+- Before power-up ends, the core can capture a control word from a fabric
+  request that powered up high while the fabric clock is not yet running or
+  not yet reset. The core then runs with that word until the fabric resends
+  the register's value after its reset (Ports and registers, section 3.9).
 
 10. What was run
 ================
 
-Release 1.1 was built from a clean checkout into an empty build (run R2;
-the README names the commit). Every level of A0, B0 and the 1 GHz grade
-passed a whole run of the sign-off command with its release bars (the
-grade's top after a whole run that recorded its figures), and the own
-checks passed on the same layouts: flat timing across the hierarchy with
-all eight slices at SS and FF, the slices' register means against the
-band's, the grant loop, the summed IR drop, scan shift through every chain,
-four-state outputs after reset, the targets, and the B0 slice's supply
-wiring against A0's. The hand-off views were built from the same build. They
-were compared with flat timing on port paths in A0 and B0 (run H1, release
-1.0's layouts, which release 1.1 keeps) and in the grade (run H3, within
-5.6 ps at setup and 3.2 ps at hold), and the slice's views with a session on
-its own database (run H2).
+Release 1.2 was built in one build folder from the commit that the README
+names (run R3). The three slices and the 1 GHz grade's top passed a whole
+run of the sign-off command with the release bars, on figures recorded from
+partial runs on the same layouts, and the A0 and B0 tops passed whole runs
+that recorded their figures. The own checks passed on the same layouts:
+flat timing across the hierarchy with all eight slices at SS and FF, the
+slices' register means against the band's, the grant loop, the summed IR
+drop, scan shift through every chain, four-state outputs after reset, the
+targets, and the B0 slice's supply wiring against A0's. The hand-off views
+were built from the same build, the tops' Liberty was compared with flat
+timing on port paths in all three (run H4), and the slice's views with a
+session on its own database (run H2).
 
-Not run: any tool outside the flow reading the views; DRC outside the
-windows that the sign-off command samples; timing at TT against the TT
-Liberty; the shift mode through the top's Liberty; current density;
-and gate-level simulation of the B0 and grade layouts beyond the sign-off
-command's own.
+Not run: ``make signoff`` from a clean checkout (the layouts of a clean
+build were compared with the release build's instead, run record R3); the
+release bars on the A0 and B0 tops; any tool outside the flow reading the
+views; DRC outside the windows that the sign-off command samples; timing at
+TT against the TT Liberty; the shift mode through the top's Liberty; current
+density; and gate-level simulation of the B0 and grade layouts beyond the
+sign-off command's own.
 
 11. The 1 GHz grade
 ===================
@@ -351,27 +362,27 @@ The minimums are those of A0. The AHB-Lite slave keeps ``fab_clk`` at
 500 MHz, and shift is timed at 100 MHz on both clocks.
 
 **Status.** Both levels of the grade are signed off with the release bars
-(runs R2e and R2g of release 1.1), and its own checks pass (run C7). In
-flat timing with all eight grade slices, setup at SS keeps 20.6 ps and hold
-at FF 8.9 ps, and the grant loop keeps 277.8 ps of setup slack at SS
+(runs R3e and R3f of release 1.2), and its own checks pass (run C12). In
+flat timing with all eight grade slices, setup at SS keeps 49.4 ps and hold
+at FF 11.5 ps, and the grant loop keeps 265.0 ps of setup slack at SS
 against 0 (one cycle, no bubble).
 
 The mean clock arrivals at the registers, from an ideal edge at the clock
 port, are the following. The band's and ``fab_clk``'s are the sign-off
-command's means at the top's port registers (run R2f), the slice's own are
+command's means at the top's port registers (run R3f), the slice's own are
 from its view sessions, and the slices' in the top from flat timing (run
-C7), where they lie from 11.4 ps before to 19.0 ps after the band's at SS
-and from 8.7 to 25.2 ps after it at FF.
+C12), where they lie from 28.8 ps before to 10.3 ps after the band's at SS
+and from 0.8 ps before to 11.2 ps after it at FF.
 
 .. table::
 
    ==================================  ============  ============  ============
    Clock and registers                 SS (ps)       TT (ps)       FF (ps)
    ==================================  ============  ============  ============
-   ``core_clk``, top band              601.7         430.4         332.6
-   ``core_clk``, inside a slice        258.7         192.3         154.2
-   ``core_clk``, slices in the top     590 to 621    -             341 to 358
-   ``fab_clk``, register file          74.3          52.4          40.4
+   ``core_clk``, top band              643.1         453.9         347.3
+   ``core_clk``, inside a slice        259.0         192.3         154.0
+   ``core_clk``, slices in the top     614 to 653    -             347 to 359
+   ``fab_clk``, register file          73.8          51.9          40.0
    ==================================  ============  ============  ============
 
 .. table::
@@ -379,13 +390,13 @@ and from 8.7 to 25.2 ps after it at FF.
    ==============================  ============  ============  ============
    Figure                          Slice         Top           Summed
    ==============================  ============  ============  ============
-   power at the workload, TT       51.5 mW       418.2 mW
-   static drop, VDD                0.30%         1.81%         2.11%
-   static drop, VSS                0.29%         1.88%         2.17%
+   power at the workload, TT       51.2 mW       415.8 mW
+   static drop, VDD                0.32%         1.80%         2.13%
+   static drop, VSS                0.31%         1.87%         2.18%
    limit                           0.8%          2.2%          3%
    ==============================  ============  ============  ============
 
-The figures are from runs R2e, R2f and C7. The top's power includes the
+The figures are from runs R3e, R3f and C12. The top's power includes the
 eight slices, each at its own run's figure. Each SRAM counts with 3.53 mW,
 its 3 mW at 850 MHz scaled with the clock, and is an estimate (section 8).
 The top's worst drop on both rails lies over slice 7, not among the west
@@ -396,24 +407,29 @@ What differs from B0:
 - Function and ports are B0's, and so are the rules of section 7 for the
   shader engine. The layouts are not B0's: no ECO was made, and every cell
   was placed afresh.
-- The slice's scan chains hold the same flops per chain (2,765), but are
-  stitched again by clock leaf after the tree, so their order differs from
-  B0's; a shift pattern must be taken from the grade's own netlist.
+- The slice's scan chains hold the same flops per chain (2,769 and 2,770),
+  but are stitched again by clock leaf after the tree, so their order
+  differs from B0's; a shift pattern must be taken from the grade's own
+  netlist.
 - Hold repair uses the kit's delay cells (HB1xp67 to HB4xp67). The slice has
-  2,370 hold cells among 21,565, against 4,605 in A0 (run record K1 to K8).
+  2,143 hold cells among 21,274, against 4,389 in A0 (``flow/hold_buffers.py``
+  on the layouts of release 1.2).
 - After routing, the slice's slew is repaired on extracted wires with the
   scan enable's case analysis lifted, and so is the top's.
 - No SLVT cell is used in the slice.
 - The top's clock tree is built without timing, each buffer loaded to its
-  full rating, with skew bounded at 25 ps (run record K9). In the flow's
-  report on extracted wires the band's register mean is 600.7 ps at SS and
-  331.0 ps at FF (K9g), against 622.9 and 348.0 ps in A0 (section 3).
+  full rating, with skew bounded at 25 ps (run record K9). The band's
+  register mean is 643.1 ps at SS and 347.3 ps at FF, against A0's in
+  section 3.
 - Every port buffer of the top is held against repair except those of the
-  scan outputs. 18 output ports are driven from the core rather than from the
-  strips: ``scan_out[0]`` to ``scan_out[15]`` by repair's buffers, and
+  scan outputs. In release 1.1, 18 output ports were driven from the core
+  rather than from the strips: ``scan_out[0]`` to ``scan_out[15]`` by repair's buffers, and
   ``ahb_hreadyout`` and ``ahb_hresp`` by buffers of the synthesized netlist.
-  A0 and B0 drive 57 from the core: the same 18, and 39 outputs of the
-  grant-order list's head and ``pd_rel_ready`` (run record K9, section 4).
-- The top has 999 hold buffers among 20,972 cells, 531 of them at the scan
-  inputs of its own chains and none at a slice input pin, against 3,413
-  among 23,099 in A0 (run record K9, section 6).
+  A0 and B0 drove 57 from the core in release 1.1: the same 18, and 39
+  outputs of the grant-order list's head and ``pd_rel_ready`` (run record
+  K9, section 4). These were not counted again on the layouts of release
+  1.2.
+- The top has 331 hold buffers among 20,388 cells, 310 of them at the scan
+  inputs of its own chains and none at a slice input pin, against 2,272
+  among 21,948 in A0 (``flow/hold_buffers.py`` on the layouts of release
+  1.2).

@@ -789,7 +789,8 @@ register stage. The runs are listed below.
                          engine's slot is released and granted again while
                          its older export waits behind bank reads, and the
                          new grant's export is made on the other port, on
-                         all six banks in both port orders
+                         all six banks in both port orders, with the two
+                         exports in every pair of queue entries
    ====================  ======================================================
 
 Four runs (core_reset, fab_reset, registers and corners) power up in an order
@@ -812,16 +813,20 @@ The bench has these known gaps:
 
 * A lost export shows only as wrong data on a later read of its slot. On the
   A0 RTL with a B0 engine, bank_conflict is the only run that fails.
-* Within one grant either of two exports to one slot and kind may be kept,
-  so an export on port 1 of the same grant that is lost while the other
-  waits would pass. Between two grants of the slot the newer must be kept,
-  and the re-grant part of ``test=corners`` fails on a loss.
 * The read check learns of a grant from the engine's grant port, two cycles
   after the sequencer made it, so reads in those two cycles are not judged.
 * The random runs read only slots exported for their current grant, so reads
   of a slot's previous contents are made only in ``test=corners``.
 * Where one expression draws several random values, the simulators draw them
   in different orders, so one seed gives different traffic in each.
+* The power-up checks fail on a snapshot that the core never loaded only
+  when the design starts from a random state. The project's runs in the
+  simulator start from one seed each, and the sign-off command's RTL runs
+  from zeros.
+* A fault that only delays one port's writes to a bank, with the order and
+  the forwarded data kept, is not seen: the rates are measured with each port
+  on banks of its own, and no document bounds how long an export waits in
+  its queue.
 
 12.2 Protocol models
 --------------------
