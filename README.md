@@ -20,65 +20,66 @@ the 1 GHz grade below (`make images`).
 
 ## Status
 
-**Release 1.1 is commit `14b4b46`** (A0, B0 and the 1 GHz grade, run R2).
-Release 1.0 was commit `8d894a4` (A0 and B0, run R1).
+**Release 1.2 is commit `1386b62`** (A0, B0 and the 1 GHz grade with three
+RTL repairs, run R3). Release 1.1 was commit `14b4b46` (run R2) and release
+1.0 commit `8d894a4` (run R1).
 
-- **Every level of A0, B0 and the 1 GHz grade is signed off.** One
-  `make signoff` from a clean checkout of `14b4b46` into an empty build
-  gave SIGNOFF PASS at all six levels, five of them with the release bars
-  (R2a to R2e); the grade's top recorded its figures there (R2f) and then
-  passed with the release bars on the same build (R2g). The own checks
-  passed on all three (C7 to C9). The grade top's recorded figures, which
-  its release run compares with, were committed with run record R2 after
-  `14b4b46`, as the B0 top's were after release 1.0.
-- **A0 and B0** keep release 1.0's layouts, byte for byte in the final GDS,
-  DEF and netlist (run record R2), and its figures. Their sign-off now
-  reads more: the B0 frozen tables keep placement and the top's grid layers,
-  an own check compares the B0 slice's supply wiring with A0's, and both
-  tops read the slice Liberty that the hand-off corrects (findings B1 and B2).
-- **The 1 GHz grade** implements B0's function afresh at a 1.0 ns core clock,
-  with A0's outlines, pins and grid and no RTL change. Its top met timing
-  after its clock tree was built without timing and its port buffers were
-  held against repair (run record K9).
+- **Three RTL defects that A0, B0 and the grade share are mended**, each with
+  a test that fails on the RTL of release 1.1 and passes now (run record R3).
+  A slot released and granted again kept the previous grant's export, because
+  the two export ports met at a bank in port order. Every bank is now written
+  in the order of the takes, and forwarding returns the newest export.
+  `STATUS` mixed fields of different times after a reset, and power-up could
+  set `ERROR` flags with no event. `CORE_ACTIVE` now travels with the status
+  snapshot, and the fabric takes no snapshot before the core has been reset.
+- **Every level was laid out again and is signed off.** A0 went through the
+  whole flow with its pins, outline and grid frozen, B0 through its two ECOs
+  on the new A0 layouts, and the grade through its own flow. Whole runs on
+  one build of the code of `1996e43` gave SIGNOFF PASS at all six levels: the three
+  slices and the grade's top with the release bars (R3a, R3c, R3e, R3f), the
+  A0 and B0 tops in runs that recorded their figures (R3b, R3d). The own
+  checks passed on all three (C10 to C12).
+- Ports and registers now also states ten points that a reader had to guess
+  (sections 3.1, 3.7, 3.8, 3.9 and 4).
 
 The table gives each target of the specification against what was measured.
-Run names refer to the run log in `runs/`. Every figure is from release 1.1,
-run R2 at commit `14b4b46`: the whole runs R2a to R2g and the own checks C7
-to C9 on the same build. A0 and B0 gave release 1.0's figures again (run R1
-at `8d894a4`). Testbench figures are the sign-off command's bench runs in the
-same whole runs. The grade's targets are the specification's at a 1.0 ns
-core clock (its locked limits).
+Run names refer to the run log in `runs/`. Every figure is from release 1.2,
+run R3 on the build of commit `1996e43`: the whole runs R3a to R3f, the own
+checks C10 to C12 and the hand-off comparison H4 on the same build.
+Testbench figures are the sign-off command's bench runs in the same whole
+runs. The grade's targets are the specification's at a 1.0 ns core clock
+(its locked limits).
 
 | Target | Specification | A0 | B0 | 1 GHz grade | Source |
 |---|---|---|---|---|---|
 | Core clock at SS | A0 and B0 1.176 ns, the grade 1.0 ns | 850 MHz | 850 MHz | 1 GHz | constraints |
-| Setup at SS, both modes | slack at least 0 | slice +0.138 ns, top +0.010 ns | slice +0.138 ns, top +0.010 ns | slice +0.072 ns, top +0.012 ns | R2a, R2b; R2c, R2d; R2e, R2f |
-| Hold at FF, both modes | slack at least 0 | slice +0.006 ns, top +0.007 ns | slice +0.006 ns, top +0.007 ns | slice +0.012 ns, top +0.009 ns | R2a, R2b; R2c, R2d; R2e, R2f |
-| Flat timing, eight slices | setup and hold at least 0 | setup +16.6 ps, hold +10.0 ps | setup +20.3 ps, hold +10.0 ps | setup +20.6 ps, hold +8.9 ps | C8, C9, C7 |
-| Slice clock against the band | register means within 30 ps | -9.7 to +10.9 ps at SS, +7.6 to +13.1 ps at FF | -9.8 to +10.9 ps at SS, +7.6 to +13.0 ps at FF | -11.4 to +19.0 ps at SS, +8.7 to +25.2 ps at FF | C8, C9, C7 |
-| Grant-loop setup slack | A0 at least 0.235 ns, B0 and the grade at least 0 | 0.262 ns | 0.257 ns | 0.278 ns | C8, C9, C7 |
-| Uncertainty, OCV | 35 ps setup, 8 ps hold, 5% | in the constraints, judged | the same | the same | R2a to R2f |
-| Port budgets | west 470 ps, east 590 ps (grade 400 and 502 ps), AHB 45% | in the constraints, judged | the same | the same | R2a to R2f |
-| Slice utilization | 46% | 46.9% | 46.9% | 46.3% | R2a, R2c, R2e |
-| Channels between partitions | at most 12 um | 6.43 to 6.48 um | the same | the same | C8, C9, C7 |
-| SLVT share | at most 25% of cells | 0% at both levels | 0% at both levels | 0% at both levels | C8, C9, C7 |
-| Static IR drop, bump feed | within 3% per rail, summed (grade: slice 0.8%, top 2.2%) | VDD 2.06%, VSS 2.28% (slice 0.51% and 0.30%, top 1.55% and 1.98%) | the same | VDD 2.11%, VSS 2.17% (slice 0.30% and 0.29%, top 1.81% and 1.88%) | R2a to R2f; C8, C9, C7 |
-| Power, workload at TT | none specified | slice 43.9 mW, top 360.0 mW | the same | slice 51.5 mW, top 418.2 mW | R2a to R2f |
-| Export rate | 2.0 per slice per cycle | 2.000 | 2.000 | 2.000 | bench of R2b, R2d, R2f |
-| Kind-by-kind export rate | at least 1.25 | 1.342 | 1.342 | 1.342 | bench of R2b, R2d, R2f |
-| Grant rate | 1.0 per cycle | 1.000 | 1.000 | 1.000 | bench of R2b, R2d, R2f |
-| Read latency | at most 7 cycles | 5 | 5 | 5 | bench of R2b, R2d, R2f |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% at both levels | 100% and 100% at both levels | R2a to R2f |
-| Mutants caught | 85% of all, 70% of control | slice 100% and 100%, top 93% and 100% | the same | the same | R2a to R2f |
-| Cells, slice | about 26,000 placed | 23,180 | 23,174 | 21,559 | R2a, R2c, R2e |
-| Cells, top's own | about 14,000 placed | 23,091 | 23,191 | 20,964 | R2b, R2d, R2f |
-| Cells, whole unit | about 222,000 placed | 208,531 | 208,583 | 193,436 | C8, C9, C7 |
-| Hold buffers | none specified (finding B4) | slice 4,605, top 3,413 | slice 4,603, top 3,413 | slice 2,370, top 999 | run records K1 to K8 and K9 |
-| SRAM macros | 48 | 48 | 48 | 48 | C8, C9, C7 |
-| Die width and height | grade: A0's, 257.472 x 105.84 um and 278.208 x 918.0 um | as frozen | the same | the same, goals judged | R2a to R2f |
-| ECO cells added or resized | at most 300 per level | - | slice 4, top 104 | - | R2c, R2d |
-| ECO cells moved | at most 1% (231 slice, 227 top) | - | 0 at both levels | - | R2c, R2d |
-| Sign-off | SIGNOFF PASS at every level | PASS at both levels, with the release bars | PASS at both levels, with the release bars | PASS at both levels, with the release bars | R2a to R2g |
+| Setup at SS, both modes | slack at least 0 | slice +123.9 ps, top +50.5 ps | slice +75.6 ps, top +50.5 ps | slice +66.0 ps, top +34.1 ps | R3a, R3b; R3c, R3d; R3e, R3f |
+| Hold at FF, both modes | slack at least 0 | slice +0.9 ps, top +8.7 ps | slice +0.8 ps, top +7.8 ps | slice +12.3 ps, top +11.5 ps | R3a, R3b; R3c, R3d; R3e, R3f |
+| Flat timing, eight slices | setup and hold at least 0 | setup +54.9 ps, hold +8.5 ps | setup +50.0 ps, hold +8.5 ps | setup +49.4 ps, hold +11.5 ps | C10, C11, C12 |
+| Slice clock against the band | register means within 30 ps | -15.8 to +17.3 ps at SS, +10.5 to +21.7 ps at FF | -16.7 to +16.3 ps at SS, +9.8 to +21.2 ps at FF | -28.8 to +10.3 ps at SS, -0.8 to +11.2 ps at FF | C10, C11, C12 |
+| Grant-loop setup slack | A0 at least 0.235 ns, B0 and the grade at least 0 | 0.323 ns | 0.216 ns | 0.265 ns | C10, C11, C12 |
+| Uncertainty, OCV | 35 ps setup, 8 ps hold, 5% | in the constraints, judged | the same | the same | R3a to R3f |
+| Port budgets | west 470 ps, east 590 ps (grade 400 and 502 ps), AHB 45% | in the constraints, judged | the same | the same | R3a to R3f |
+| Slice utilization | 46% | 46.8% | 46.8% | 46.2% | R3a, R3c, R3e |
+| Channels between partitions | at most 12 um | 6.43 to 6.48 um | the same | the same | C10, C11, C12 |
+| SLVT share | at most 25% of cells | 0% at both levels | 0% at both levels | 0% at both levels | C10, C11, C12 |
+| Static IR drop, bump feed | within 3% per rail, summed (grade: slice 0.8%, top 2.2%) | VDD 1.79%, VSS 1.84% (slice 0.26% and 0.25%, top 1.54% and 1.59%) | VDD 1.79%, VSS 1.84% (slice 0.26% and 0.25%, top 1.54% and 1.59%) | VDD 2.13%, VSS 2.18% (slice 0.32% and 0.31%, top 1.80% and 1.87%) | R3a to R3f; C10, C11, C12 |
+| Power, workload at TT | none specified | slice 43.6 mW, top 355.8 mW | slice 43.6 mW, top 355.9 mW | slice 51.2 mW, top 415.8 mW | R3a to R3f |
+| Export rate | 2.0 per slice per cycle | 2.000 | 2.000 | 2.000 | bench of R3b, R3d, R3f |
+| Kind-by-kind export rate | at least 1.25 | 1.342 | 1.342 | 1.342 | bench of R3b, R3d, R3f |
+| Grant rate | 1.0 per cycle | 1.000 | 1.000 | 1.000 | bench of R3b, R3d, R3f |
+| Read latency | at most 7 cycles | 5 | 5 | 5 | bench of R3b, R3d, R3f |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% at both levels | 100% and 100% at both levels | R3a to R3f |
+| Mutants caught | 85% of all, 70% of control | slice 100% and 100%, top 93% and 100% | slice 97% and 100%, top 93% and 100% | slice 97% and 100%, top 93% and 100% | R3a to R3f |
+| Cells, slice | about 26,000 placed | 22,762 | 22,758 | 21,268 | R3a, R3c, R3e |
+| Cells, top's own | about 14,000 placed | 21,940 | 22,042 | 20,380 | R3b, R3d, R3f |
+| Cells, whole unit | about 222,000 placed | 204,036 | 204,106 | 190,524 | C10, C11, C12 |
+| Hold buffers | none specified (finding B4) | slice 4,389, top 2,272 | slice 4,389, top 2,272 | slice 2,143, top 331 | run record R3 |
+| SRAM macros | 48 | 48 | 48 | 48 | C10, C11, C12 |
+| Die width and height | grade: A0's, 257.472 x 105.84 um and 278.208 x 918.0 um | as frozen | the same | the same, goals judged | R3a to R3f |
+| ECO cells added or resized | at most 300 per level | - | slice 3, top 104 | - | R3c, R3d |
+| ECO cells moved | at most 1% (231 slice, 227 top) | - | 0 at both levels | - | R3c, R3d |
+| Sign-off | SIGNOFF PASS at every level | PASS at both levels, the slice with the release bars | PASS at both levels, the slice with the release bars | PASS at both levels, with the release bars | R3a to R3f |
 
 The top's own cells include a buffer for each of its 5,093 ports and the hold
 buffers of its port paths. No logic is added to reach a size.
@@ -98,17 +99,35 @@ Closed:
 - Full RTL of both levels, the reference model and the testbench with twelve
   runs, coverage of 100% of lines and branches, and mutants above both bars.
   Every run checks the engines' request order, the export permission and the
-  reads of primitive assembly as a protocol monitor would. The testbench is
-  held by the lock as it stood at release 1.0.
-- A0 at both levels: GDS, whole sign-off runs with the release bars (R2a,
-  R2b, as R1a and R1b before) and the own checks (C8), each own check with a bad case that it fails
-  (`make checks-bad`). The top's grid feeds the chip's bumps within the drop
-  limits (run G1).
-- B0 by ECO on the routed A0 layouts (`make b0-gds`, run E1): 4 cells added
-  in the slice and 104 in the top, none resized or moved, every B0 netlist
-  proved equal to the resynthesized B0 RTL by the sign-off command. Whole
-  runs with the release bars at both levels (R2c, R2d) and the own checks on
-  the B0 layouts (C9). CI runs lock, design and bench of both B0
+  reads of primitive assembly as a protocol monitor would. Only the SRAM and
+  clock-gate models of `tb/` are held by the lock.
+- The three RTL repairs of release 1.2 (run record R3): exports reach each
+  bank in the order in which they were taken, across both ports, with the
+  re-grant cases of `test=corners` (design review, row C4); every `STATUS`
+  read is one snapshot, checked in every fabric cycle through core and
+  fabric resets; and no power-up state sets an `ERROR` flag, checked by four
+  runs that power up with short fabric resets and a late core clock from
+  random states in the project's own simulator runs. The bank pipeline model
+  holds both ports on one cell and the age order, which passes in A0 and B0,
+  while the old turn rule loses the newer export (`make model`).
+- Ports and registers gives ten more points that a verifier from the ports
+  had to guess: when a taken request counts as waiting, when request ready
+  is high, when a grant record appears, which banks the rate workloads read,
+  what STATUS and GRANTS read around each reset, how soon an ERROR bit is
+  set, and what a read in a write's data phase returns.
+- A0 at both levels: GDS, whole sign-off runs (R3a with the release bars,
+  R3b recording the top's figures) and the own checks (C10), each own check
+  with a bad case that it fails (`make checks-bad`). The top's grid feeds the
+  chip's bumps within the drop limits (run G1). Every build places the pins
+  of both levels from the committed pin orders, so the rebuilt A0 keeps
+  release 1.1's pins exactly (run record R3).
+- B0 by ECO on the routed A0 layouts (`make b0-gds`, run records E1 and R3):
+  3 cells added in the slice and 104 in the top, none resized or moved,
+  every B0 netlist proved equal to the resynthesized B0 RTL by the sign-off
+  command. Patch cells are placed by the cells they drive, and only the
+  patch's own nets are repaired. Whole runs at both levels (R3c with the
+  release bars, R3d recording the top's figures) and the own checks on the
+  B0 layouts (C11). CI runs lock, design and bench of both B0
   configurations.
 - Findings B1 and B2 of the review of release 1.0: the B0 frozen tables keep
   placement and the top's grid layers, the B0 slice's supply wiring is
@@ -123,67 +142,82 @@ Closed:
   delay cells, and slew repaired on the routed slice and top. The top's tree
   is built without timing and every port buffer but the scan outputs' is
   held against repair (run record K9). Whole runs with the release bars at
-  both levels (R2e, R2g, after R2f recorded the top) and the own checks on
-  its layouts (C7). CI runs lock, design and bench of both grade
-  configurations and the early run of both grade levels.
+  both levels (R3e, R3f) and the own checks on its layouts (C12). CI runs
+  lock, design and bench of both grade configurations and the early run of
+  both grade levels.
 - Findings B3 and B4 are answered in the grade's records (run records K1 to
   K8 and K9): the grade's top keeps +11.9 ps of setup at SS with a port path
   into a slice still its worst, and none of its 999 hold buffers pads a
   slice input pin; its slice has 2,370 hold cells, 114 of them at scan
   inputs, against A0's 4,605 and 2,001. Findings D1 to D5 of the grade's
   plan are covered (design review, section 6).
-- Release 1.1 (run R2): one `make signoff` of all six levels from a clean
-  checkout into an empty build, the release bars on every level, and its
-  record in `runs/`.
+- Release 1.2 (run R3): a whole sign-off run of all six levels and the own
+  checks of all three implementations on one build, and its record in
+  `runs/`. Release 1.1 (run R2) was one `make signoff` from a clean checkout.
 - Hand-off views of all three (`make handoff`): GDS, LEF and Liberty at
   three corners of both levels, netlists, SPEF, constraints and pin orders.
   The slice's Liberty is corrected to its own timing before the top's views
   are written from it (run H2), and the top's Liberty was compared with flat
-  timing on port paths (run H1 for A0 and B0, run H3 in run record R2 for
-  the grade).
+  timing on port paths (run H4 in run record R3, for all three).
 
 Open:
 
 - The sign-off configurations' pending list is empty, and no target is open.
-- CI keeps to its 20-minute aim only on an idle machine: it took 18 minutes
-  on a clean clone of `46a6947` with nothing else running, and 41 minutes on
-  one of `6a0270e` with the release run sharing the machine (see Use).
+- The release bars were not applied to the A0 and B0 tops of release 1.2:
+  the A0 top was laid out again after its first figures were recorded, so
+  both tops' whole runs recorded their figures instead (run record R3).
+- `make signoff` from a clean checkout was not run for release 1.2. A clean
+  build of the release commit gave the same final DEF, GDS and netlist at
+  all six levels (run record R3).
+- CI keeps to its 20-minute aim only when the machine is not shared with
+  more than one sign-off run: it took 15 minutes on a clean clone of
+  `1996e43` beside the B0 top's whole run, and 41 minutes on one of
+  `6a0270e` with the release run of release 1.1 sharing the machine (see
+  Use).
 
 Known weaknesses:
 
-- A0's top has 1.98% of VSS drop against its 2% share, so the bump plan of
-  the integration notes (section 6) is binding, and the A0 slice keeps only
-  6 ps of hold slack at FF on its own (10.0 ps inside the top, run C8).
-- The grant loop keeps 262 ps of setup slack in A0 (C8), close to the 235 ps
-  kept for ECO 1, after the top's M7 pairs moved for the bump feed.
-- The top stage's placement stamp does not hash the slice Liberty that it
-  times with (run record K1 to K8, section 6). A0 keeps the stamp as it is,
-  since its layout is frozen; the grade's stamps hash it.
+- The A0 and B0 slices keep only 0.9 and 0.8 ps of hold slack at FF on their
+  own, at an export data input (R3a, R3c); inside the top flat timing finds
+  8.5 ps (C10).
+- The A0 top's placement stamp does not hash the slice Liberty that it
+  times with (run record K1 to K8, section 6), while its synthesis stamp and
+  the grade's stamps do.
 - The grade's top is sensitive to small changes. Of the eleven routed
-  builds of it in the run index, eight met timing in the flow and three
-  (K8, K9a, K9e) did not (run records K1 to K8 and K9). Its hold padding swung from 407
-  to 6,534 buffers between builds that differed only in the tree or in which
-  port buffers were held, and this was not traced to a cause.
-- The grade's top keeps 11.9 ps of setup slack at SS and 8.9 ps of hold at
-  FF (R2f, C7), and its slice 3 sits 25.2 ps after the band at FF in flat
-  timing against the 30 ps bound (C7).
-- 57 output ports of A0 and B0 and 18 of the grade are driven by a buffer in
-  the core rather than in the edge strips, as the plan has it (run record
-  K9, section 4); each is timed within its budget, with a longer wire to its
-  pin.
+  builds of it in the run index up to release 1.1, eight met timing in the
+  flow and three (K8, K9a, K9e) did not (run records K1 to K8 and K9), and
+  of its four builds on the repaired RTL, two missed setup on a scan output
+  and one stopped at the routed stage's balance check (run record R3). Its
+  hold padding swung from 407 to 6,534 buffers between builds that differed
+  only in the tree or in which port buffers were held, and this was not
+  traced to a cause.
+- The grade's slice 7 sits 28.8 ps before the band at SS in flat timing,
+  against the 30 ps bound (C12).
+- In release 1.1, 57 output ports of A0 and B0 and 18 of the grade were
+  driven by a buffer in the core rather than in the edge strips, as the plan
+  has it (run record K9, section 4); each is timed within its budget. They
+  were not counted again on the layouts of release 1.2.
+- A fabric request that powers up high before the fabric is reset can hand
+  the core a control word of power-up values; the core runs with it until the
+  fabric resends the register's value after its reset (integration notes,
+  section 9). This was found by reading the RTL and is not tested.
 - Two top mutants have no test (runs F1 and F2): the export queue's count bit
   2, reached only by an export against the permission rule, on which the RTL
   asserts, and an inverted head-buffer clock gate, which changes nothing at
-  the ports with `scan_en` low.
+  the ports with `scan_en` low. A third survives in the new age logic: a bit
+  of slice 7's mask for port 0 stuck at 1, which only holds port 0's writes
+  to bank A1 back while port 1 has an older export queued. Order and data
+  stay right, and no document bounds how long an export waits in its queue,
+  so no check can see it (run record R3).
 
 Weaknesses of the testbench, also listed in the specification's testbench
 plan:
 
 - A lost export shows only as wrong data on a later read of its slot. With a
   B0 engine on the A0 RTL, only bank_conflict fails.
-- The cross-port part of `test=corners` does not reach both exports waiting
-  in the queues at once, and since either export may be kept, an export on
-  port 1 lost there would pass.
+- The power-up checks fail on a snapshot that the core never loaded only
+  from a random start state. The project's runs in the simulator start from
+  one seed each, and the sign-off command's RTL runs start from zeros.
 - The read check learns of a grant two cycles after the sequencer made it,
   and the random runs read only exported slots.
 - A status load stuck at 1 in every field still gives a snapshot within
@@ -192,9 +226,9 @@ plan:
 ## Use
 
 The CI entry point is `bash .ci/run`, which runs the test command `make ci`;
-with the grade's bench and early runs it took 18 minutes with an empty
-`HOME` on a clean clone of `46a6947`, with nothing else running on this
-machine (41 minutes on one of `6a0270e` while the release run shared it).
+with the grade's bench and early runs it took 15 minutes with an empty
+`HOME` on a clean clone of `1996e43`, beside one sign-off run of a top on
+this machine.
 `make signoff` builds A0, B0 and the 1 GHz grade at both levels to
 GDS and runs the sign-off command on each and the own checks on each.
 `make grade-TARGET` makes any flow target of the grade (`grade-slice-place`,
@@ -206,18 +240,17 @@ own (`signoff-run-NAME`), a top's after its slice's, and `SIGNOFF_STREAMS`
 runs that many side by side; a run that fails is listed in
 `build/signoff/failed` and the others go on. Three tops side by side did not
 fit in this machine's 47 GB (run record R2), so run at most two tops at
-once. Release 1.1 was made with
-`make -j 2 signoff SIGNOFF_STREAMS=2 SIGNOFF_JOBS=7 RELEASE="export_slice export_unit export_slice_b0 export_unit_b0 export_slice_1ghz" RECORD=export_unit_1ghz`
-and then
-`signoff run signoff/export_unit_1ghz.toml --release -j 7 --out build/signoff/export_unit_1ghz_release`
-(run record R2); a level is recorded in a whole run before its first
-release run. `make grade-top-cts-trials` builds the grade top's clock
+once. A level's figures are recorded before its first release run, by a
+whole run with `RECORD` or by `signoff run CONFIG --record --only CHECKS` on
+the same layouts. Release 1.2 was made that way on one build, with the
+whole runs started by hand (run record R3). `make grade-top-cts-trials` builds the grade top's clock
 tree with four sets of options on its placement (run record K9). `make handoff`
 builds the hand-off views of all three, `make handoff-compare-A0` (or
 `-B0`, `-1ghz`) compares a top's Liberty with flat timing on its ports, and
 `make handoff-view-arcs` compares the flow's slice views with the slice's
-own timing. Other targets
-are listed by `make help`.
+own timing (B0's fails, as run H2 explains). `make sim` runs every bench run
+in the simulator, the four power-up runs from random start states. Other
+targets are listed by `make help`.
 
 The project needs:
 
