@@ -133,8 +133,8 @@ Closed:
   placement and the top's grid layers, the B0 slice's supply wiring is
   compared with A0's by an own check (`make check-supply-wiring`, with its
   bad case and a CI case), and both tops' sign-off reads the corrected slice
-  Liberty. The whole runs of release 1.1 passed on them with the release
-  bars: R2c and R2d for B0's frozen tables, R2b and R2d for the views.
+  Liberty. The whole runs of release 1.2 passed on them: R3c and R3d for
+  B0's frozen tables, R3b and R3d for the views.
 - The 1 GHz grade at both levels (`make grade-gds`): B0's RTL at a 1.0 ns
   core clock with no RTL change, its budgets derived afresh (integration
   notes, section 11), A0's pins and outline proved by the sign-off command,
@@ -146,11 +146,11 @@ Closed:
   lock, design and bench of both grade configurations and the early run of
   both grade levels.
 - Findings B3 and B4 are answered in the grade's records (run records K1 to
-  K8 and K9): the grade's top keeps +11.9 ps of setup at SS with a port path
-  into a slice still its worst, and none of its 999 hold buffers pads a
-  slice input pin; its slice has 2,370 hold cells, 114 of them at scan
-  inputs, against A0's 4,605 and 2,001. Findings D1 to D5 of the grade's
-  plan are covered (design review, section 6).
+  K8, K9 and R3): the grade's top keeps +34.1 ps of setup at SS, with the
+  distributor's ready into the grant-order list its worst path, and none of
+  its 331 hold buffers pads a slice input pin; its slice has 2,143 hold
+  cells, 205 of them at scan inputs, against A0's 4,389 and 2,017. Findings
+  D1 to D5 of the grade's plan are covered (design review, section 6).
 - Release 1.2 (run R3): a whole sign-off run of all six levels and the own
   checks of all three implementations on one build, and its record in
   `runs/`. Release 1.1 (run R2) was one `make signoff` from a clean checkout.
