@@ -169,11 +169,6 @@ Open:
 - `make signoff` from a clean checkout was not run for release 1.2. A clean
   build of the release commit gave the same final DEF, GDS and netlist at
   all six levels (run record R3).
-- CI keeps to its 20-minute aim only when the machine is not shared with
-  more than one sign-off run: it took 15 minutes on a clean clone of
-  `1996e43` beside the B0 top's whole run, and 41 minutes on one of
-  `6a0270e` with the release run of release 1.1 sharing the machine (see
-  Use).
 
 Known weaknesses:
 
@@ -226,9 +221,11 @@ plan:
 ## Use
 
 The CI entry point is `bash .ci/run`, which runs the test command `make ci`;
-with the grade's bench and early runs it took 15 minutes with an empty
-`HOME` on a clean clone of `1996e43`, beside one sign-off run of a top on
-this machine.
+with the grade's bench and early runs it took 13 minutes with an empty
+`HOME` on a clean clone of `46eb02e` with nothing else running on this
+machine, and 15 minutes on one of `1996e43` beside a top's whole sign-off
+run. With the release run of release 1.1 sharing the machine it had taken
+41 minutes.
 `make signoff` builds A0, B0 and the 1 GHz grade at both levels to
 GDS and runs the sign-off command on each and the own checks on each.
 `make grade-TARGET` makes any flow target of the grade (`grade-slice-place`,
