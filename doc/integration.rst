@@ -306,7 +306,7 @@ Release 1.2 was built in one build folder from the commit that the README
 names (run R3). The three slices and the 1 GHz grade's top passed a whole
 run of the sign-off command with the release bars, on figures recorded from
 partial runs on the same layouts, and the A0 and B0 tops passed whole runs
-that recorded their figures. The own checks passed on the same layouts:
+that recorded their figures and then whole runs with the release bars. The own checks passed on the same layouts:
 flat timing across the hierarchy with all eight slices at SS and FF, the
 slices' register means against the band's, the grant loop, the summed IR
 drop, scan shift through every chain, four-state outputs after reset, the
@@ -316,8 +316,7 @@ timing on port paths in all three (run H4), and the slice's views with a
 session on its own database (run H2).
 
 Not run: ``make signoff`` from a clean checkout (the layouts of a clean
-build were compared with the release build's instead, run record R3); the
-release bars on the A0 and B0 tops; any tool outside the flow reading the
+build were compared with the release build's instead, run record R3); any tool outside the flow reading the
 views; DRC outside the windows that the sign-off command samples; timing at
 TT against the TT Liberty; the shift mode through the top's Liberty; current
 density; and gate-level simulation of the B0 and grade layouts beyond the

@@ -108,6 +108,8 @@ area.
    R3d   top B0      1996e43, record         sign-off   +0.051     0           +0.008  -         0    221,136      22,042
    R3e   slice 1G    1996e43, release 1.2    sign-off   +0.066     0           +0.012  -         0    12,086       21,268
    R3f   top 1G      1996e43, release 1.2    sign-off   +0.034     0           +0.011  -         0    220,978      20,380
+   R3g   top         1996e43, release 1.2    sign-off   +0.051     0           +0.009  -         0    221,123      21,940
+   R3h   top B0      1996e43, release 1.2    sign-off   +0.051     0           +0.008  -         0    221,136      22,042
    C10   flat        1996e43, R3a and R3b    flat       +0.055     0           +0.009  -         -    -            -
    C11   flat B0     1996e43, R3c and R3d    flat       +0.050     0           +0.009  -         -    -            -
    C12   flat 1G     1996e43, R3e and R3f    flat       +0.049     0           +0.012  -         -    -            -
@@ -134,7 +136,7 @@ grade's top, clock tree and port buffers" for K9a to K9g (the K9 builds are
 worktrees of ``d80dcd0`` with the stages that the record names; K9g's layout
 equals that of a clean build of ``bcd3a2f``), and "R2: release 1.1" for
 R2a to R2g, C7 to C9 and the grade's hand-off Liberty against flat timing
-(H3), and "R3: three RTL repairs, and release 1.2" for R3a to R3f, C10 to
+(H3), and "R3: three RTL repairs, and release 1.2" for R3a to R3h, C10 to
 C12 and the hand-off comparison H4. W1c was stopped in
 its DRC check and has no verdict; S13a and S13b failed their electrical
 check (slew), which K7 and K8 answer. The K8 top misses setup and had no

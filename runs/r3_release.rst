@@ -154,6 +154,8 @@ side by side.
    R3f     grade top          ``--release``        01:08 to 02:08   60
    R3b     A0 top             ``--record``         01:26 to 02:20   54
    R3d     B0 top             ``--record``         02:08 to 02:58   50
+   R3g     A0 top             ``--release``        03:18 to 04:07   49
+   R3h     B0 top             ``--release``        03:18 to 04:07   49
    C12     own checks, grade  ``make checks``      02:08 to 02:17   9
    C10     own checks, A0     ``make checks``      02:20 to 02:30   10
    C11     own checks, B0     ``make checks``      02:59 to 03:06   7
@@ -172,11 +174,15 @@ The verdicts:
    C10  checks: PASS
    C11  checks: PASS, supply wiring: PASS
    C12  checks: PASS
+   R3g  SIGNOFF PASS export_unit: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   R3h  SIGNOFF PASS export_unit_b0: 31 passed; not applicable: antenna, rebuilt, faults
 
 Each release report (R3a, R3c, R3e, R3f) holds ``"release": true`` and an
 empty list of checks not run, and its record check passed every item.
-R3b and R3d wrote their tops' figures to the record. The whole runs' figures
-are these:
+R3b and R3d wrote their tops' figures to the record, and R3g and R3h, the
+same tops' whole runs with the release bars on the same build after the own
+checks, compared every main figure with it and passed. The whole runs'
+figures are these:
 
 .. table::
 
@@ -245,7 +251,8 @@ A whole ``make signoff`` from a clean checkout was not run. A clean clone of
 the release commit, built with ``make slice-gds top-gds b0-gds grade-gds``
 at 4 threads into an empty build (02:26 to 02:36), gave byte for byte the
 release build's final DEF, GDS and netlist at all six levels. The release bars were
-not applied to the A0 and B0 tops. The grade's layouts were built before the
+applied to the A0 and B0 tops only after their record runs, in R3g and R3h.
+The grade's layouts were built before the
 slice's slew repair moved into the 850 MHz route stage; they were built
 again after it and came out byte for byte the same, so R3e and R3f judge
 them as they stand. The output ports driven from the core (run record K9,
@@ -258,6 +265,6 @@ its typical view's (integration notes, section 8).
 
 Release 1.2 is the commit that adds this record and the figures of runs R3a
 to R3f to ``runs/signoff.csv``: A0, B0 and the 1 GHz grade with the three
-repairs, each level signed off on one build, four of them with the
-release bars, with the own checks passed. The README, the integration notes
+repairs, each level signed off on one build with the release bars (the A0
+and B0 tops in R3g and R3h, after the commit), with the own checks passed. The README, the integration notes
 and the design review give its figures.

@@ -37,14 +37,15 @@ RTL repairs, run R3). Release 1.1 was commit `14b4b46` (run R2) and release
   on the new A0 layouts, and the grade through its own flow. Whole runs on
   one build of the code of `1996e43` gave SIGNOFF PASS at all six levels: the three
   slices and the grade's top with the release bars (R3a, R3c, R3e, R3f), the
-  A0 and B0 tops in runs that recorded their figures (R3b, R3d). The own
-  checks passed on all three (C10 to C12).
+  A0 and B0 tops in runs that recorded their figures (R3b, R3d) and then
+  with the release bars on the same build (R3g, R3h). The own checks passed
+  on all three (C10 to C12).
 - Ports and registers now also states ten points that a reader had to guess
   (sections 3.1, 3.7, 3.8, 3.9 and 4).
 
 The table gives each target of the specification against what was measured.
 Run names refer to the run log in `runs/`. Every figure is from release 1.2,
-run R3 on the build of commit `1996e43`: the whole runs R3a to R3f, the own
+run R3 on the build of commit `1996e43`: the whole runs R3a to R3h, the own
 checks C10 to C12 and the hand-off comparison H4 on the same build.
 Testbench figures are the sign-off command's bench runs in the same whole
 runs. The grade's targets are the specification's at a 1.0 ns core clock
@@ -79,7 +80,7 @@ runs. The grade's targets are the specification's at a 1.0 ns core clock
 | Die width and height | grade: A0's, 257.472 x 105.84 um and 278.208 x 918.0 um | as frozen | the same | the same, goals judged | R3a to R3f |
 | ECO cells added or resized | at most 300 per level | - | slice 3, top 104 | - | R3c, R3d |
 | ECO cells moved | at most 1% (231 slice, 227 top) | - | 0 at both levels | - | R3c, R3d |
-| Sign-off | SIGNOFF PASS at every level | PASS at both levels, the slice with the release bars | PASS at both levels, the slice with the release bars | PASS at both levels, with the release bars | R3a to R3f |
+| Sign-off | SIGNOFF PASS at every level | PASS at both levels, with the release bars | PASS at both levels, with the release bars | PASS at both levels, with the release bars | R3a to R3h |
 
 The top's own cells include a buffer for each of its 5,093 ports and the hold
 buffers of its port paths. No logic is added to reach a size.
@@ -115,8 +116,8 @@ Closed:
   is high, when a grant record appears, which banks the rate workloads read,
   what STATUS and GRANTS read around each reset, how soon an ERROR bit is
   set, and what a read in a write's data phase returns.
-- A0 at both levels: GDS, whole sign-off runs (R3a with the release bars,
-  R3b recording the top's figures) and the own checks (C10), each own check
+- A0 at both levels: GDS, whole sign-off runs with the release bars (R3a,
+  R3g after R3b recorded the top's figures) and the own checks (C10), each own check
   with a bad case that it fails (`make checks-bad`). The top's grid feeds the
   chip's bumps within the drop limits (run G1). Every build places the pins
   of both levels from the committed pin orders, so the rebuilt A0 keeps
@@ -125,9 +126,9 @@ Closed:
   3 cells added in the slice and 104 in the top, none resized or moved,
   every B0 netlist proved equal to the resynthesized B0 RTL by the sign-off
   command. Patch cells are placed by the cells they drive, and only the
-  patch's own nets are repaired. Whole runs at both levels (R3c with the
-  release bars, R3d recording the top's figures) and the own checks on the
-  B0 layouts (C11). CI runs lock, design and bench of both B0
+  patch's own nets are repaired. Whole runs with the release bars at both
+  levels (R3c, R3h after R3d recorded the top's figures) and the own checks
+  on the B0 layouts (C11). CI runs lock, design and bench of both B0
   configurations.
 - Findings B1 and B2 of the review of release 1.0: the B0 frozen tables keep
   placement and the top's grid layers, the B0 slice's supply wiring is
@@ -163,9 +164,6 @@ Closed:
 Open:
 
 - The sign-off configurations' pending list is empty, and no target is open.
-- The release bars were not applied to the A0 and B0 tops of release 1.2:
-  the A0 top was laid out again after its first figures were recorded, so
-  both tops' whole runs recorded their figures instead (run record R3).
 - `make signoff` from a clean checkout was not run for release 1.2. A clean
   build of the release commit gave the same final DEF, GDS and netlist at
   all six levels (run record R3).
