@@ -97,3 +97,9 @@ set_max_delay -ignore_clock_latency 1176 -from [get_clocks core_clk] -to [get_cl
 set_max_delay -ignore_clock_latency 1176 -from [get_clocks fab_clk]  -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_clocks fab_clk]  -to [get_clocks core_clk]
+
+# Fabric reset into the core
+# fab_rst_n meets core_clk only at the control crossing's synchronizer, where
+# a later arrival only holds captures back longer. It is bounded to one core
+# period after its fabric input delay.
+set_max_delay -ignore_clock_latency 2076 -from [get_ports fab_rst_n] -to [get_clocks core_clk]

@@ -33,6 +33,9 @@ module control_crossing
   logic               ack;
   logic               capture;
   logic               fab_core_active;
+  logic               fab_reset_sync_n;
+  logic [1:0]         fab_released;
+  logic               fab_ready;
 
   // ---------------------------------------------------------------------------
   // Fabric side
@@ -98,9 +101,32 @@ module control_crossing
     .data_out (request_sync)
   );
 
+  // Until the fabric has been reset, its request and transfer register hold
+  // power-up values, and its clock may not run yet. The core therefore
+  // captures only after it has seen the fabric reset pin high twice since its
+  // own reset. The pin's synchronizer has no reset, so its first sample after
+  // a short core reset can be a power-up value.
+  sync_cell u_fab_reset_sync (
+    .clk      (core_clk),
+    .data_in  (fab_rst_n),
+    .data_out (fab_reset_sync_n)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      fab_released <= '0;
+    end
+    else begin
+      fab_released <= {fab_released[0], fab_reset_sync_n};
+    end
+  end
+
+  assign fab_ready = &fab_released;
+
   // The transfer register is stable while the request is up, so the whole
-  // word is captured under the synchronized request in one edge.
-  assign capture = request_sync && !ack;
+  // word is captured under the synchronized request in one edge. The
+  // acknowledge rises only with a capture.
+  assign capture = fab_ready && request_sync && !ack;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -110,7 +136,7 @@ module control_crossing
       core_engine_hold  <= '0;
     end
     else begin
-      ack <= request_sync;
+      ack <= request_sync && (ack || fab_ready);
       if (capture) begin
         core_active       <= 1'b1;
         core_grant_enable <= xfer_grant_enable;

@@ -46,6 +46,7 @@ module status_crossing
   logic                core_reset_sync_n;
   logic [1:0]          core_released;
   logic                fab_ready;
+  logic                fresh;
 
   // ---------------------------------------------------------------------------
   // Core side
@@ -142,13 +143,25 @@ module status_crossing
     ack <= request_sync && (ack || fab_ready);
   end
 
+  // A snapshot that waits through a fabric reset can be as old as the reset
+  // is long. Only its error events are taken, and fields are taken again
+  // from the first request that rises after the fabric has seen it low.
+  always_ff @(posedge fab_clk) begin
+    if (!fab_rst_n) begin
+      fresh <= 1'b0;
+    end
+    else if (!request_sync) begin
+      fresh <= 1'b1;
+    end
+  end
+
   // CORE_ACTIVE comes with the fields of a snapshot and falls while the core
   // reset pin is low.
   always_ff @(posedge fab_clk) begin
     if (!fab_ready) begin
       fab_core_active <= 1'b0;
     end
-    else if (take) begin
+    else if (take && fresh) begin
       fab_core_active <= 1'b1;
     end
   end
@@ -161,7 +174,7 @@ module status_crossing
       fab_error_set   <= '0;
     end
     else begin
-      if (take) begin
+      if (take && fresh) begin
         fab_next_seq    <= snapshot.next_seq;
         fab_list_count  <= snapshot.list_count;
         fab_grant_total <= snapshot.grant_total;

@@ -114,6 +114,13 @@ to = ["u_core_reset.sample_n", "u_status_crossing.u_core_reset_sync.stage"]
 reason = "the asynchronous core reset pin meets only the first stage of its two synchronizers, on core_clk for the core's reset and on fab_clk for the status crossing"
 
 [[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["fab_rst_n"]
+to = ["u_control_crossing.u_fab_reset_sync.stage"]
+reason = "the fabric reset pin meets the core clock only at the first stage of the control crossing's synchronizer, which holds back captures until the fabric has been reset"
+
+[[crossing]]
 scheme = "qualified"
 modes = ["func"]
 from = ["u_control_crossing.xfer_grant_enable", "u_control_crossing.xfer_engine_hold"]
