@@ -233,6 +233,36 @@ proc balance_round {scenes early late} {
     return [llength $delayed]
 }
 
+# A far slice hangs on long wires that do not scale with the corner, so an even
+# middle can still leave it past the limit at SS alone. A slice more than guard
+# ps from the band at any corner gets one more delay buffer where that lowers
+# its worst offset, taking a buffer as 30 ps at SS and 15 ps at FF. Returns the
+# number of cells inserted.
+proc balance_corners {scenes guard} {
+    set shift [dict create SS 30.0 FF 15.0]
+    set worst {}
+    set moved {}
+    foreach scene $scenes {
+        dict for {name offset} [slice_offsets $scene $::env(SLICE_LIB_$scene)] {
+            set now [expr {[dict exists $worst $name] ? [dict get $worst $name] : 0.0}]
+            set after [expr {[dict exists $moved $name] ? [dict get $moved $name] : 0.0}]
+            dict set worst $name [expr {max($now, abs($offset))}]
+            dict set moved $name [expr {max($after, abs($offset + [dict get $shift $scene]))}]
+        }
+    }
+    set delayed {}
+    dict for {name offset} $worst {
+        if {$offset > $guard && [dict get $moved $name] < $offset} {
+            delay_slice $name
+            lappend delayed [format "%s %.1f to %.1f" $name $offset [dict get $moved $name]]
+        }
+    }
+    if {[llength $delayed]} {
+        puts "balance by corner: delay buffers at [join $delayed {, }] ps"
+    }
+    return [llength $delayed]
+}
+
 proc check_slice_offsets {scenes limit} {
     set worst {}
     foreach scene $scenes {

@@ -45,6 +45,13 @@ for {set round 0} {$round < 8} {incr round} {
     route_details
 }
 
+extract_routed_wires $rules
+if {[balance_corners $corners 25.0]} {
+    detailed_placement
+    global_route
+    route_details
+}
+
 # ------------------------------------------------------------------------------
 # Hold on extracted wires, then setup on the wires of the hold buffers
 # ------------------------------------------------------------------------------
