@@ -54,7 +54,9 @@ GRADE_PATCHES   := $(sort $(wildcard eco/1ghz/*.patch))
 GRADE_SLICE_RTL := $(patsubst $(B0_DIR)/rtl/%,$(GRADE_DIR)/rtl/%,$(B0_SLICE_RTL))
 GRADE_TOP_RTL   := $(patsubst $(B0_DIR)/rtl/%,$(GRADE_DIR)/rtl/%,$(B0_TOP_RTL))
 
-$(GRADE_DIR)/stamps/rtl: $(B0_DIR)/files.f $(GRADE_PATCHES) flow/grade_design.py FORCE
+# B0's stamp holds the hash of its RTL and design descriptions, which the
+# list of files alone does not change with.
+$(GRADE_DIR)/stamps/rtl: $(B0_DIR)/stamps/rtl $(B0_DIR)/files.f $(GRADE_PATCHES) flow/grade_design.py FORCE
 	$(call stamp,$(GRADE_PERIOD_NS) $(GRADE_SLICE_SDC) $(GRADE_TOP_SDC))
 
 $(GRADE_DIR)/files.f: $(GRADE_DIR)/stamps/rtl
