@@ -11,9 +11,9 @@ start = "build/export_unit/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 # M8, V8 and M9 carry only the power grid at the top.
 layers = ["M8", "V8", "M9"]
-# The patch replaces the old room test's OR gate and the inverter that drove
-# it with the room check (ECO patch report of the top, section removed).
-except = ["rebuffer8932", "_14204_"]
+# The patch replaces the old room test's two OR gates and the inverters that
+# drove them with the room check (ECO patch report of the top, section removed).
+except = ["_14241_", "_14277_", "_22681_", "rebuffer9487"]
 reason = "B0 is the A0 layout with the room-check patch, placed and routed incrementally; the cells under except are the old room test that the patch replaces"
 
 [[goal]]
