@@ -59,7 +59,7 @@
       "+test=space_wrap",
       "+test=illegal",
       "+test=core_reset +fab_reset_edges=7 +core_start_ns=40",
-      "+test=fab_reset +fab_reset_edges=29 +core_start_ns=125",
+      "+test=fab_reset +fab_reset_edges=29 +core_start_ns=125 +fab_start_ns=387",
       "+test=registers +fab_reset_edges=3 +core_start_ns=1.0",
       "+test=corners +fab_reset_edges=2"
     ],

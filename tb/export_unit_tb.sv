@@ -188,8 +188,12 @@ module export_unit_tb;
     end
   end
 
+  // +fab_start_ns holds the fabric clock, as while a fabric PLL locks
   initial begin
-    #(FAB_PHASE_NS);
+    real fab_start_ns;
+    if (!$value$plusargs("fab_start_ns=%f", fab_start_ns))
+      fab_start_ns = FAB_PHASE_NS;
+    #(fab_start_ns);
     forever begin
       fab_clk = 1'b1;
       #(FAB_PERIOD_NS / 2.0);
@@ -365,6 +369,10 @@ module export_unit_tb;
   int       release_meets = 0;
   int       release_armed = -1;
 
+  // last edges at which each sequence number was taken and granted at the pins
+  int       request_edge [256] = '{default: -1};
+  int       grant_edge   [256] = '{default: -1};
+
   always @(posedge core_clk) begin
     if (agents_built) begin
       edge_count++;
@@ -519,6 +527,7 @@ module export_unit_tb;
       if (se_req_valid[e] && se_req_ready[e] === 1'b1 && !in_reset) begin
         check_request_order(e, int'(se_req_seq[e*SEQ_W +: SEQ_W]), n);
         model.take_request(e, engines[e].req_current);
+        request_edge[int'(se_req_seq[e*SEQ_W +: SEQ_W])] = n;
       end
       if (in_reset)
         order_waiting[e] = 0;
@@ -528,6 +537,7 @@ module export_unit_tb;
       if (se_gnt_valid[e] === 1'b1) begin
         grant_record_t record;
         grants_now++;
+        grant_edge[int'(se_gnt_seq[e*SEQ_W +: SEQ_W])] = n;
         if (order_waiting[e] > 0)
           order_waiting[e]--;
         record = model.observe_grant(e, int'(se_gnt_seq[e*SEQ_W +: SEQ_W]),
@@ -1011,10 +1021,12 @@ module export_unit_tb;
   // Power-up
   // --------------------------------------------------------------------------
 
-  // Every register is read in turn from power-up until the core has been out
-  // of reset for 250 ns. No event has happened, so ERROR and GRANTS read 0,
-  // and STATUS reads 0 until the core is active, then 1.
-  function automatic void judge_power_up_reads(string what, real reset_left);
+  // Every register is read in turn from power-up until both domains have
+  // been out of reset for 250 ns. No error event has happened, so ERROR reads
+  // 0. GRANTS reads 0 or the grants made, and STATUS reads 0 until the core
+  // is active, then the quiet core's snapshot.
+  function automatic void judge_power_up_reads(string what, real core_left, real both_left,
+                                               logic [31:0] status_active, logic [31:0] grants_made);
     real margin = 2.0 * FAB_PERIOD_NS;
     bit  active = 1'b0;
     int  judged = 0;
@@ -1030,16 +1042,23 @@ module export_unit_tb;
       judged++;
       case (item.address)
         ADDR_ERROR:  if (item.value !== 32'h0) rule = "sets flags with no event";
-        ADDR_GRANTS: if (item.value !== 32'h0) rule = "counts grants that were never made";
+        ADDR_GRANTS: begin
+          if (item.value !== 32'h0 && item.value !== grants_made && grants_made == 0)
+            rule = "counts grants that were never made";
+          else if (item.value !== 32'h0 && item.value !== grants_made)
+            rule = $sformatf("is neither 0 nor the %0d grants made", grants_made);
+          else if (item.value === 32'h0 && grants_made != 0 && active)
+            rule = "is older than an earlier read";
+        end
         default: begin
-          if (item.value === 32'h1) begin
+          if (item.value === status_active) begin
             active = 1'b1;
-            if (t <= reset_left)
+            if (t <= core_left)
               rule = "shows the core active before it left reset";
           end else if (item.value === 32'h0) begin
             if (active)
               rule = "is older than an earlier read";
-            else if (t > reset_left + 120.0 + margin)
+            else if (t > both_left + 120.0 + margin)
               rule = "shows no active core 120 ns after the reset ended";
           end else begin
             rule = "is neither the reset value nor a snapshot of the core";
@@ -1050,7 +1069,7 @@ module export_unit_tb;
         bad++;
         if (bad <= 3)
           model.fail($sformatf("%s: %s read at %0.3f ns returns 0x%08h, which %s (core out of reset at %0.3f ns)",
-                               what, register_name(item.address), t, item.value, rule, reset_left));
+                               what, register_name(item.address), t, item.value, rule, core_left));
         else
           model.errors++;
       end
@@ -1066,6 +1085,8 @@ module export_unit_tb;
   task automatic power_up(int fabric_edges, real core_start_ns, int core_cycles_low);
     string what = $sformatf("power-up: fabric reset for %0d edges, core clock from %0.1f ns, core reset for %0d cycles",
                             fabric_edges, core_start_ns, core_cycles_low);
+    real   core_left;
+    real   fabric_left = 0.0;
 
     status_polling = 1'b1;
     fork
@@ -1075,19 +1096,24 @@ module export_unit_tb;
           @(posedge fab_clk);
         @(negedge fab_clk);
         fab_rst_n = 1'b1;
+        fabric_left = $realtime;
       end
       begin
         repeat (core_cycles_low)
           @(posedge core_clk);
         @(negedge core_clk);
         core_rst_n = 1'b1;
+        if (fab_edge_count == 0)
+          grants_before_fabric_clock(what);
         while (!(!pin_low && edge_count >= rise_edge + 3 && fab_rst_n === 1'b1))
           @(posedge core_clk);
         #(250.0);
         status_polling = 1'b0;
       end
     join
-    judge_power_up_reads(what, rise_time + 2.0 * core_period_ns);
+    core_left = rise_time + 2.0 * core_period_ns;
+    judge_power_up_reads(what, core_left, (fabric_left > core_left) ? fabric_left : core_left,
+                         {10'b0, 6'(model.gol_count()), 8'(model.next_seq), 7'b0, 1'b1}, model.grants_since_reset);
 
     engines[2].export_grants = 1'b0;
     send(2, 300);
@@ -1103,6 +1129,61 @@ module export_unit_tb;
     restore_agents();
     restart_core();
     #(100.0);
+  endtask
+
+  // With the fabric clock stopped no control word has been sent, so the core
+  // must grant with CTRL's reset values (GRANT_EN 1, no engine held). Every
+  // engine sends one request once its slice is out of reset, and each grant
+  // must come in the cycle that the sequencer's rules give.
+  task automatic grants_before_fabric_clock(string what);
+    int first   = next_request_seq;
+    int granted = model.grants_since_reset;
+    int waited  = 0;
+    int cycle   = -1;
+    int wrong   = 0;
+    int seq;
+    int expected;
+    string first_wrong;
+
+    while (!(!pin_low && edge_count >= rise_edge + 3))
+      @(posedge core_clk);
+    for (int e = 0; e < ENGINES; e++) begin
+      seq = (first + e) % 256;
+      request_edge[seq] = -1;
+      grant_edge[seq]   = -1;
+      send(e, 9 * e);
+    end
+    while (model.grants_since_reset < granted + ENGINES && waited < 100 && fab_edge_count == 0) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    core_cycles(1);
+
+    // the sequencer grants in cycle g, and the grant port shows it in cycle g+2
+    for (int e = 0; e < ENGINES; e++) begin
+      seq = (first + e) % 256;
+      if (request_edge[seq] < 0) begin
+        model.fail($sformatf("%s: engine %0d request of sequence %0d not taken", what, e, seq));
+        return;
+      end
+      cycle    = (request_edge[seq] + 4 > cycle + 1) ? request_edge[seq] + 4 : cycle + 1;
+      expected = cycle + 2;
+      if (grant_edge[seq] != expected) begin
+        wrong++;
+        if (wrong == 1 && grant_edge[seq] < 0)
+          first_wrong = $sformatf("engine %0d sequence %0d, taken at edge %0d, is not granted while the fabric clock is stopped, where CTRL's reset values grant it at edge %0d",
+                                  e, seq, request_edge[seq], expected);
+        else if (wrong == 1)
+          first_wrong = $sformatf("engine %0d sequence %0d, taken at edge %0d, is granted at edge %0d, where CTRL's reset values grant it at edge %0d",
+                                  e, seq, request_edge[seq], grant_edge[seq], expected);
+      end
+    end
+    $display("%s: %0d requests taken from edge %0d, %0d granted before the fabric clock started, %0d not as expected",
+             what, ENGINES, request_edge[first % 256], model.grants_since_reset - granted, wrong);
+    if (wrong > 0)
+      model.fail($sformatf("%s: %s (%0d of %0d grants wrong)", what, first_wrong, wrong, ENGINES));
+    if (fab_edge_count > 0)
+      model.fail($sformatf("%s coverage: the fabric clock started %0d cycles after the requests", what, waited));
   endtask
 
   // a request that has room, list space and leave to go must have been granted
@@ -2719,6 +2800,7 @@ module export_unit_tb;
       "fab_reset":     run_fab_reset();
       "registers":     run_registers();
       "corners":       run_corners();
+      "power_up":      check_quiet_status("power-up");
       default:         model.fail($sformatf("unknown test %s", test_name));
     endcase
 
