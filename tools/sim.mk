@@ -25,7 +25,7 @@ ARGS_kind_by_kind   := +test=kind_by_kind
 ARGS_space_wrap     := +test=space_wrap
 ARGS_illegal        := +test=illegal
 ARGS_core_reset     := +test=core_reset +fab_reset_edges=7 +core_start_ns=40
-ARGS_fab_reset      := +test=fab_reset +fab_reset_edges=29 +core_start_ns=125
+ARGS_fab_reset      := +test=fab_reset +fab_reset_edges=29 +core_start_ns=125 +fab_start_ns=387
 ARGS_registers      := +test=registers +fab_reset_edges=3 +core_start_ns=1.0
 ARGS_corners        := +test=corners +fab_reset_edges=2
 
@@ -85,6 +85,43 @@ sim-b0-bad:
 	  $(ARGS_bank_conflict) +rev=b0 +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/logs/b0-bad.log
 	grep -q '^BENCH FAIL' $(SIM_DIR)/logs/b0-bad.log
 	@grep -m1 '^BENCH FAIL' $(SIM_DIR)/logs/b0-bad.log
+
+# ------------------------------------------------------------------------------
+# Power-up with a late fabric clock, from several random states
+# ------------------------------------------------------------------------------
+# The core leaves reset and takes requests while the fabric clock is still
+# stopped. Each seed draws its own random state of export_unit, and every run
+# is made before the target fails.
+POWER_UP_ARGS   := +test=power_up +fab_reset_edges=29 +core_start_ns=125 +fab_start_ns=387
+POWER_UP_SEEDS  := 1 2 3 4 5 6 7 8
+POWER_UP_STATE   = --two-state=random:$(1) --two-state-module export_unit
+
+# $(call power_up_verdict,LOG,NAME) prints a run's verdict and its first failure
+power_up_verdict = result=$$(grep -E '^(BENCH PASS|BENCH FAIL [0-9]+ errors)$$' $(1) | tail -1 || true); \
+  printf '%-22s %s\n' $(2) "$${result:-no verdict}"; \
+  [ "$$result" = "BENCH PASS" ] || { failed=1; grep -m1 '^BENCH FAIL ' $(1) | cut -c1-300 || true; };
+
+.PHONY: sim-power-up sim-b0-power-up
+
+sim-power-up:
+	@mkdir -p $(SIM_DIR)/logs
+	@failed=0; \
+	$(foreach seed,$(POWER_UP_SEEDS), \
+	  $(SIM) sim $(SIM_FILES) --top $(SIM_TOP) --seed 1 --cache $(SIM_DIR)/cache-power-up \
+	    $(POWER_UP_ARGS) $(call POWER_UP_STATE,$(seed)) +period_ns=$(SIM_PERIOD) \
+	    > $(SIM_DIR)/logs/power-up-$(seed).log 2>&1 || true; \
+	  $(call power_up_verdict,$(SIM_DIR)/logs/power-up-$(seed).log,power-up-$(seed))) \
+	exit $$failed
+
+sim-b0-power-up: b0-rtl
+	@mkdir -p $(SIM_DIR)/logs
+	@failed=0; \
+	$(foreach seed,$(POWER_UP_SEEDS), \
+	  $(SIM) sim tb/asap7_icg_model.sv -f $(B0_DIR)/files.f --top $(SIM_TOP) --seed 1 \
+	    --cache $(SIM_DIR)/cache-b0-power-up $(POWER_UP_ARGS) $(call POWER_UP_STATE,$(seed)) +rev=b0 \
+	    +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/logs/b0-power-up-$(seed).log 2>&1 || true; \
+	  $(call power_up_verdict,$(SIM_DIR)/logs/b0-power-up-$(seed).log,b0-power-up-$(seed))) \
+	exit $$failed
 
 # ------------------------------------------------------------------------------
 # Verilator, as sign-off builds and runs the bench
