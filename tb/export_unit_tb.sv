@@ -1017,6 +1017,97 @@ module export_unit_tb;
       model.fail($sformatf("%s coverage: no snapshot read after the fabric reset", what));
   endfunction
 
+  // the model's grant count at every core edge of a polling
+  real grant_log_time  [$];
+  int  grant_log_count [$];
+
+  function automatic int grants_at(real time_ns);
+    int count = (grant_log_count.size() > 0) ? grant_log_count[0] : 0;
+    foreach (grant_log_time[i])
+      if (grant_log_time[i] <= time_ns)
+        count = grant_log_count[i];
+    return count;
+  endfunction
+
+  // Each read out of a fabric reset returns the reset values until the
+  // first snapshot, which comes within 60 ns, and from then on a snapshot of
+  // the last 60 ns: CORE_ACTIVE 1, with NEXT_SEQ and GRANTS among the counts
+  // of that time. The model sees a grant two cycles after the core makes it,
+  // so the newest count is taken 6 cycles after the read, and NEXT_SEQ may
+  // lead GRANTS by one. The distributor pops every record at once, so the
+  // list never holds more than 3.
+  function automatic void judge_snapshot_ages(string what);
+    real margin   = 2.0 * FAB_PERIOD_NS;
+    real released = -1.0;
+    bit  in_reset = 1'b0;
+    bit  seen     = 1'b0;
+    int  newest   = 0;
+    int  zeros    = 0;
+    int  shown    = 0;
+    int  bad      = 0;
+
+    foreach (status_reads[i]) begin
+      status_read_t item    = status_reads[i];
+      real          t       = item.time_ns;
+      int           lowest  = grants_at(t - 60.0 - margin);
+      int           highest = grants_at(t + 6.0 * core_period_ns);
+      string        rule    = "";
+
+      if (item.in_reset) begin
+        in_reset = 1'b1;
+        seen     = 1'b0;
+        continue;
+      end
+      if (in_reset) begin
+        in_reset = 1'b0;
+        released = t;
+      end
+
+      if (item.value === 32'h0) begin
+        zeros++;
+        if (released < 0.0)
+          rule = "is the reset value before any fabric reset";
+        else if (seen)
+          rule = "is the reset value after a snapshot was read";
+        else if (t > released + 60.0 + margin)
+          rule = "is still the reset value 60 ns after the reset";
+      end else if (item.address == ADDR_GRANTS) begin
+        seen = 1'b1;
+        shown++;
+        if (int'(item.value) < lowest || int'(item.value) > highest)
+          rule = $sformatf("is outside the core's %0d to %0d grants of the last 60 ns", lowest, highest);
+        else if (int'(item.value) < newest)
+          rule = "is older than an earlier read";
+        newest = int'(item.value);
+      end else begin
+        bit matched = 1'b0;
+        seen = 1'b1;
+        shown++;
+        for (int count = lowest; count <= highest + 1; count++)
+          if (8'(count) == item.value[15:8])
+            matched = 1'b1;
+        if (item.value[0] !== 1'b1 || !matched)
+          rule = $sformatf("shows CORE_ACTIVE %b and NEXT_SEQ %0d, where the core's NEXT_SEQ was %0d to %0d in the last 60 ns",
+                           item.value[0], item.value[15:8], lowest % 256, (highest + 1) % 256);
+        else if (item.value[21:16] > 6'd3 || (item.value & ~STATUS_MASK) != 0)
+          rule = "holds more records or bits than the core can have";
+      end
+
+      if (rule != "") begin
+        bad++;
+        if (bad <= 3)
+          model.fail($sformatf("%s: %s read at %0.3f ns returns 0x%08h, which %s (first edge out of reset at %0.3f ns)",
+                               what, register_name(item.address), t, item.value, rule, released));
+        else
+          model.errors++;
+      end
+    end
+    $display("%s: %0d reads, %0d reset values and %0d snapshots, %0d wrong", what, status_reads.size(), zeros, shown,
+             bad);
+    if (released < 0.0 || shown == 0)
+      model.fail($sformatf("%s coverage: no snapshot read after the fabric reset", what));
+  endfunction
+
   // --------------------------------------------------------------------------
   // Power-up
   // --------------------------------------------------------------------------
@@ -1747,6 +1838,70 @@ module export_unit_tb;
     end
   endtask
 
+  // Grants of empty requests go on, about one every four core cycles, while
+  // fab_rst_n is held low for far longer than a snapshot may be old. STATUS
+  // and GRANTS are read in every fabric cycle, and the error events made in
+  // the reset must reach ERROR afterwards.
+  task automatic status_through_long_fabric_reset();
+    string what    = "status through a long fabric reset";
+    int    edges   = 96;
+    int    granted = model.grants_since_reset;
+    int    at_fall;
+    int    at_rise;
+    real   fall;
+
+    distributor.gol_ready_percent = 100;
+    grant_log_time.delete();
+    grant_log_count.delete();
+    status_polling = 1'b1;
+    fork
+      poll_status(2);
+      while (status_polling) begin
+        @(posedge core_clk);
+        grant_log_time.push_back($realtime);
+        grant_log_count.push_back(model.grants_since_reset);
+      end
+      for (int i = 0; i < 140; i++) begin
+        send(i % ENGINES, 0);
+        core_cycles(4);
+      end
+      begin
+        while (!(model.grants_since_reset >= granted + 48))
+          @(posedge core_clk);
+        @(negedge fab_clk);
+        fab_rst_n = 1'b0;
+        fall = $realtime;
+        at_fall = model.grants_since_reset;
+        model.error_expected = '0;
+        ctrl_expected = CTRL_RESET;
+
+        // error events while the fabric side is in reset
+        engines[4].add_export(0, 100, 3);
+        repeat (edges / 2)
+          @(negedge fab_clk);
+        distributor.add_release(5, SLOTS + 1 - model.credit[5]);
+        repeat (edges - edges / 2)
+          @(negedge fab_clk);
+        fab_rst_n = 1'b1;
+        at_rise = model.grants_since_reset;
+        #(150.0);
+        status_polling = 1'b0;
+      end
+    join
+    $display("%s: %0d edges from %0.3f ns, grants %0d at the fall and %0d at the rise", what, edges, fall, at_fall,
+             at_rise);
+    if (at_rise - at_fall < edges / 4)
+      model.fail($sformatf("%s coverage: only %0d grants during the reset", what, at_rise - at_fall));
+    judge_snapshot_ages(what);
+
+    // both events were made while the fabric side could take nothing
+    if (model.error_expected != 3'b110)
+      model.fail($sformatf("%s coverage: error events %03b in the reset, expected 110", what, model.error_expected));
+    expect_register(ADDR_ERROR, {29'b0, model.error_expected});
+    wait_idle(4000, what);
+    check_quiet_status(what);
+  endtask
+
   // fabric reset alone, in traffic and with a control write in flight
   task automatic run_fab_reset();
     int grants_before;
@@ -1802,6 +1957,7 @@ module export_unit_tb;
     check_quiet_status("fabric reset");
 
     status_through_fabric_reset();
+    status_through_long_fabric_reset();
   endtask
 
   task automatic run_registers();
