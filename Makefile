@@ -27,6 +27,7 @@ help:
 	@echo "make function       testbench, coverage and mutants under the sign-off command, both levels"
 	@echo "make sim            every testbench run in the simulator"
 	@echo "make sim-b0         testbench runs of the B0 revision on the patched RTL"
+	@echo "make sim-power-up   power-up with a late fabric clock from eight random states (sim-b0-power-up: B0)"
 	@echo "make slice-place    slice flow through placement"
 	@echo "make top-place      top flow through placement"
 	@echo "make early          early sign-off of both placed levels"
@@ -148,7 +149,7 @@ b0-slice-function b0-top-function: b0-%-function: b0-rtl
 ci: tools-check
 	$(MAKE) function
 	$(MAKE) -j 2 b0-function grade-function
-	$(MAKE) -j $(THREADS) sim-b0 sim-b0-bad
+	$(MAKE) -j $(THREADS) sim-b0 sim-b0-bad sim-power-up sim-b0-power-up
 	$(MAKE) slice-place slice-check slice-check-bad
 	$(MAKE) slice-equiv slice-equiv-bad
 	$(MAKE) top-place flow-check-faults
