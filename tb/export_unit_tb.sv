@@ -188,8 +188,12 @@ module export_unit_tb;
     end
   end
 
+  // +fab_start_ns holds the fabric clock, as while a fabric PLL locks
   initial begin
-    #(FAB_PHASE_NS);
+    real fab_start_ns;
+    if (!$value$plusargs("fab_start_ns=%f", fab_start_ns))
+      fab_start_ns = FAB_PHASE_NS;
+    #(fab_start_ns);
     forever begin
       fab_clk = 1'b1;
       #(FAB_PERIOD_NS / 2.0);
@@ -365,6 +369,10 @@ module export_unit_tb;
   int       release_meets = 0;
   int       release_armed = -1;
 
+  // last edges at which each sequence number was taken and granted at the pins
+  int       request_edge [256] = '{default: -1};
+  int       grant_edge   [256] = '{default: -1};
+
   always @(posedge core_clk) begin
     if (agents_built) begin
       edge_count++;
@@ -519,6 +527,7 @@ module export_unit_tb;
       if (se_req_valid[e] && se_req_ready[e] === 1'b1 && !in_reset) begin
         check_request_order(e, int'(se_req_seq[e*SEQ_W +: SEQ_W]), n);
         model.take_request(e, engines[e].req_current);
+        request_edge[int'(se_req_seq[e*SEQ_W +: SEQ_W])] = n;
       end
       if (in_reset)
         order_waiting[e] = 0;
@@ -528,6 +537,7 @@ module export_unit_tb;
       if (se_gnt_valid[e] === 1'b1) begin
         grant_record_t record;
         grants_now++;
+        grant_edge[int'(se_gnt_seq[e*SEQ_W +: SEQ_W])] = n;
         if (order_waiting[e] > 0)
           order_waiting[e]--;
         record = model.observe_grant(e, int'(se_gnt_seq[e*SEQ_W +: SEQ_W]),
@@ -1007,14 +1017,107 @@ module export_unit_tb;
       model.fail($sformatf("%s coverage: no snapshot read after the fabric reset", what));
   endfunction
 
+  // the model's grant count at every core edge of a polling
+  real grant_log_time  [$];
+  int  grant_log_count [$];
+
+  function automatic int grants_at(real time_ns);
+    int count = (grant_log_count.size() > 0) ? grant_log_count[0] : 0;
+    foreach (grant_log_time[i])
+      if (grant_log_time[i] <= time_ns)
+        count = grant_log_count[i];
+    return count;
+  endfunction
+
+  // Each read out of a fabric reset returns the reset values until the
+  // first snapshot, which comes within 60 ns, and from then on a snapshot of
+  // the last 60 ns: CORE_ACTIVE 1, with NEXT_SEQ and GRANTS among the counts
+  // of that time. The model sees a grant two cycles after the core makes it,
+  // so the newest count is taken 6 cycles after the read, and NEXT_SEQ may
+  // lead GRANTS by one. The distributor pops every record at once, so the
+  // list never holds more than 3.
+  function automatic void judge_snapshot_ages(string what);
+    real margin   = 2.0 * FAB_PERIOD_NS;
+    real released = -1.0;
+    bit  in_reset = 1'b0;
+    bit  seen     = 1'b0;
+    int  newest   = 0;
+    int  zeros    = 0;
+    int  shown    = 0;
+    int  bad      = 0;
+
+    foreach (status_reads[i]) begin
+      status_read_t item    = status_reads[i];
+      real          t       = item.time_ns;
+      int           lowest  = grants_at(t - 60.0 - margin);
+      int           highest = grants_at(t + 6.0 * core_period_ns);
+      string        rule    = "";
+
+      if (item.in_reset) begin
+        in_reset = 1'b1;
+        seen     = 1'b0;
+        continue;
+      end
+      if (in_reset) begin
+        in_reset = 1'b0;
+        released = t;
+      end
+
+      if (item.value === 32'h0) begin
+        zeros++;
+        if (released < 0.0)
+          rule = "is the reset value before any fabric reset";
+        else if (seen)
+          rule = "is the reset value after a snapshot was read";
+        else if (t > released + 60.0 + margin)
+          rule = "is still the reset value 60 ns after the reset";
+      end else if (item.address == ADDR_GRANTS) begin
+        seen = 1'b1;
+        shown++;
+        if (int'(item.value) < lowest || int'(item.value) > highest)
+          rule = $sformatf("is outside the core's %0d to %0d grants of the last 60 ns", lowest, highest);
+        else if (int'(item.value) < newest)
+          rule = "is older than an earlier read";
+        newest = int'(item.value);
+      end else begin
+        bit matched = 1'b0;
+        seen = 1'b1;
+        shown++;
+        for (int count = lowest; count <= highest + 1; count++)
+          if (8'(count) == item.value[15:8])
+            matched = 1'b1;
+        if (item.value[0] !== 1'b1 || !matched)
+          rule = $sformatf("shows CORE_ACTIVE %b and NEXT_SEQ %0d, where the core's NEXT_SEQ was %0d to %0d in the last 60 ns",
+                           item.value[0], item.value[15:8], lowest % 256, (highest + 1) % 256);
+        else if (item.value[21:16] > 6'd3 || (item.value & ~STATUS_MASK) != 0)
+          rule = "holds more records or bits than the core can have";
+      end
+
+      if (rule != "") begin
+        bad++;
+        if (bad <= 3)
+          model.fail($sformatf("%s: %s read at %0.3f ns returns 0x%08h, which %s (first edge out of reset at %0.3f ns)",
+                               what, register_name(item.address), t, item.value, rule, released));
+        else
+          model.errors++;
+      end
+    end
+    $display("%s: %0d reads, %0d reset values and %0d snapshots, %0d wrong", what, status_reads.size(), zeros, shown,
+             bad);
+    if (released < 0.0 || shown == 0)
+      model.fail($sformatf("%s coverage: no snapshot read after the fabric reset", what));
+  endfunction
+
   // --------------------------------------------------------------------------
   // Power-up
   // --------------------------------------------------------------------------
 
-  // Every register is read in turn from power-up until the core has been out
-  // of reset for 250 ns. No event has happened, so ERROR and GRANTS read 0,
-  // and STATUS reads 0 until the core is active, then 1.
-  function automatic void judge_power_up_reads(string what, real reset_left);
+  // Every register is read in turn from power-up until both domains have
+  // been out of reset for 250 ns. No error event has happened, so ERROR reads
+  // 0. GRANTS reads 0 or the grants made, and STATUS reads 0 until the core
+  // is active, then the quiet core's snapshot.
+  function automatic void judge_power_up_reads(string what, real core_left, real both_left,
+                                               logic [31:0] status_active, logic [31:0] grants_made);
     real margin = 2.0 * FAB_PERIOD_NS;
     bit  active = 1'b0;
     int  judged = 0;
@@ -1030,16 +1133,23 @@ module export_unit_tb;
       judged++;
       case (item.address)
         ADDR_ERROR:  if (item.value !== 32'h0) rule = "sets flags with no event";
-        ADDR_GRANTS: if (item.value !== 32'h0) rule = "counts grants that were never made";
+        ADDR_GRANTS: begin
+          if (item.value !== 32'h0 && item.value !== grants_made && grants_made == 0)
+            rule = "counts grants that were never made";
+          else if (item.value !== 32'h0 && item.value !== grants_made)
+            rule = $sformatf("is neither 0 nor the %0d grants made", grants_made);
+          else if (item.value === 32'h0 && grants_made != 0 && active)
+            rule = "is older than an earlier read";
+        end
         default: begin
-          if (item.value === 32'h1) begin
+          if (item.value === status_active) begin
             active = 1'b1;
-            if (t <= reset_left)
+            if (t <= core_left)
               rule = "shows the core active before it left reset";
           end else if (item.value === 32'h0) begin
             if (active)
               rule = "is older than an earlier read";
-            else if (t > reset_left + 120.0 + margin)
+            else if (t > both_left + 120.0 + margin)
               rule = "shows no active core 120 ns after the reset ended";
           end else begin
             rule = "is neither the reset value nor a snapshot of the core";
@@ -1050,7 +1160,7 @@ module export_unit_tb;
         bad++;
         if (bad <= 3)
           model.fail($sformatf("%s: %s read at %0.3f ns returns 0x%08h, which %s (core out of reset at %0.3f ns)",
-                               what, register_name(item.address), t, item.value, rule, reset_left));
+                               what, register_name(item.address), t, item.value, rule, core_left));
         else
           model.errors++;
       end
@@ -1066,6 +1176,8 @@ module export_unit_tb;
   task automatic power_up(int fabric_edges, real core_start_ns, int core_cycles_low);
     string what = $sformatf("power-up: fabric reset for %0d edges, core clock from %0.1f ns, core reset for %0d cycles",
                             fabric_edges, core_start_ns, core_cycles_low);
+    real   core_left;
+    real   fabric_left = 0.0;
 
     status_polling = 1'b1;
     fork
@@ -1075,19 +1187,24 @@ module export_unit_tb;
           @(posedge fab_clk);
         @(negedge fab_clk);
         fab_rst_n = 1'b1;
+        fabric_left = $realtime;
       end
       begin
         repeat (core_cycles_low)
           @(posedge core_clk);
         @(negedge core_clk);
         core_rst_n = 1'b1;
+        if (fab_edge_count == 0)
+          grants_before_fabric_clock(what);
         while (!(!pin_low && edge_count >= rise_edge + 3 && fab_rst_n === 1'b1))
           @(posedge core_clk);
         #(250.0);
         status_polling = 1'b0;
       end
     join
-    judge_power_up_reads(what, rise_time + 2.0 * core_period_ns);
+    core_left = rise_time + 2.0 * core_period_ns;
+    judge_power_up_reads(what, core_left, (fabric_left > core_left) ? fabric_left : core_left,
+                         {10'b0, 6'(model.gol_count()), 8'(model.next_seq), 7'b0, 1'b1}, model.grants_since_reset);
 
     engines[2].export_grants = 1'b0;
     send(2, 300);
@@ -1103,6 +1220,61 @@ module export_unit_tb;
     restore_agents();
     restart_core();
     #(100.0);
+  endtask
+
+  // With the fabric clock stopped no control word has been sent, so the core
+  // must grant with CTRL's reset values (GRANT_EN 1, no engine held). Every
+  // engine sends one request once its slice is out of reset, and each grant
+  // must come in the cycle that the sequencer's rules give.
+  task automatic grants_before_fabric_clock(string what);
+    int first   = next_request_seq;
+    int granted = model.grants_since_reset;
+    int waited  = 0;
+    int cycle   = -1;
+    int wrong   = 0;
+    int seq;
+    int expected;
+    string first_wrong;
+
+    while (!(!pin_low && edge_count >= rise_edge + 3))
+      @(posedge core_clk);
+    for (int e = 0; e < ENGINES; e++) begin
+      seq = (first + e) % 256;
+      request_edge[seq] = -1;
+      grant_edge[seq]   = -1;
+      send(e, 9 * e);
+    end
+    while (model.grants_since_reset < granted + ENGINES && waited < 100 && fab_edge_count == 0) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    core_cycles(1);
+
+    // the sequencer grants in cycle g, and the grant port shows it in cycle g+2
+    for (int e = 0; e < ENGINES; e++) begin
+      seq = (first + e) % 256;
+      if (request_edge[seq] < 0) begin
+        model.fail($sformatf("%s: engine %0d request of sequence %0d not taken", what, e, seq));
+        return;
+      end
+      cycle    = (request_edge[seq] + 4 > cycle + 1) ? request_edge[seq] + 4 : cycle + 1;
+      expected = cycle + 2;
+      if (grant_edge[seq] != expected) begin
+        wrong++;
+        if (wrong == 1 && grant_edge[seq] < 0)
+          first_wrong = $sformatf("engine %0d sequence %0d, taken at edge %0d, is not granted while the fabric clock is stopped, where CTRL's reset values grant it at edge %0d",
+                                  e, seq, request_edge[seq], expected);
+        else if (wrong == 1)
+          first_wrong = $sformatf("engine %0d sequence %0d, taken at edge %0d, is granted at edge %0d, where CTRL's reset values grant it at edge %0d",
+                                  e, seq, request_edge[seq], grant_edge[seq], expected);
+      end
+    end
+    $display("%s: %0d requests taken from edge %0d, %0d granted before the fabric clock started, %0d not as expected",
+             what, ENGINES, request_edge[first % 256], model.grants_since_reset - granted, wrong);
+    if (wrong > 0)
+      model.fail($sformatf("%s: %s (%0d of %0d grants wrong)", what, first_wrong, wrong, ENGINES));
+    if (fab_edge_count > 0)
+      model.fail($sformatf("%s coverage: the fabric clock started %0d cycles after the requests", what, waited));
   endtask
 
   // a request that has room, list space and leave to go must have been granted
@@ -1666,6 +1838,70 @@ module export_unit_tb;
     end
   endtask
 
+  // Grants of empty requests go on, about one every four core cycles, while
+  // fab_rst_n is held low for far longer than a snapshot may be old. STATUS
+  // and GRANTS are read in every fabric cycle, and the error events made in
+  // the reset must reach ERROR afterwards.
+  task automatic status_through_long_fabric_reset();
+    string what    = "status through a long fabric reset";
+    int    edges   = 96;
+    int    granted = model.grants_since_reset;
+    int    at_fall;
+    int    at_rise;
+    real   fall;
+
+    distributor.gol_ready_percent = 100;
+    grant_log_time.delete();
+    grant_log_count.delete();
+    status_polling = 1'b1;
+    fork
+      poll_status(2);
+      while (status_polling) begin
+        @(posedge core_clk);
+        grant_log_time.push_back($realtime);
+        grant_log_count.push_back(model.grants_since_reset);
+      end
+      for (int i = 0; i < 140; i++) begin
+        send(i % ENGINES, 0);
+        core_cycles(4);
+      end
+      begin
+        while (!(model.grants_since_reset >= granted + 48))
+          @(posedge core_clk);
+        @(negedge fab_clk);
+        fab_rst_n = 1'b0;
+        fall = $realtime;
+        at_fall = model.grants_since_reset;
+        model.error_expected = '0;
+        ctrl_expected = CTRL_RESET;
+
+        // error events while the fabric side is in reset
+        engines[4].add_export(0, 100, 3);
+        repeat (edges / 2)
+          @(negedge fab_clk);
+        distributor.add_release(5, SLOTS + 1 - model.credit[5]);
+        repeat (edges - edges / 2)
+          @(negedge fab_clk);
+        fab_rst_n = 1'b1;
+        at_rise = model.grants_since_reset;
+        #(150.0);
+        status_polling = 1'b0;
+      end
+    join
+    $display("%s: %0d edges from %0.3f ns, grants %0d at the fall and %0d at the rise", what, edges, fall, at_fall,
+             at_rise);
+    if (at_rise - at_fall < edges / 4)
+      model.fail($sformatf("%s coverage: only %0d grants during the reset", what, at_rise - at_fall));
+    judge_snapshot_ages(what);
+
+    // both events were made while the fabric side could take nothing
+    if (model.error_expected != 3'b110)
+      model.fail($sformatf("%s coverage: error events %03b in the reset, expected 110", what, model.error_expected));
+    expect_register(ADDR_ERROR, {29'b0, model.error_expected});
+    wait_idle(4000, what);
+    check_quiet_status(what);
+  endtask
+
   // fabric reset alone, in traffic and with a control write in flight
   task automatic run_fab_reset();
     int grants_before;
@@ -1721,6 +1957,7 @@ module export_unit_tb;
     check_quiet_status("fabric reset");
 
     status_through_fabric_reset();
+    status_through_long_fabric_reset();
   endtask
 
   task automatic run_registers();
@@ -2719,6 +2956,7 @@ module export_unit_tb;
       "fab_reset":     run_fab_reset();
       "registers":     run_registers();
       "corners":       run_corners();
+      "power_up":      check_quiet_status("power-up");
       default:         model.fail($sformatf("unknown test %s", test_name));
     endcase
 
