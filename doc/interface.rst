@@ -395,6 +395,8 @@ A reset of one domain alone has these effects on the other.
                        events of the last 60 ns before the reset takes effect can be lost.
                        The core runs with ``CTRL``'s reset values until the control word
                        is sent again after the reset, then with the register's value.
+                       A value that ``CTRL`` held before the core left reset can be
+                       applied in between.
                        Grant state, the grant-order list, credits and all queues are
                        cleared, and the primitive distributor must drop what it holds.
    fabric alone        The core keeps running with its last control word. The registers

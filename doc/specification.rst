@@ -197,7 +197,8 @@ reset with the core domain and holds no grant across a core reset.
 The control word crosses from the fabric to the core from a transfer register
 without reset. It is loaded only between handshakes and sent again whenever
 either domain leaves reset, and the core keeps its reset defaults until that
-transfer completes. Status crosses back as periodic snapshots, so an AHB
+transfer completes. A value that the register held before the core left reset
+can be applied in between. Status crosses back as periodic snapshots, so an AHB
 access never waits on the core clock or on its reset. The core sends them
 only while it holds the control word, and ``CORE_ACTIVE`` rises with the
 first one taken after a core reset. The fabric side takes no snapshot until
