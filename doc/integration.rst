@@ -111,11 +111,15 @@ Each slice takes ``core_clk`` on its north edge and a registered
 ``core_rst_n`` is synchronized in the band by two flip-flops and is bounded by
 a maximum delay of 588 ps as an asynchronous input. It also meets a second
 two-flop synchronizer on ``fab_clk``, with which the fabric side holds off
-status snapshots until the core has been reset. ``core_rst_n`` must be low
-from power-up until ``core_clk`` has run for 4 cycles, and the two resets may
-then be released in either order (Ports and registers, section 3.8).
-``fab_clk`` and ``fab_rst_n`` reach only the register file and the fabric
-side of the two crossings in the band.
+status snapshots until the core has been reset. In the same way ``fab_rst_n``
+meets a two-flop synchronizer on ``core_clk``, with which the core holds off
+control words until the fabric has been reset, and is bounded to one core
+period after its input delay. ``core_rst_n`` must be low from power-up until
+``core_clk`` has run for 4 cycles, and ``fab_rst_n`` until ``fab_clk`` has
+run for one cycle. The two resets may then be released in either order, and
+either clock may start first (Ports and registers, section 3.8). ``fab_clk``
+and ``fab_rst_n`` reach only the register file and the two crossings in the
+band.
 
 The top's clock tree places each slice's register mean within 30 ps of the
 band's at SS and FF. The slice's timing view gives only its shortest and
@@ -294,10 +298,6 @@ which follows that power.
 - An export sent against the permission rule can be lost with the exports
   waiting on its port (Ports and registers, section 3.3). The RTL flags it by
   an assertion in simulation only.
-- Before power-up ends, the core can capture a control word from a fabric
-  request that powered up high while the fabric clock is not yet running or
-  not yet reset. The core then runs with that word until the fabric resends
-  the register's value after its reset (Ports and registers, section 3.9).
 
 10. What was run
 ================

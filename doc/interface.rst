@@ -377,8 +377,12 @@ readies rise after those edges, so the first transfer can take place at edge
 phase sampled at the first ``fab_clk`` edge at which ``fab_rst_n`` is high is
 taken like any other. ``ahb_hreadyout`` stays high in reset. The fabric side
 takes a status snapshot only after it has sampled ``core_rst_n`` high at two
-``fab_clk`` edges since its own reset, so the two resets may be released in
-either order at power-up, and ``fab_rst_n`` needs no minimum length.
+``fab_clk`` edges since its own reset, and the core takes a control word only
+after it has sampled ``fab_rst_n`` high at two ``core_clk`` edges since its
+own reset. The two resets may therefore be released in either order at
+power-up, and either clock may start first. ``fab_rst_n`` needs no minimum
+length, but at power-up it must be low until ``fab_clk`` has run for one
+cycle.
 
 A reset of one domain alone has these effects on the other.
 
@@ -404,7 +408,8 @@ A reset of one domain alone has these effects on the other.
                        after the reset ends. ``STATUS`` and ``GRANTS`` read their reset
                        values until the first snapshot after the reset, within 60 ns.
                        Error events in the core are kept until the fabric side has taken
-                       them.
+                       them. A snapshot that waits through the reset gives only its
+                       error events.
    ==================  =====================================================================
 
 3.9 Control and status crossing

@@ -198,14 +198,19 @@ The control word crosses from the fabric to the core from a transfer register
 without reset. It is loaded only between handshakes and sent again whenever
 either domain leaves reset, and the core keeps its reset defaults until that
 transfer completes. A value that the register held before the core left reset
-can be applied in between. Status crosses back as periodic snapshots, so an AHB
-access never waits on the core clock or on its reset. The core sends them
-only while it holds the control word, and ``CORE_ACTIVE`` rises with the
-first one taken after a core reset. The fabric side takes no snapshot until
-it has sampled ``core_rst_n`` high at two edges since its own reset, because
-the core's request and snapshot hold power-up values until the core has been
-reset. The timing of both
-crossings is given in Ports and registers, section 3.9.
+can be applied in between. The core takes no control word until it has
+sampled ``fab_rst_n`` high at two edges since its own reset, because the
+fabric's request and transfer register hold power-up values until the fabric
+has been reset.
+
+Status crosses back as periodic snapshots, so an AHB access never waits on
+the core clock or on its reset. The core sends them only while it holds the
+control word, and ``CORE_ACTIVE`` rises with the first one taken after a core
+reset. The fabric side takes no snapshot until it has sampled ``core_rst_n``
+high at two edges since its own reset, for the same reason in the other
+direction. A snapshot that waits through a fabric reset gives only its error
+events. The timing of both crossings is given in Ports and registers, section
+3.9.
 
 4. Memories
 ===========
@@ -777,7 +782,9 @@ register stage. The runs are listed below.
                          of 150 cycles
    test=fab_reset        the same for the fabric reset, with STATUS and
                          GRANTS read in every fabric cycle through fabric
-                         resets of 3 and 11 edges
+                         resets of 3, 11 and 96 edges. Grants go on through
+                         the last, and each read after it returns the reset
+                         values or a snapshot of the last 60 ns
    test=registers        reset values, access types, unmapped addresses and
                          the crossing delays of all registers
    test=corners          the cases of Ports and registers, section 3.5, one by
@@ -796,12 +803,15 @@ register stage. The runs are listed below.
 
 Four runs (core_reset, fab_reset, registers and corners) power up in an order
 of their own: a fabric reset of 2 to 29 edges and, in three of them, a core
-clock that starts up to 125 ns after the fabric's. Until 250 ns after the core
-leaves reset they read STATUS, GRANTS and ERROR in every fabric cycle, and
-one request of 300 vertices must then set ``ERROR.COUNT_OVER`` alone. The
-project's own runs in the simulator start these four from random power-up
-states (``make sim``); the sign-off command starts them as it starts every
-run.
+clock that starts up to 125 ns after the fabric's. In fab_reset the fabric
+clock starts only at 387 ns, after the core has left reset, and each engine's
+first request must be granted in the cycle that ``CTRL``'s reset values give.
+Until both domains have been out of reset for 250 ns the runs read STATUS,
+GRANTS and ERROR in every fabric cycle, and one request of 300 vertices must
+then set ``ERROR.COUNT_OVER`` alone. The project's own runs in the simulator
+start these four from random power-up states (``make sim``), and fab_reset's
+power-up again from eight (``make sim-power-up`` and ``make
+sim-b0-power-up``). The sign-off command starts them as it starts every run.
 
 Every run checks the engines' side of each port as a protocol monitor would:
 increasing sequence numbers on each engine's requests, the export permission
@@ -820,10 +830,18 @@ The bench has these known gaps:
   of a slot's previous contents are made only in ``test=corners``.
 * Where one expression draws several random values, the simulators draw them
   in different orders, so one seed gives different traffic in each.
-* The power-up checks fail on a snapshot that the core never loaded only
-  when the design starts from a random state. The project's runs in the
-  simulator start from one seed each, and the sign-off command's RTL runs
-  from zeros.
+* The power-up checks fail on a snapshot or control word that the other
+  domain never loaded only when the design starts from a random state. The
+  project's runs in the simulator start from one seed each, eight for the
+  late fabric clock, and the sign-off command's RTL runs from zeros.
+* A core that acknowledges a control word it may not capture yet only delays
+  the word by one handshake, well within the 60 ns of Ports and registers,
+  section 3.9, and no check sees it.
+* From one random power-up state in Verilator (seed 4), an assertion of the
+  request queue fires in the first core cycles of every run that powers up,
+  before the reset pin has reached the slices. The assertion takes a power-up
+  value of the slice's reset register for a reset. No project run uses that
+  seed.
 * A fault that only delays one port's writes to a bank, with the order and
   the forwarded data kept, is not seen: the rates are measured with each port
   on banks of its own, and no document bounds how long an export waits in
