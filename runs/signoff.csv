@@ -11,11 +11,11 @@ export_slice,excepted_endpoints,0
 export_slice,exceptions,2
 export_slice,hold_slack_ns,0.000898
 export_slice,period_ns,1.176
-export_slice,power_mw,43.609
-export_slice,setup_slack_ns,0.123856
+export_slice,power_mw,43.6089
+export_slice,setup_slack_ns,0.123858
 export_slice,synth_cells,15148
 export_slice,timed_endpoints,24538
-export_slice,wire_length_um,387374
+export_slice,wire_length_um,387372
 export_slice_1ghz,bench_cycles,3531
 export_slice_1ghz,bench_export_rate,2
 export_slice_1ghz,bench_grant_rate,1
@@ -46,11 +46,11 @@ export_slice_b0,excepted_endpoints,0
 export_slice_b0,exceptions,2
 export_slice_b0,hold_slack_ns,0.000769
 export_slice_b0,period_ns,1.176
-export_slice_b0,power_mw,43.61
-export_slice_b0,setup_slack_ns,0.075481
+export_slice_b0,power_mw,43.6099
+export_slice_b0,setup_slack_ns,0.07555
 export_slice_b0,synth_cells,15188
 export_slice_b0,timed_endpoints,24538
-export_slice_b0,wire_length_um,387483
+export_slice_b0,wire_length_um,387480
 export_unit,bench_cycles,3518
 export_unit,bench_export_rate,2
 export_unit,bench_grant_rate,1
