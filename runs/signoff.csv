@@ -56,19 +56,19 @@ export_unit,bench_export_rate,2
 export_unit,bench_grant_rate,1
 export_unit,bench_kind_by_kind_rate,1.342
 export_unit,bench_read_latency,5
-export_unit,cell_area_um2,3116.31
+export_unit,cell_area_um2,3341.79
 export_unit,core_area_um2,255395
 export_unit,die_area_um2,255395
-export_unit,excepted_endpoints,260
-export_unit,exceptions,14
-export_unit,hold_slack_ns,0.008743
-export_unit,max_delays_ns,1.764
+export_unit,excepted_endpoints,266
+export_unit,exceptions,16
+export_unit,hold_slack_ns,0.010572
+export_unit,max_delays_ns,3.84
 export_unit,period_ns,1.176
-export_unit,power_mw,355.848
-export_unit,setup_slack_ns,0.050513
-export_unit,synth_cells,12956
-export_unit,timed_endpoints,25462
-export_unit,wire_length_um,326576
+export_unit,power_mw,357.077
+export_unit,setup_slack_ns,0.006406
+export_unit,synth_cells,13008
+export_unit,timed_endpoints,25482
+export_unit,wire_length_um,358899
 export_unit_1ghz,bench_cycles,3531
 export_unit_1ghz,bench_export_rate,2
 export_unit_1ghz,bench_grant_rate,1
@@ -92,17 +92,17 @@ export_unit_b0,bench_export_rate,2
 export_unit_b0,bench_grant_rate,1
 export_unit_b0,bench_kind_by_kind_rate,1.342
 export_unit_b0,bench_read_latency,5
-export_unit_b0,cell_area_um2,3129.35
+export_unit_b0,cell_area_um2,3354.7
 export_unit_b0,core_area_um2,255395
 export_unit_b0,die_area_um2,255395
 export_unit_b0,eco_cells,104
-export_unit_b0,excepted_endpoints,260
-export_unit_b0,exceptions,14
-export_unit_b0,hold_slack_ns,0.00776
-export_unit_b0,max_delays_ns,1.764
+export_unit_b0,excepted_endpoints,266
+export_unit_b0,exceptions,16
+export_unit_b0,hold_slack_ns,0.011067
+export_unit_b0,max_delays_ns,3.84
 export_unit_b0,period_ns,1.176
-export_unit_b0,power_mw,355.857
-export_unit_b0,setup_slack_ns,0.05051
-export_unit_b0,synth_cells,12992
-export_unit_b0,timed_endpoints,25462
-export_unit_b0,wire_length_um,330726
+export_unit_b0,power_mw,357.086
+export_unit_b0,setup_slack_ns,0.008787
+export_unit_b0,synth_cells,13015
+export_unit_b0,timed_endpoints,25482
+export_unit_b0,wire_length_um,361770
