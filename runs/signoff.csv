@@ -74,19 +74,19 @@ export_unit_1ghz,bench_export_rate,2
 export_unit_1ghz,bench_grant_rate,1
 export_unit_1ghz,bench_kind_by_kind_rate,1.342
 export_unit_1ghz,bench_read_latency,5
-export_unit_1ghz,cell_area_um2,2971.01
+export_unit_1ghz,cell_area_um2,2996.98
 export_unit_1ghz,core_area_um2,255395
 export_unit_1ghz,die_area_um2,255395
-export_unit_1ghz,excepted_endpoints,260
-export_unit_1ghz,exceptions,14
-export_unit_1ghz,hold_slack_ns,0.011456
-export_unit_1ghz,max_delays_ns,1.5
+export_unit_1ghz,excepted_endpoints,266
+export_unit_1ghz,exceptions,16
+export_unit_1ghz,hold_slack_ns,0.01127
+export_unit_1ghz,max_delays_ns,3.4
 export_unit_1ghz,period_ns,1
-export_unit_1ghz,power_mw,415.756
-export_unit_1ghz,setup_slack_ns,0.034119
-export_unit_1ghz,synth_cells,13067
-export_unit_1ghz,timed_endpoints,25462
-export_unit_1ghz,wire_length_um,240334
+export_unit_1ghz,power_mw,415.753
+export_unit_1ghz,setup_slack_ns,0.011913
+export_unit_1ghz,synth_cells,13044
+export_unit_1ghz,timed_endpoints,25482
+export_unit_1ghz,wire_length_um,242087
 export_unit_b0,bench_cycles,3518
 export_unit_b0,bench_export_rate,2
 export_unit_b0,bench_grant_rate,1
