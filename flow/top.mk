@@ -247,3 +247,16 @@ top-cts-trials: $(TOP)/3_place.odb
 	  grep "^trial" $(TOP)/cts_trials/$$name.log | sed "s/^/$$name /" >> $(TOP)/cts_trials/summary.txt; \
 	done
 	cat $(TOP)/cts_trials/summary.txt
+
+# ------------------------------------------------------------------------------
+# Output ports driven from the core
+# ------------------------------------------------------------------------------
+# Counts the outputs whose driver stands outside the port strips, in A0, B0
+# and the grade, on layouts that are already built.
+.PHONY: port-drivers
+port-drivers:
+	@for level in "$(TOP) $(SLICE)/views" "$(B0_TOP) $(B0_SLICE_VIEWS)" "build/1ghz/export_unit build/1ghz/export_slice/views"; do \
+	  set -- $$level; echo "$$1"; \
+	  DEF=$$1/6_final.def SLICE_LEF=$$2/export_slice.lef openroad -no_init -no_splash -exit flow/port_drivers.tcl \
+	    | grep '^port drivers' || exit 1; \
+	done
