@@ -68,8 +68,7 @@ def main():
     loads = collections.defaultdict(list)
     for name, (master, pins) in instances.items():
         for pin, net in pins.items():
-            if pin not in ("Y", "QN", "Q", "CON", "SN") and not (master.split("_")[0] in args.macro
-                                                                and is_output(pin)):
+            if pin not in ("Y", "QN", "Q", "CON", "SN") and not (master in args.macro and is_output(pin)):
                 loads[net].append((name, master, pin))
 
     holds = {name for name in instances if re.fullmatch(r"hold\d+", name)}
@@ -93,7 +92,7 @@ def main():
         for load_name, master, pin in loads.get(out, []):
             if load_name in holds:
                 kinds.add("hold buffer fanout")
-            elif master.split("_")[0] in args.macro:
+            elif master in args.macro:
                 kinds.add("block input pin")
             elif master.startswith(("SDFH", "DFF", "SDF")) and pin == "SI":
                 kinds.add("flop scan input")
