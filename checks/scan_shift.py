@@ -10,8 +10,10 @@ import subprocess
 import sys
 from collections import defaultdict
 
-PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
-INVERTING = re.compile(r"^INV")
+# Cells that a chain passes through: buffers, inverters, the kit's hold delay
+# cells and the clock inverters that repair also uses on data nets.
+PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKINV)")
+INVERTING = re.compile(r"^(INV|CKINV)")
 SCAN_CELL = re.compile(r"^SDFH")
 
 
