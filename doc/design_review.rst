@@ -402,10 +402,11 @@ answered in the 1 GHz grade.
      - run records K1 to K8 and K9, whole runs of the grade's top
      - answered in the grade: its top kept +11.9 ps of setup at SS in
        release 1.1 (R2f, R2g), where K8 missed by 23.5 ps, with a port path
-       into a slice (``se_exp0_kind[6]`` into slice 3) its worst. On the
-       repaired RTL it keeps +34.1 ps (R3f), and its worst path is the
-       distributor's ready into the grant-order list's head, so port paths
-       no longer set its margin (run records K9, R2 and R3)
+       into a slice (``se_exp0_kind[6]`` into slice 3) its worst. With the
+       crossing repairs of release 1.3 it keeps +11.9 ps (R4f), and its
+       worst path is the distributor's ready into the grant-order list's
+       head, so port paths no longer set its margin (run records K9, R2, R3
+       and R4)
    * - B4
      - Hold buffers are a fifth of the slice: 4,605 of 23,186 cells, 2,001
        of them at the scan input of the next chain flop, and 3,413 at the
@@ -415,13 +416,14 @@ answered in the 1 GHz grade.
        by clock leaf after the tree and frees the kit's delay cells for hold
        repair, and its top pads no slice input pin.
      - run records K1 to K8 and K9, hold-buffer counts of each level
-     - answered in the grade: in release 1.2 the slice has 2,143 hold cells
+     - answered in the grade: in release 1.3 the slice has 2,143 hold cells
        of 21,274 (205 at scan inputs) against A0's 4,389 of 22,768, and the
-       top 331 of 20,388 (310 at its own chains' scan inputs, none at a
-       slice input pin) against A0's 2,272 of 21,948 (run record R3). The
-       top's count swung from 407 to 6,534 between builds of release 1.1
-       that differed in the tree or in the held port buffers, which was not
-       traced to a cause (run record K9, section 3)
+       top 309 of 20,105 (256 at its own chains' scan inputs, none at a
+       slice input pin) against A0's 4,984 of 24,600, of which 3,205 pad
+       the slices' export data inputs (run record R4, section 3). The
+       grade top's count swung from 407 to 6,534 between builds of release
+       1.1 that differed in the tree or in the held port buffers, which was
+       not traced to a cause (run record K9, section 3)
 
 6. Review of the 1 GHz grade's plan
 ===================================
@@ -448,19 +450,19 @@ locked, against the budgets and limits.
        top.
      - IR check of each grade level's whole run, the summed drop of the own
        checks
-     - passes: slice 0.32% on VDD and 0.31% on VSS against 0.8% (R3e), top
-       1.80% and 1.87% against 2.2% (R3f), summed 2.13% and 2.18% against 3%
-       (C12)
+     - passes: slice 0.32% on VDD and 0.31% on VSS against 0.8% (R4e), top
+       1.80% and 1.87% against 2.2% (R4f), summed 2.13% and 2.18% against 3%
+       (C15)
    * - D2
      - The cell ceilings of 52,000 and 28,000 are twice the estimates.
      - minor
      - None, as R8: the ceiling only catches a run-away synthesis, and the
        placed counts are held against the estimates in the README.
      - placed counts of the grade in the README
-     - placed cells: slice 21,268 against about 26,000 (R3e), top 20,380
-       against about 14,000 (R3f), whole unit 190,524 against about 222,000
-       (C12); the top's count is over its estimate by its port buffers, as
-       in A0
+     - placed cells: slice 21,268 against about 26,000 (R4e), top
+       20,097 against about 14,000 (R4f), whole unit 190,241
+       against about 222,000 (C15); the top's count is over its estimate by
+       its port buffers, as in A0
    * - D3
      - A maximum on die area alone lets a grade of another shape pass,
        though it must drop into the same chip floorplan.
@@ -468,9 +470,9 @@ locked, against the budgets and limits.
      - The grade's limits set goals on die width and height, each with a
        minimum and a maximum at the released figures.
      - goals check of each grade level's whole run
-     - passes: the die width and height goals at both levels (R3e, R3f),
+     - passes: the die width and height goals at both levels (R4e, R4f),
        and the outline, ports, pins and pin order of both levels equal A0's
-       (frozen check of R3e and R3f)
+       (frozen check of R4e and R4f)
    * - D4
      - The ``seq_`` link and reset budgets cannot be derived as at 850 MHz:
        keeping the slice's 560 ps leaves it 405 ps where its reset fan-out
@@ -480,9 +482,9 @@ locked, against the budgets and limits.
        305 ps at 850 MHz) and the offset 30 ps, so the slice keeps 605 ps
        (Integration notes, section 11).
      - the slice's and the top's timing at 1.0 ns, flat timing of the grade
-     - passes: the slice on its budgets (R3e: +66.0 ps setup, +12.3 ps
-       hold), the top (R3f: +34.1 ps, +11.5 ps) and flat timing of the grade
-       (C12: +49.4 ps, +11.5 ps)
+     - passes: the slice on its budgets (R4e: +66.0 ps setup, +12.3 ps
+       hold), the top (R4f: +11.9 ps, +11.3 ps) and flat timing of the grade
+       (C15: +23.3 ps, +11.3 ps)
    * - D5
      - CI was allowed 25 minutes where the specification aims at 20, and the
        early check covered only the grade's slice.
@@ -490,6 +492,6 @@ locked, against the budgets and limits.
      - CI keeps the 20-minute aim, and the early run covers both grade
        levels (``make grade-early``).
      - CI on each landing
-     - passes: the early run covers both grade levels in CI, and CI took 18
-       minutes on a clean clone of ``46a6947`` on an idle machine (41
-       minutes with the release run sharing it; README)
+     - passes: the early run covers both grade levels in CI, and CI took 16
+       minutes on a clean clone of ``e989e40`` beside a slice's and a top's
+       whole runs (README)

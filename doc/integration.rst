@@ -47,8 +47,8 @@ the slice's supply pins are its M6 straps. The top's constraints source the
 sign-off command's SDC helper (``at_mean_arrival``), which a receiver needs.
 
 The top's Liberty was compared with flat timing on the port paths of every
-interface (run H4). In both steppings it differs from flat timing by at most
-6.9 ps at setup and 4.0 ps at hold, and in the 1 GHz grade by 4.7 and 2.5 ps. It must be read with the
+interface (run H5). In both steppings it differs from flat timing by at most
+7.0 ps at setup and 4.9 ps at hold, and in the 1 GHz grade by 6.1 and 3.3 ps. It must be read with the
 constraints' ``-cell_delay`` derates, because its clock-to-output arcs do
 not carry them. The slice's Liberty in the hand-off is not the flow's view
 as written: the view writer leaves out paths through an adder's carry-to-sum
@@ -127,7 +127,7 @@ longest clock tree path, whose middle lies 10 to 15 ps above the registers'
 mean, so the slice's build also writes that mean for each corner, measured
 at an ideal edge on ``core_clk``. An integrator who balances the slices again
 should use the mean. The mean clock arrivals at the registers, from an ideal
-edge at the clock port, are the following (runs R3a and R3b, B0 within
+edge at the clock port, are the following (runs R4a and R4b, B0 within
 0.1 ps).
 
 .. table::
@@ -135,14 +135,14 @@ edge at the clock port, are the following (runs R3a and R3b, B0 within
    ==================================  ============  ============  ============
    Clock and registers                 SS (ps)       TT (ps)       FF (ps)
    ==================================  ============  ============  ============
-   ``core_clk``, top band              581.3         410.3         312.9
+   ``core_clk``, top band              617.3         436.6         334.5
    ``core_clk``, inside a slice        238.3         176.5         140.7
-   ``core_clk``, slices in the top     565 to 599    -             324 to 335
-   ``fab_clk``, register file          87.7          62.9          49.0
+   ``core_clk``, slices in the top     602 to 610    -             339 to 354
+   ``fab_clk``, register file          104.7         73.4          55.8
    ==================================  ============  ============  ============
 
 The band's and ``fab_clk``'s figures are the sign-off command's means at the
-top's port registers, the slices' in the top come from flat timing (run C10),
+top's port registers, the slices' in the top come from flat timing (run C13),
 and the slice's own from its view sessions. Each domain's reset alone, and the
 cycles at which it takes effect, are given in Ports and registers, section
 3.8.
@@ -219,16 +219,16 @@ power at the workload and the static drop of each level are as follows.
    ==============================  ============  ============  ============
    Figure                          Slice         Top           Summed
    ==============================  ============  ============  ============
-   power at the workload, TT       43.6 mW       355.8 mW
+   power at the workload, TT       43.6 mW       357.1 mW
    static drop, VDD, A0            0.26%         1.54%         1.79%
-   static drop, VSS, A0            0.25%         1.59%         1.84%
+   static drop, VSS, A0            0.25%         1.60%         1.85%
    static drop, VDD, B0            0.26%         1.54%         1.79%
-   static drop, VSS, B0            0.25%         1.59%         1.84%
+   static drop, VSS, B0            0.25%         1.60%         1.85%
    limit                           1%            2%            3%
    ==============================  ============  ============  ============
 
-The figures of A0 are from runs R3a, R3b and C10, and those of B0 from runs
-R3c, R3d and C11, all of release 1.2. The top's power includes the eight
+The figures of A0 are from runs R4a, R4b and C13, and those of B0 from runs
+R4c, R4d and C14, all of release 1.3. The top's power includes the eight
 slices, each at its own run's figure, and the SRAMs' power comes from their
 typical view (section 8).
 
@@ -246,9 +246,9 @@ engine must not be used with A0, whose ready falls one export late for it.
 
 ECO 1 grants a request when the engine's credit covers the request's clamped
 vertex count, where A0 waits for room for a full workgroup of 256. The check
-is made in the one-cycle grant loop, which keeps 215.6 ps of setup slack at
-SS in B0 (323.2 ps in A0) in flat timing (runs C11 and C10). The ECOs
-changed the cells below (run record R3).
+is made in the one-cycle grant loop, which keeps 209.0 ps of setup slack at
+SS in B0 (337.7 ps in A0) in flat timing (runs C14 and C13). The ECOs
+changed the cells below (run record R4).
 
 .. table::
 
@@ -256,9 +256,9 @@ changed the cells below (run record R3).
    Figure                     ECO 2, slice   ECO 1, top
    =========================  =============  =============
    cells added                3              104
-   cells removed              7              2
+   cells removed              7              4
    cells resized or moved     0              0
-   nets rerouted              28             278
+   nets rerouted              28             283
    =========================  =============  =============
 
 8. Estimates
@@ -275,9 +275,9 @@ which follows that power.
 ===================
 
 - The A0 and B0 slices keep 0.9 and 0.8 ps of hold slack at FF on their own,
-  at an export data input (runs R3a and R3c). Inside the top, flat timing
-  finds 8.5 ps (run C10), but an integrator who retimes the slices should
-  keep that margin in mind.
+  at an export data input (runs R4a and R4c). Inside the top, flat timing
+  finds 8.5 ps (run C13), but an integrator who retimes the slices
+  should keep that margin in mind.
 - The flow's B0 slice view, on which the B0 top was built, reads the
   export-valid inputs too well at setup: ``se_exp1_valid`` by 27.2 ps and
   ``se_exp0_valid`` by 24.3 ps at SS (13.0 and 11.8 ps at FF). The view
@@ -287,14 +287,19 @@ which follows that power.
   The 1 GHz grade's top is built on the corrected Liberty too.
 - The top's LEF obstructions reach 27 nm past the die outline, where the M9
   straps overshoot it.
-- The plan puts a buffer for each top port in the edge strips, but in
-  release 1.1, 57 output ports of A0 and B0 (18 in the 1 GHz grade) were
-  driven by a buffer in the core: repair took out or replaced their strip
-  buffers, and two AHB outputs keep synthesis's buffer (run record K9,
-  section 4). Each is timed within its budget. They were not counted again
-  on the layouts of release 1.2.
-- In the 1 GHz grade, slice 7 is clocked 28.8 ps before the band at SS in
-  flat timing, against the 30 ps bound (run C12).
+- The plan puts a buffer for each top port in the edge strips, but 39 of
+  the 2,412 output ports of A0 and B0 (18 in the 1 GHz grade) are driven by
+  a buffer in the core: ``scan_out[0]`` to ``scan_out[15]``, ``ahb_hreadyout``,
+  ``ahb_hresp``, ``pd_rel_ready`` and 20 outputs of the grant-order list's
+  head (``make port-drivers`` on the layouts of release 1.3). Repair took out
+  or replaced their strip buffers, and the two AHB outputs keep synthesis's
+  buffer (run record K9, section 4). Each is timed within its budget.
+- The A0 and B0 tops keep +6.4 and +8.8 ps of setup at SS (runs R4b and
+  R4d), on ``pd_gol_ready`` into the grant-order list's head, a path that
+  passes two hold buffers. They hold 4,984 hold buffers, 3,205 of them on
+  the slices' export data inputs (run record R4, section 3).
+- In the 1 GHz grade, slice 2 is clocked 24.9 ps before the band at SS in
+  flat timing, against the 30 ps bound (run C15).
 - An export sent against the permission rule can be lost with the exports
   waiting on its port (Ports and registers, section 3.3). The RTL flags it by
   an assertion in simulation only.
@@ -302,22 +307,21 @@ which follows that power.
 10. What was run
 ================
 
-Release 1.2 was built in one build folder from the commit that the README
-names (run R3). The three slices and the 1 GHz grade's top passed a whole
-run of the sign-off command with the release bars, on figures recorded from
-partial runs on the same layouts, and the A0 and B0 tops passed whole runs
-that recorded their figures and then whole runs with the release bars. The own checks passed on the same layouts:
-flat timing across the hierarchy with all eight slices at SS and FF, the
-slices' register means against the band's, the grant loop, the summed IR
-drop, scan shift through every chain, four-state outputs after reset, the
-targets, and the B0 slice's supply wiring against A0's. The hand-off views
-were built from the same build, the tops' Liberty was compared with flat
-timing on port paths in all three (run H4), and the slice's views with a
-session on its own database (run H2).
+Release 1.3 was built into one empty build folder from the commit that the
+README names (run R4). All six levels passed a whole run of the sign-off
+command with the release bars, each compared with the figures that partial
+runs had recorded on an earlier build of the same flow inputs. The own
+checks passed on the same layouts: flat timing across the hierarchy with all
+eight slices at SS and FF, the slices' register means against the band's,
+the grant loop, the summed IR drop, scan shift through every chain,
+four-state outputs after reset, the targets, and the B0 slice's supply
+wiring against A0's. The hand-off views were built from the same build, the
+tops' Liberty was compared with flat timing on port paths in all three (run
+H5), and the slice's views with a session on its own database (run H2).
 
-Not run: ``make signoff`` from a clean checkout (the layouts of a clean
-build were compared with the release build's instead, run record R3); any tool outside the flow reading the
-views; DRC outside the windows that the sign-off command samples; timing at
+Not run: ``make signoff`` as one command (its make targets built the
+layouts, and each whole run was started as its level was ready, run record
+R4); any tool outside the flow reading the views; DRC outside the windows that the sign-off command samples; timing at
 TT against the TT Liberty; the shift mode through the top's Liberty; current
 density; and gate-level simulation of the B0 and grade layouts beyond the
 sign-off command's own.
@@ -361,27 +365,27 @@ The minimums are those of A0. The AHB-Lite slave keeps ``fab_clk`` at
 500 MHz, and shift is timed at 100 MHz on both clocks.
 
 **Status.** Both levels of the grade are signed off with the release bars
-(runs R3e and R3f of release 1.2), and its own checks pass (run C12). In
-flat timing with all eight grade slices, setup at SS keeps 49.4 ps and hold
-at FF 11.5 ps, and the grant loop keeps 265.0 ps of setup slack at SS
+(runs R4e and R4f of release 1.3), and its own checks pass (run C15). In
+flat timing with all eight grade slices, setup at SS keeps 23.3 ps and hold
+at FF 11.3 ps, and the grant loop keeps 270.3 ps of setup slack at SS
 against 0 (one cycle, no bubble).
 
 The mean clock arrivals at the registers, from an ideal edge at the clock
 port, are the following. The band's and ``fab_clk``'s are the sign-off
-command's means at the top's port registers (run R3f), the slice's own are
+command's means at the top's port registers (run R4f), the slice's own are
 from its view sessions, and the slices' in the top from flat timing (run
-C12), where they lie from 28.8 ps before to 10.3 ps after the band's at SS
-and from 0.8 ps before to 11.2 ps after it at FF.
+C15), where they lie from 24.9 ps before to 13.1 ps after the band's at SS
+and from 3.7 ps before to 6.8 ps after it at FF.
 
 .. table::
 
    ==================================  ============  ============  ============
    Clock and registers                 SS (ps)       TT (ps)       FF (ps)
    ==================================  ============  ============  ============
-   ``core_clk``, top band              643.1         453.9         347.3
+   ``core_clk``, top band              607.5         440.4         344.3
    ``core_clk``, inside a slice        259.0         192.3         154.0
-   ``core_clk``, slices in the top     614 to 653    -             347 to 359
-   ``fab_clk``, register file          73.8          51.9          40.0
+   ``core_clk``, slices in the top     583 to 621    -             341 to 351
+   ``fab_clk``, register file          74.1          52.1          40.2
    ==================================  ============  ============  ============
 
 .. table::
@@ -395,11 +399,10 @@ and from 0.8 ps before to 11.2 ps after it at FF.
    limit                           0.8%          2.2%          3%
    ==============================  ============  ============  ============
 
-The figures are from runs R3e, R3f and C12. The top's power includes the
+The figures are from runs R4e, R4f and C15. The top's power includes the
 eight slices, each at its own run's figure. Each SRAM counts with 3.53 mW,
 its 3 mW at 850 MHz scaled with the clock, and is an estimate (section 8).
-The top's worst drop on both rails lies over slice 7, not among the west
-strip's hold buffers as in A0.
+The top's worst drop on both rails lies over slice 7, as in A0.
 
 What differs from B0:
 
@@ -412,23 +415,22 @@ What differs from B0:
   netlist.
 - Hold repair uses the kit's delay cells (HB1xp67 to HB4xp67). The slice has
   2,143 hold cells among 21,274, against 4,389 in A0 (``flow/hold_buffers.py``
-  on the layouts of release 1.2).
+  on the layouts of release 1.3).
 - After routing, the slice's slew is repaired on extracted wires with the
   scan enable's case analysis lifted, and so is the top's.
 - No SLVT cell is used in the slice.
 - The top's clock tree is built without timing, each buffer loaded to its
   full rating, with skew bounded at 25 ps (run record K9). The band's
-  register mean is 643.1 ps at SS and 347.3 ps at FF, against A0's in
+  register mean is 607.5 ps at SS and 344.3 ps at FF, against A0's in
   section 3.
 - Every port buffer of the top is held against repair except those of the
-  scan outputs. In release 1.1, 18 output ports were driven from the core
-  rather than from the strips: ``scan_out[0]`` to ``scan_out[15]`` by repair's buffers, and
+  scan outputs. 18 output ports are driven from the core rather than from
+  the strips: ``scan_out[0]`` to ``scan_out[15]`` by repair's buffers, and
   ``ahb_hreadyout`` and ``ahb_hresp`` by buffers of the synthesized netlist.
-  A0 and B0 drove 57 from the core in release 1.1: the same 18, and 39
-  outputs of the grant-order list's head and ``pd_rel_ready`` (run record
-  K9, section 4). These were not counted again on the layouts of release
-  1.2.
-- The top has 331 hold buffers among 20,388 cells, 310 of them at the scan
-  inputs of its own chains and none at a slice input pin, against 2,272
-  among 21,948 in A0 (``flow/hold_buffers.py`` on the layouts of release
-  1.2).
+  A0 and B0 drive 39 from the core: the same 18, ``pd_rel_ready`` and 20
+  outputs of the grant-order list's head (``make port-drivers`` on the
+  layouts of release 1.3).
+- The top has 309 hold buffers among 20,105 cells, 256 of them at the scan
+  inputs of its own chains and none at a slice input pin, against 4,984
+  among 24,600 in A0, 3,205 of them at slice input pins
+  (``flow/hold_buffers.py`` on the layouts of release 1.3).

@@ -113,6 +113,15 @@ area.
    C10   flat        1996e43, R3a and R3b    flat       +0.055     0           +0.009  -         -    -            -
    C11   flat B0     1996e43, R3c and R3d    flat       +0.050     0           +0.009  -         -    -            -
    C12   flat 1G     1996e43, R3e and R3f    flat       +0.049     0           +0.012  -         -    -            -
+   R4b   top         e989e40, release 1.3    sign-off   +0.006     0           +0.011  -         0    221,348      24,592
+   R4f   top 1G      e989e40, release 1.3    sign-off   +0.012     0           +0.011  -         0    221,004      20,097
+   R4c   slice B0    e989e40, release 1.3    sign-off   +0.076     0           +0.001  -         0    12,235       22,758
+   R4d   top B0      e989e40, release 1.3    sign-off   +0.009     0           +0.011  -         0    221,361      24,692
+   R4a   slice       e989e40, release 1.3    sign-off   +0.124     0           +0.001  -         0    12,236       22,762
+   R4e   slice 1G    e989e40, release 1.3    sign-off   +0.066     0           +0.012  -         0    12,086       21,268
+   C13   flat        e989e40, R4a and R4b    flat       +0.020     0           +0.009  -         -    -            -
+   C14   flat B0     e989e40, R4c and R4d    flat       +0.019     0           +0.009  -         -    -            -
+   C15   flat 1G     e989e40, R4e and R4f    flat       +0.023     0           +0.011  -         -    -            -
    ====  ==========  ======================  =========  =========  ==========  ======  ========  ===  ===========  ======
 
 Each group of runs has a record of its cause and fix: "P1: write-buffer depth
@@ -137,7 +146,9 @@ worktrees of ``d80dcd0`` with the stages that the record names; K9g's layout
 equals that of a clean build of ``bcd3a2f``), and "R2: release 1.1" for
 R2a to R2g, C7 to C9 and the grade's hand-off Liberty against flat timing
 (H3), and "R3: three RTL repairs, and release 1.2" for R3a to R3h, C10 to
-C12 and the hand-off comparison H4. W1c was stopped in
+C12 and the hand-off comparison H4, and "R4: two crossing repairs, and
+release 1.3" for R4a to R4f, C13 to C15 and the hand-off comparison H5
+(its table also lists the runs whose reports were replaced). W1c was stopped in
 its DRC check and has no verdict; S13a and S13b failed their electrical
 check (slew), which K7 and K8 answer. The K8 top misses setup and had no
 sign-off run. S9 ran at commit ``2775642``,

@@ -20,33 +20,38 @@ the 1 GHz grade below (`make images`).
 
 ## Status
 
-**Release 1.2 is commit `1386b62`** (A0, B0 and the 1 GHz grade with three
-RTL repairs, run R3). Release 1.1 was commit `14b4b46` (run R2) and release
-1.0 commit `8d894a4` (run R1).
+**Release 1.3 is the commit that adds run record R4** (A0, B0 and the 1 GHz
+grade with two crossing repairs). Its figures come from one build of the
+code of `e989e40` into an empty folder, whose flow inputs are those of
+`8b98829`; later commits change records, documents, the hold-buffer count,
+the scan check's chain tracer and two bad cases of the own checks, none of
+them an input of a layout. Release 1.2 was commit `1386b62` (run R3), release 1.1 commit
+`14b4b46` (run R2) and release 1.0 commit `8d894a4` (run R1).
 
-- **Three RTL defects that A0, B0 and the grade share are mended**, each with
-  a test that fails on the RTL of release 1.1 and passes now (run record R3).
-  A slot released and granted again kept the previous grant's export, because
-  the two export ports met at a bank in port order. Every bank is now written
-  in the order of the takes, and forwarding returns the newest export.
-  `STATUS` mixed fields of different times after a reset, and power-up could
-  set `ERROR` flags with no event. `CORE_ACTIVE` now travels with the status
-  snapshot, and the fabric takes no snapshot before the core has been reset.
-- **Every level was laid out again and is signed off.** A0 went through the
-  whole flow with its pins, outline and grid frozen, B0 through its two ECOs
-  on the new A0 layouts, and the grade through its own flow. Whole runs on
-  one build of the code of `1996e43` gave SIGNOFF PASS at all six levels: the three
-  slices and the grade's top with the release bars (R3a, R3c, R3e, R3f), the
-  A0 and B0 tops in runs that recorded their figures (R3b, R3d) and then
-  with the release bars on the same build (R3g, R3h). The own checks passed
-  on all three (C10 to C12).
-- Ports and registers now also states ten points that a reader had to guess
-  (sections 3.1, 3.7, 3.8, 3.9 and 4).
+- **Two crossing defects that A0, B0 and the grade share are mended**, each
+  with a test that fails on the RTL of release 1.2 and passes now (run
+  record R4). After a fabric reset longer than 60 ns, `STATUS` and `GRANTS`
+  returned the core's state from before the reset with `CORE_ACTIVE` 1; a
+  snapshot that waits through a fabric reset now gives only its error
+  events. A fabric clock that started after the core had left reset handed
+  the core a control word of power-up values; the core now takes no control
+  word until it has sampled `fab_rst_n` high twice since its own reset.
+- **Ports and registers 3.8 now says** that a value which `CTRL` held before
+  the core left reset can be applied between the reset values and the
+  register's value, as the RTL does, and the specification says the same.
+- **Every level is signed off with the release bars.** The crossings sit in
+  the top band, so the slices' inputs are release 1.2's and their layouts
+  came out the same; the three tops were laid out again: A0 through the
+  whole flow, B0 by its ECO 1 on the new A0 top, and the grade through its
+  own flow. Whole runs gave SIGNOFF PASS at all six levels with the release
+  bars (R4a to R4f), each matching the figures that partial runs on an
+  earlier build of the same flow inputs had recorded, and the own checks
+  passed on all three (C13 to C15).
 
 The table gives each target of the specification against what was measured.
-Run names refer to the run log in `runs/`. Every figure is from release 1.2,
-run R3 on the build of commit `1996e43`: the whole runs R3a to R3h, the own
-checks C10 to C12 and the hand-off comparison H4 on the same build.
+Run names refer to the run log in `runs/`. Every figure is from release 1.3,
+run R4 on the build of the code of `e989e40`: the whole runs R4a to R4f, the
+own checks C13 to C15 and the hand-off comparison H5 on the same build.
 Testbench figures are the sign-off command's bench runs in the same whole
 runs. The grade's targets are the specification's at a 1.0 ns core clock
 (its locked limits).
@@ -54,33 +59,33 @@ runs. The grade's targets are the specification's at a 1.0 ns core clock
 | Target | Specification | A0 | B0 | 1 GHz grade | Source |
 |---|---|---|---|---|---|
 | Core clock at SS | A0 and B0 1.176 ns, the grade 1.0 ns | 850 MHz | 850 MHz | 1 GHz | constraints |
-| Setup at SS, both modes | slack at least 0 | slice +123.9 ps, top +50.5 ps | slice +75.6 ps, top +50.5 ps | slice +66.0 ps, top +34.1 ps | R3a, R3b; R3c, R3d; R3e, R3f |
-| Hold at FF, both modes | slack at least 0 | slice +0.9 ps, top +8.7 ps | slice +0.8 ps, top +7.8 ps | slice +12.3 ps, top +11.5 ps | R3a, R3b; R3c, R3d; R3e, R3f |
-| Flat timing, eight slices | setup and hold at least 0 | setup +54.9 ps, hold +8.5 ps | setup +50.0 ps, hold +8.5 ps | setup +49.4 ps, hold +11.5 ps | C10, C11, C12 |
-| Slice clock against the band | register means within 30 ps | -15.8 to +17.3 ps at SS, +10.5 to +21.7 ps at FF | -16.7 to +16.3 ps at SS, +9.8 to +21.2 ps at FF | -28.8 to +10.3 ps at SS, -0.8 to +11.2 ps at FF | C10, C11, C12 |
-| Grant-loop setup slack | A0 at least 0.235 ns, B0 and the grade at least 0 | 0.323 ns | 0.216 ns | 0.265 ns | C10, C11, C12 |
-| Uncertainty, OCV | 35 ps setup, 8 ps hold, 5% | in the constraints, judged | the same | the same | R3a to R3f |
-| Port budgets | west 470 ps, east 590 ps (grade 400 and 502 ps), AHB 45% | in the constraints, judged | the same | the same | R3a to R3f |
-| Slice utilization | 46% | 46.8% | 46.8% | 46.2% | R3a, R3c, R3e |
-| Channels between partitions | at most 12 um | 6.43 to 6.48 um | the same | the same | C10, C11, C12 |
-| SLVT share | at most 25% of cells | 0% at both levels | 0% at both levels | 0% at both levels | C10, C11, C12 |
-| Static IR drop, bump feed | within 3% per rail, summed (grade: slice 0.8%, top 2.2%) | VDD 1.79%, VSS 1.84% (slice 0.26% and 0.25%, top 1.54% and 1.59%) | VDD 1.79%, VSS 1.84% (slice 0.26% and 0.25%, top 1.54% and 1.59%) | VDD 2.13%, VSS 2.18% (slice 0.32% and 0.31%, top 1.80% and 1.87%) | R3a to R3f; C10, C11, C12 |
-| Power, workload at TT | none specified | slice 43.6 mW, top 355.8 mW | slice 43.6 mW, top 355.9 mW | slice 51.2 mW, top 415.8 mW | R3a to R3f |
-| Export rate | 2.0 per slice per cycle | 2.000 | 2.000 | 2.000 | bench of R3b, R3d, R3f |
-| Kind-by-kind export rate | at least 1.25 | 1.342 | 1.342 | 1.342 | bench of R3b, R3d, R3f |
-| Grant rate | 1.0 per cycle | 1.000 | 1.000 | 1.000 | bench of R3b, R3d, R3f |
-| Read latency | at most 7 cycles | 5 | 5 | 5 | bench of R3b, R3d, R3f |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% at both levels | 100% and 100% at both levels | R3a to R3f |
-| Mutants caught | 85% of all, 70% of control | slice 100% and 100%, top 93% and 100% | slice 97% and 100%, top 93% and 100% | slice 97% and 100%, top 93% and 100% | R3a to R3f |
-| Cells, slice | about 26,000 placed | 22,762 | 22,758 | 21,268 | R3a, R3c, R3e |
-| Cells, top's own | about 14,000 placed | 21,940 | 22,042 | 20,380 | R3b, R3d, R3f |
-| Cells, whole unit | about 222,000 placed | 204,036 | 204,106 | 190,524 | C10, C11, C12 |
-| Hold buffers | none specified (finding B4) | slice 4,389, top 2,272 | slice 4,389, top 2,272 | slice 2,143, top 331 | run record R3 |
-| SRAM macros | 48 | 48 | 48 | 48 | C10, C11, C12 |
-| Die width and height | grade: A0's, 257.472 x 105.84 um and 278.208 x 918.0 um | as frozen | the same | the same, goals judged | R3a to R3f |
-| ECO cells added or resized | at most 300 per level | - | slice 3, top 104 | - | R3c, R3d |
-| ECO cells moved | at most 1% (231 slice, 227 top) | - | 0 at both levels | - | R3c, R3d |
-| Sign-off | SIGNOFF PASS at every level | PASS at both levels, with the release bars | PASS at both levels, with the release bars | PASS at both levels, with the release bars | R3a to R3h |
+| Setup at SS, both modes | slack at least 0 | slice +123.9 ps, top +6.4 ps | slice +75.6 ps, top +8.8 ps | slice +66.0 ps, top +11.9 ps | R4a, R4b; R4c, R4d; R4e, R4f |
+| Hold at FF, both modes | slack at least 0 | slice +0.9 ps, top +10.6 ps | slice +0.8 ps, top +11.1 ps | slice +12.3 ps, top +11.3 ps | R4a, R4b; R4c, R4d; R4e, R4f |
+| Flat timing, eight slices | setup and hold at least 0 | setup +19.7 ps, hold +8.5 ps | setup +19.2 ps, hold +8.5 ps | GRADE_FLAT | C13, C14, C15 |
+| Slice clock against the band | register means within 30 ps | -14.8 to -7.1 ps at SS, +4.0 to +19.5 ps at FF | -14.6 to -7.5 ps at SS, +4.0 to +19.2 ps at FF | GRADE_OFFSETS | C13, C14, C15 |
+| Grant-loop setup slack | A0 at least 0.235 ns, B0 and the grade at least 0 | 0.338 ns | 0.209 ns | GRADE_LOOP | C13, C14, C15 |
+| Uncertainty, OCV | 35 ps setup, 8 ps hold, 5% | in the constraints, judged | the same | the same | R4a to R4f |
+| Port budgets | west 470 ps, east 590 ps (grade 400 and 502 ps), AHB 45% | in the constraints, judged | the same | the same | R4a to R4f |
+| Slice utilization | 46% | 46.8% | 46.8% | 46.2% | R4a, R4c, R4e |
+| Channels between partitions | at most 12 um | 6.43 to 6.48 um | the same | the same | C13, C14, C15 |
+| SLVT share | at most 25% of cells | 0% at both levels | 0% at both levels | 0% at both levels | C13, C14, C15 |
+| Static IR drop, bump feed | within 3% per rail, summed (grade: slice 0.8%, top 2.2%) | VDD 1.79%, VSS 1.85% (slice 0.26% and 0.25%, top 1.54% and 1.60%) | VDD 1.79%, VSS 1.85% (slice 0.26% and 0.25%, top 1.54% and 1.60%) | GRADE_IR (slice 0.32% and 0.31%, top 1.80% and 1.87%) | R4a to R4f; C13, C14, C15 |
+| Power, workload at TT | none specified | slice 43.6 mW, top 357.1 mW | slice 43.6 mW, top 357.1 mW | slice 51.2 mW, top 415.8 mW | R4a to R4f |
+| Export rate | 2.0 per slice per cycle | 2.000 | 2.000 | 2.000 | bench of R4b, R4d, R4f |
+| Kind-by-kind export rate | at least 1.25 | 1.342 | 1.342 | 1.342 | bench of R4b, R4d, R4f |
+| Grant rate | 1.0 per cycle | 1.000 | 1.000 | 1.000 | bench of R4b, R4d, R4f |
+| Read latency | at most 7 cycles | 5 | 5 | 5 | bench of R4b, R4d, R4f |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% at both levels | 100% and 100% at both levels | R4a to R4f |
+| Mutants caught | 85% of all, 70% of control | slice 100% and 100%, top 93% and 95% | slice 97% and 100%, top 93% and 95% | slice 97% and 100%, top 93% and 95% | R4a to R4f |
+| Cells, slice | about 26,000 placed | 22,762 | 22,758 | 21,268 | R4a, R4c, R4e |
+| Cells, top's own | about 14,000 placed | 24,592 | 24,692 | 20,097 | R4b, R4d, R4f |
+| Cells, whole unit | about 222,000 placed | 206,688 | 206,756 | GRADE_CELLS | C13, C14, C15 |
+| Hold buffers | none specified (finding B4) | slice 4,389, top 4,984 | slice 4,389, top 4,984 | slice 2,143, top 309 | run record R4 |
+| SRAM macros | 48 | 48 | 48 | 48 | C13, C14, C15 |
+| Die width and height | grade: A0's, 257.472 x 105.84 um and 278.208 x 918.0 um | as frozen | the same | the same, goals judged | R4a to R4f |
+| ECO cells added or resized | at most 300 per level | - | slice 3, top 104 | - | R4c, R4d |
+| ECO cells moved | at most 1% (231 slice, 227 top) | - | 0 at both levels | - | R4c, R4d |
+| Sign-off | SIGNOFF PASS at every level | PASS at both levels, with the release bars | PASS at both levels, with the release bars | PASS at both levels, with the release bars | R4a to R4f |
 
 The top's own cells include a buffer for each of its 5,093 ports and the hold
 buffers of its port paths. No logic is added to reach a size.
@@ -116,26 +121,25 @@ Closed:
   is high, when a grant record appears, which banks the rate workloads read,
   what STATUS and GRANTS read around each reset, how soon an ERROR bit is
   set, and what a read in a write's data phase returns.
-- A0 at both levels: GDS, whole sign-off runs with the release bars (R3a,
-  R3g after R3b recorded the top's figures) and the own checks (C10), each own check
-  with a bad case that it fails (`make checks-bad`). The top's grid feeds the
+- A0 at both levels: GDS, whole sign-off runs with the release bars (R4a,
+  R4b) and the own checks (C13), each own check with a bad case that it
+  fails (`make checks-bad`). The top's grid feeds the
   chip's bumps within the drop limits (run G1). Every build places the pins
   of both levels from the committed pin orders, so the rebuilt A0 keeps
   release 1.1's pins exactly (run record R3).
-- B0 by ECO on the routed A0 layouts (`make b0-gds`, run records E1 and R3):
-  3 cells added in the slice and 104 in the top, none resized or moved,
+- B0 by ECO on the routed A0 layouts (`make b0-gds`, run records E1, R3 and
+  R4): 3 cells added in the slice and 104 in the top, none resized or moved,
   every B0 netlist proved equal to the resynthesized B0 RTL by the sign-off
   command. Patch cells are placed by the cells they drive, and only the
   patch's own nets are repaired. Whole runs with the release bars at both
-  levels (R3c, R3h after R3d recorded the top's figures) and the own checks
-  on the B0 layouts (C11). CI runs lock, design and bench of both B0
+  levels (R4c, R4d) and the own checks on the B0 layouts (C14). CI runs lock, design and bench of both B0
   configurations.
 - Findings B1 and B2 of the review of release 1.0: the B0 frozen tables keep
   placement and the top's grid layers, the B0 slice's supply wiring is
   compared with A0's by an own check (`make check-supply-wiring`, with its
   bad case and a CI case), and both tops' sign-off reads the corrected slice
-  Liberty. The whole runs of release 1.2 passed on them: R3c and R3d for
-  B0's frozen tables, R3b and R3d for the views.
+  Liberty. The whole runs of release 1.3 passed on them: R4c and R4d for
+  B0's frozen tables, R4b and R4d for the views.
 - The 1 GHz grade at both levels (`make grade-gds`): B0's RTL at a 1.0 ns
   core clock with no RTL change, its budgets derived afresh (integration
   notes, section 11), A0's pins and outline proved by the sign-off command,
@@ -143,74 +147,90 @@ Closed:
   delay cells, and slew repaired on the routed slice and top. The top's tree
   is built without timing and every port buffer but the scan outputs' is
   held against repair (run record K9). Whole runs with the release bars at
-  both levels (R3e, R3f) and the own checks on its layouts (C12). CI runs
+  both levels (R4e, R4f) and the own checks on its layouts (C15). CI runs
   lock, design and bench of both grade configurations and the early run of
   both grade levels.
 - Findings B3 and B4 are answered in the grade's records (run records K1 to
-  K8, K9 and R3): the grade's top keeps +34.1 ps of setup at SS, with the
-  distributor's ready into the grant-order list its worst path, and none of
-  its 331 hold buffers pads a slice input pin; its slice has 2,143 hold
+  K8, K9, R3 and R4): the grade's top keeps +11.9 ps of setup at SS, with
+  the distributor's ready into the grant-order list its worst path, and none
+  of its 309 hold buffers pads a slice input pin; its slice has 2,143 hold
   cells, 205 of them at scan inputs, against A0's 4,389 and 2,017. Findings
   D1 to D5 of the grade's plan are covered (design review, section 6).
-- Release 1.2 (run R3): a whole sign-off run of all six levels and the own
-  checks of all three implementations on one build, and its record in
-  `runs/`. Release 1.1 (run R2) was one `make signoff` from a clean checkout.
+- Release 1.3 (run R4): the two crossing repairs, a whole sign-off run of
+  all six levels with the release bars and the own checks of all three
+  implementations on one build into an empty folder, and its record in
+  `runs/`. Release 1.2 (run R3) and release 1.1 (run R2) are recorded there
+  too.
 - Hand-off views of all three (`make handoff`): GDS, LEF and Liberty at
   three corners of both levels, netlists, SPEF, constraints and pin orders.
   The slice's Liberty is corrected to its own timing before the top's views
   are written from it (run H2), and the top's Liberty was compared with flat
-  timing on port paths (run H4 in run record R3, for all three).
+  timing on port paths (run H5 in run record R4, for all three).
+- The output ports driven from outside the edge strips are counted on the
+  final layouts (`make port-drivers`): 39 of the 2,412 outputs in A0 and in
+  B0 (16 scan outputs, `ahb_hreadyout`, `ahb_hresp` and 21 of the `pd_`
+  outputs) and 18 in the grade (the scan outputs and the two AHB outputs),
+  each timed within its budget by the whole runs.
 
 Open:
 
 - The sign-off configurations' pending list is empty, and no target is open.
-- `make signoff` from a clean checkout was not run for release 1.2. A clean
-  build of the release commit gave the same final DEF, GDS and netlist at
-  all six levels (run record R3).
+- `make signoff` itself was not run for release 1.3: its layouts were built
+  into an empty folder by the make targets that it runs, and each whole run
+  was started as its level was ready (run record R4, section 4).
 
 Known weaknesses:
 
 - The A0 and B0 slices keep only 0.9 and 0.8 ps of hold slack at FF on their
-  own, at an export data input (R3a, R3c); inside the top flat timing finds
-  8.5 ps (C10).
+  own, at an export data input (R4a, R4c); inside the top flat timing finds
+  8.5 ps (C13).
+- The A0 top keeps +6.4 ps of setup at SS (R4a to R4f: B0 +8.8 ps), where
+  release 1.2 kept +50.5 ps. Its worst path, `pd_gol_ready` into the
+  grant-order list's head, passes two hold buffers, and why they were
+  needed at the routed stage was not traced (run record R4, section 3).
+- The A0 and B0 tops hold 4,984 hold buffers (release 1.2: 2,272), 3,205 of
+  them on the slices' export data inputs: the new tree clocked slices 0 and
+  7 about 30 ps after the band at FF, and hold was repaired before the
+  routed stage balanced them (run record R4, section 3). The flow was not
+  changed.
 - The A0 top's placement stamp does not hash the slice Liberty that it
   times with (run record K1 to K8, section 6), while its synthesis stamp and
   the grade's stamps do.
 - The grade's top is sensitive to small changes. Of the eleven routed
   builds of it in the run index up to release 1.1, eight met timing in the
   flow and three (K8, K9a, K9e) did not (run records K1 to K8 and K9), and
-  of its four builds on the repaired RTL, two missed setup on a scan output
-  and one stopped at the routed stage's balance check (run record R3). Its
-  hold padding swung from 407 to 6,534 buffers between builds that differed
-  only in the tree or in which port buffers were held, and this was not
-  traced to a cause.
-- The grade's slice 7 sits 28.8 ps before the band at SS in flat timing,
-  against the 30 ps bound (C12).
-- In release 1.1, 57 output ports of A0 and B0 and 18 of the grade were
-  driven by a buffer in the core rather than in the edge strips, as the plan
-  has it (run record K9, section 4); each is timed within its budget. They
-  were not counted again on the layouts of release 1.2.
-- A fabric request that powers up high before the fabric is reset can hand
-  the core a control word of power-up values; the core runs with it until the
-  fabric resends the register's value after its reset (integration notes,
-  section 9). This was found by reading the RTL and is not tested.
-- Two top mutants have no test (runs F1 and F2): the export queue's count bit
-  2, reached only by an export against the permission rule, on which the RTL
-  asserts, and an inverted head-buffer clock gate, which changes nothing at
-  the ports with `scan_en` low. A third survives in the new age logic: a bit
-  of slice 7's mask for port 0 stuck at 1, which only holds port 0's writes
-  to bank A1 back while port 1 has an older export queued. Order and data
-  stay right, and no document bounds how long an export waits in its queue,
-  so no check can see it (run record R3).
+  of its four builds on the repaired RTL of release 1.2, two missed setup on
+  a scan output and one stopped at the routed stage's balance check (run
+  record R3). Its hold padding swung from 407 to 6,534 buffers between
+  builds that differed only in the tree or in which port buffers were held,
+  and this was not traced to a cause.
+- The grade's slice 2 sits 24.9 ps before the band at SS in flat timing,
+  against the 30 ps bound (C15).
+- Three top mutants have no test (runs F1 and F2, run records R3 and R4):
+  the export queue's count bit 2, reached only by an export against the
+  permission rule, on which the RTL asserts; an inverted head-buffer clock
+  gate, which changes nothing at the ports with `scan_en` low; and the
+  control crossing's acknowledge condition `ack || fab_ready` stuck at 1,
+  which only costs one more handshake after a core reset, within the 60 ns
+  of Ports and registers, section 3.9. A fourth survives in the age logic
+  of release 1.2: a bit of slice 7's mask for port 0 stuck at 1, which only
+  holds port 0's writes to bank A1 back while port 1 has an older export
+  queued. Order and data stay right, and no document bounds how long an
+  export waits in its queue, so no check can see it (run record R3).
 
 Weaknesses of the testbench, also listed in the specification's testbench
 plan:
 
 - A lost export shows only as wrong data on a later read of its slot. With a
   B0 engine on the A0 RTL, only bank_conflict fails.
-- The power-up checks fail on a snapshot that the core never loaded only
-  from a random start state. The project's runs in the simulator start from
-  one seed each, and the sign-off command's RTL runs start from zeros.
+- The power-up checks fail on a snapshot or a control word that the fabric
+  never loaded only from a random start state. The project's runs in the
+  simulator start from one seed each, the late-fabric-clock power-up runs
+  from eight (`make sim-power-up`, `make sim-b0-power-up`), and the sign-off
+  command's RTL runs start from zeros.
+- From Verilator's power-up seed 4, an assertion of the request queue fires
+  in the first core cycles, before the reset pin has reached the slices, on
+  the RTL of release 1.2 and on the repaired RTL alike.
 - The read check learns of a grant two cycles after the sequencer made it,
   and the random runs read only exported slots.
 - A status load stuck at 1 in every field still gives a snapshot within
@@ -219,11 +239,12 @@ plan:
 ## Use
 
 The CI entry point is `bash .ci/run`, which runs the test command `make ci`;
-with the grade's bench and early runs it took 13 minutes with an empty
-`HOME` on a clean clone of `46eb02e` with nothing else running on this
-machine, and 15 minutes on one of `1996e43` beside a top's whole sign-off
-run. With the release run of release 1.1 sharing the machine it had taken
-41 minutes.
+on a clean clone of `e989e40` with an empty `HOME` it took 16 minutes
+(942 s) beside a slice's and a top's whole sign-off runs on this machine.
+It runs the bench, coverage and mutants of both levels, the B0 and grade
+benches, the late-fabric-clock power-up runs (`make sim-power-up` and
+`make sim-b0-power-up`, eight random states each), the placed slice's
+checks and equivalence, and the early runs of both grades.
 `make signoff` builds A0, B0 and the 1 GHz grade at both levels to
 GDS and runs the sign-off command on each and the own checks on each.
 `make grade-TARGET` makes any flow target of the grade (`grade-slice-place`,
@@ -237,8 +258,14 @@ runs that many side by side; a run that fails is listed in
 fit in this machine's 47 GB (run record R2), so run at most two tops at
 once. A level's figures are recorded before its first release run, by a
 whole run with `RECORD` or by `signoff run CONFIG --record --only CHECKS` on
-the same layouts. Release 1.2 was made that way on one build, with the
-whole runs started by hand (run record R3). `make grade-top-cts-trials` builds the grade top's clock
+the same layouts. Releases 1.2 and 1.3 were made that way on one build,
+with the whole runs started by hand (run records R3 and R4). The make
+target of a top's whole run runs its slice's again first, so a slice's
+release run made before its top's is overwritten by a run without the bars;
+make the slices' release runs after the tops'. `make port-drivers` counts
+the output ports driven from outside the edge strips, and
+`python3 flow/hold_buffers.py` counts a netlist's hold buffers by the load
+they pad. `make grade-top-cts-trials` builds the grade top's clock
 tree with four sets of options on its placement (run record K9). `make handoff`
 builds the hand-off views of all three, `make handoff-compare-A0` (or
 `-B0`, `-1ghz`) compares a top's Liberty with flat timing on its ports, and
